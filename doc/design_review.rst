@@ -1,0 +1,123 @@
+=======================
+Otter-CRE design review
+=======================
+
+1 Findings
+==========
+
+The plan of Otter-CRE was reviewed against the requirements before design work began, by reading and
+arithmetic alone, and every finding came with a concrete failing case. The plan was then fixed (R1 to
+R9). The later change to the row pipeline was reviewed in the same way, and its cases (S1 to S4) were
+settled in the specification. Each finding is listed below with its fix and the testbench run (by its
+plusarg) or the report that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two contributions to one row at distance 4. The match looked at A3 and the WB copy while the
+       earlier row was still in A2, so the later row read the bank before the write and the earlier
+       contribution was lost.
+     - High
+     - The match is made in the issue cycle against the rows in A2 and A3, which sit in A3 and the WB
+       copy when the operand is selected.
+     - ``+test=distance``, ``+test=workload``, RTL assertion R1 in every run
+   * - R2
+     - BF16 results at an expected count of 1, one chunk every 4 cycles. A two-beat output buffer let a
+       send start only with both entries free, so the table filled and the input fell to one chunk per 5
+       to 7 cycles.
+     - High
+     - Four-beat output buffer credited per beat, so a send starts while the previous result drains.
+     - ``+test=bf16_single``
+   * - R3
+     - More new chunks than slots, none of them complete (65 at ``SLOTS`` = 64). The next new chunk held
+       the input, every closing contribution waited behind it, and the slice hung until reset. A dropped
+       contribution also left its slot open.
+     - High
+     - The sender keeps at most ``SLOTS`` chunks open. ``SLOTS`` and a table-full flag are readable, and
+       an abort frees the open slots of one collective. A held miss is never an accepted beat.
+     - ``+test=full_table``
+   * - R4
+     - A ring write completed, then ``rst_n`` alone cleared the core's side of a toggle handshake, and
+       the core repeated the write after the reset. Other orders lost a write reported as done, or made
+       a spurious access after ``ring_rst_n`` alone.
+     - High
+     - Four-phase level handshake, with each end held in reset while either domain is in reset, and a
+       minimum reset pulse of 4 ``ring_clk`` cycles.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - R5
+     - A slot is open when ``rst_n`` asserts. Its clock gate opens only to allocate, update or free it, so
+       the synchronous reset never reaches it and the slot leaves reset still open.
+     - Medium
+     - The distributed reset is part of the enable of every clock gate over registers with a reset.
+     - ``+test=core_reset``, gate-level simulation from a random start state
+   * - R6
+     - In scan shift the macros' address and enable registers carry pattern bits, so a read and a write
+       of one address meet about once in 512 cycles. The kit's macro model also has other ports than its
+       LEF and combines writes by OR.
+     - Medium
+     - The memory wrapper holds the macro enables low while ``scan_en`` is 1. The project's own macro
+       model has the LEF's pins, overwrites on write, and returns a corrupted word on a collision without
+       stopping.
+     - Scan shift simulation through every chain, gate-level simulation from a random start state
+   * - R7
+     - Four macros stacked per column fix the core height at about 138 um. A ratio of 1.3:1 then needs
+       106 um of width and 5,660 um² of cells at 54%, against an estimate of 4,650 to 5,250 um², which
+       gives 1.37 to 1.49:1.
+     - High
+     - Macro columns two macros high in a two by two block of lane-pair tiles, and a near-square outline
+       sized from the trial netlist.
+     - Floorplan check in CI on the placed trial netlist (aspect ratio and utilization)
+   * - R8
+     - FP8 chunks A and B back to back with the ready raised before A's format was known. B was accepted
+       one cycle after A, its rows waited behind A's, and its row 3 was written 13 cycles after its
+       acceptance.
+     - Medium
+     - Acceptance is paced to row issue. First beats are accepted at most every 4 cycles, and a BF16
+       second beat at the earliest 2 cycles after its first.
+     - RTL assertion R8 in every run, ``+test=workload``
+   * - R9
+     - A hand-built clock trunk over about 108 clock gates leaves the gated branches unbalanced. The kit
+       gave 84 ps of skew with 72 gates, above the limit of 80 ps, so the planned 60 ps had no basis.
+     - Medium
+     - The tree builder builds the whole tree from the south entry, the macro clock pins are hung on the
+       register tree after it, and the budget is set from the first trial tree.
+     - Clock report at SS and FF on the routed, extracted database
+   * - S1
+     - BF16 chunks back to back with the lookup before acceptance. The next first beat is offered only
+       after the previous second beat is accepted, and it must be registered and searched before the
+       ready can rise, so a chunk is accepted at best every 5 cycles.
+     - High
+     - Fixed. While a slot is free, the first beat is accepted before its lookup, a second beat register
+       holds the following beat, row r issues at E2 + r, and row 3 is written at E10.
+     - ``+test=workload``, ``+test=bf16_single``
+   * - S2
+     - An abort under full traffic. The abort waited for an empty row pipeline, which never empties while
+       a chunk arrives every 4 cycles, so the abort did not complete and a full table stayed full.
+     - High
+     - Fixed. From the write no new first beat is accepted, the accepted chunks are written, the open
+       slots of the collective are freed, acceptance resumes, and only then is the write answered.
+     - ``+test=full_table``
+   * - S3
+     - ``rst_n`` asserts between the two beats of a BF16 chunk. After the reset the orphan second beat was
+       taken as a first beat, and with framing by format alone every later BF16 chunk was split across
+       the wrong beats.
+     - Medium
+     - Fixed. tlast is checked against the format on every first beat, so the orphan (BF16, tlast at 1)
+       is dropped as a framing error. After a missing tlast the beats are discarded through the next
+       tlast.
+     - ``+test=framing``, ``+test=core_reset``
+   * - S4
+     - ``ring_rst_n`` alone during a ring access. An error response was promised for an access in flight
+       at either reset, but the ring reset clears the node that would send it.
+     - Medium
+     - Settled in the specification. A ring reset discards the access without a response, and a write
+       that had reached the core may have taken effect. A core reset answers with status 1, also for an
+       access that arrives during it.
+     - ``+test=ring_reset``, ``+test=core_reset``

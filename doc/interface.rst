@@ -1,0 +1,539 @@
+===================
+Otter-CRE interface
+===================
+
+1 Ports
+=======
+
+Otter-CRE reduces chunks that arrive on a 256-bit AXI4-Stream input and sends each finished sum on a
+256-bit AXI4-Stream output. Its registers are reached through one node of a daisy-chained register ring.
+The top ``otter_cre`` has the ports below. Each signal port is sampled or driven at the rising edge of
+the clock given for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 12 7 47
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - none
+     - South
+     - Core clock, 800 MHz (100 MHz in scan shift)
+   * - ``ring_clk``
+     - 1
+     - in
+     - none
+     - South
+     - Ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - South
+     - Core reset, active low, synchronized inside to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - South
+     - Ring reset, active low, synchronized inside to ``ring_clk``
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``, ``ring_clk``
+     - South
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 9
+     - in
+     - ``clk``, ``ring_clk``
+     - South
+     - Scan chain inputs, eight chains in ``clk`` and one in ``ring_clk``
+   * - ``scan_out``
+     - 9
+     - out
+     - ``clk``, ``ring_clk``
+     - South
+     - Scan chain outputs (0 in the RTL, connected by scan insertion)
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - West
+     - Input beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - West
+     - Input beat accepted when 1 together with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - 256
+     - in
+     - ``clk``
+     - West
+     - Input elements
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - West
+     - Last beat of a chunk
+   * - ``s_axis_tuser``
+     - 22
+     - in
+     - ``clk``
+     - West
+     - Format, offset and collective of the chunk
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - East
+     - Result beat valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - East
+     - Result beat taken when 1 together with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - 256
+     - out
+     - ``clk``
+     - East
+     - Rounded sums
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - East
+     - Last beat of a result
+   * - ``m_axis_tuser``
+     - 22
+     - out
+     - ``clk``
+     - East
+     - Format, offset and collective of the result
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``ring_clk``
+     - South
+     - Ring word valid from the previous node
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ``ring_clk``
+     - South
+     - Ring word from the previous node
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``ring_clk``
+     - South
+     - Ring word valid to the next node
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ``ring_clk``
+     - South
+     - Ring word to the next node
+
+The block has one parameter, ``SLOTS``, the depth of the slot table (64 by default, 32 to 64 allowed). It
+can be read back in CONFIG.
+
+
+2 Chunk input stream
+====================
+
+2.1 Sideband and packing
+------------------------
+
+A chunk is 32 elements. Its format, offset and collective are carried in ``s_axis_tuser`` as given below.
+The sender drives the chunk's tuser on each beat of the chunk.
+
+=========  ===============  ==========================================================
+Bits       Field            Values
+=========  ===============  ==========================================================
+[21:20]    format           0 BF16, 1 E4M3, 2 E5M2, 3 reserved
+[19:4]     offset           Chunk offset within the collective
+[3:0]      collective       Collective number, 0 to 15
+=========  ===============  ==========================================================
+
+A BF16 chunk is two beats and an FP8 chunk is one beat, with ``s_axis_tlast`` at 1 on the last beat. The
+elements are packed as given below. Element e of a chunk belongs to row e / 8 (rounded down) and is added by
+lane e mod 8.
+
+======  =====  ==============================  ===========
+Format  Beat   Element in bits                 Rows
+======  =====  ==============================  ===========
+BF16    0      Element e at [16e+15:16e]       0 and 1
+BF16    1      Element 16 + e at [16e+15:16e]  2 and 3
+FP8     0      Element e at [8e+7:8e]          0 to 3
+======  =====  ==============================  ===========
+
+In an FP8 beat, row r is held in bits [64r+63:64r].
+
+2.2 Transfer rules
+------------------
+
+The input follows AXI4-Stream. Once the sender raises ``s_axis_tvalid``, it holds it and the whole
+payload (tdata, tlast and tuser) stable until the beat is accepted. The block may raise
+``s_axis_tready`` before or after ``s_axis_tvalid``, and the sender must not wait for ``s_axis_tready``
+before offering a beat.
+
+``s_axis_tready`` is 0 while the core is in reset and while CONTROL.enable is 0. With enable at 1 and a free
+slot, the block accepts first beats at most once every 4 cycles and a BF16 second beat at the earliest 2
+cycles after its first beat. Any two beats are accepted at least 2 cycles apart. A sender that offers beats
+back to back therefore gets one chunk every 4 cycles in either format, with no input stall. When no slot is
+free, a first beat is accepted only once it is known to hit an open slot or to be dropped, or once a slot
+has been freed. Clearing CONTROL.enable between the two beats of a BF16 chunk holds the second beat until
+enable is set again.
+
+2.3 Lookup and drops
+--------------------
+
+The first beat of a chunk is looked up by {collective, offset}. A hit on an open slot adds the chunk to
+that slot. A miss opens the lowest free slot with the expected count that the collective table holds at
+that moment. The chunk that brings the arrived count to the expected count closes its slot at once. A
+later chunk with the same key then opens a new slot. The sums follow the order in which the chunks were
+accepted.
+
+A chunk is dropped when its format is 3, when its collective has an expected count of 0, or when its
+format differs from that of the open slot that it hits. All beats of a dropped chunk are accepted and
+discarded, CHUNKS_DROPPED counts the chunk once, and no slot changes. A chunk of format 3 is discarded
+through its beat with tlast at 1.
+
+2.4 Framing
+-----------
+
+tlast is checked against the format on the first beat of a chunk. An FP8 first beat with tlast at 0 and a
+BF16 first beat with tlast at 1 are framing errors. Such a beat is counted in FRAMING_ERRORS, is discarded
+and changes no slot. If its tlast was 0, the following beats are accepted and discarded through the next
+beat with tlast at 1, and the beat after that is taken as a first beat.
+
+A BF16 second beat with tlast at 0 still completes its chunk with its data, and the chunk counts as a
+contribution. The beat is counted in FRAMING_ERRORS, and the following beats are discarded through the
+next beat with tlast at 1.
+
+
+3 Result stream
+===============
+
+A result has the same packing as a chunk of its format (section 2.1). A BF16 result is two beats and an
+FP8 result one beat, with ``m_axis_tlast`` at 1 on the last beat and ``m_axis_tuser`` equal to the
+chunk's tuser on each beat. The values are the FP32 sums rounded to the format as given in Otter-CRE
+specification, Arithmetic.
+
+Results leave in the order in which their slots completed, which is the order in which the last
+contributions of the chunks were accepted. For traffic without drops this order does not depend on the
+timing of either stream.
+
+The output follows AXI4-Stream. ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tuser`` come straight from registers. Once ``m_axis_tvalid`` is 1, it and the payload stay stable
+until the beat is taken. ``m_axis_tvalid`` does not depend on ``m_axis_tready``. While
+``m_axis_tready`` is 0 the results wait in the block and keep their slots, so a long stall of the output
+fills the slot table and then holds the input.
+
+
+4 Register ring
+===============
+
+4.1 Frames
+----------
+
+A frame is three 16-bit words on consecutive ``ring_clk`` cycles with valid at 1. Its words are given below.
+
+=====  ========  ==============================================================
+Word   Bits      Content
+=====  ========  ==============================================================
+0      [15:12]   kind
+0      [11:8]    status (responses only, 0 in requests)
+0      [7:0]     hop
+1      [15:0]    Register address
+2      [15:0]    Write data or read data (not used in a read request)
+=====  ========  ==============================================================
+
+The kinds of frame are given below. A write response echoes the write data, and a read response carries
+the read data.
+
+======  =====================
+kind    Frame
+======  =====================
+4'h1    Read request
+4'h2    Write request
+4'h9    Read response
+4'hA    Write response
+======  =====================
+
+A response carries one of the status codes below.
+
+======  ==============================================
+status  Meaning
+======  ==============================================
+0       Done
+1       Core reset, no lasting effect
+2       Unmapped address, no effect, data 0
+======  ==============================================
+
+4.2 Addressing and pass-through
+-------------------------------
+
+A request is addressed by its hop count. A node that receives a request with hop not 0 passes it on with
+hop reduced by 1, so the master sets hop to k for the k-th node after it, counting from 0. A request with
+hop 0 belongs to the node that receives it. The node takes it off the ring, performs the access in the
+core and then sends a response frame with kind 4'h9 or 4'hA, the status, hop 0, the address and the data.
+Responses, and frames of any other kind, pass unchanged.
+
+The node registers each word it passes, with a fixed latency that is the same for all words, so a frame
+leaves as three consecutive words. It passes frames in any state of its core, including while it holds
+its own access and while the core is in reset. The ring carries one outstanding transaction, so the master
+sends no frame while a request is unanswered, and a node's response cannot meet a passing frame.
+
+4.3 Access timing
+-----------------
+
+An access crosses into the ``clk`` domain by a four-phase handshake, so its response follows the request
+after a few cycles of each clock. A read has no side effect. A write to ABORT is answered only after the
+abort has completed (section 6.3).
+
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are 16 bits wide at word addresses. They are listed below. Bits not named read 0.
+
+==============  ==================  ====================  ============  ===================================
+Address         Name                Access                Reset         Fields
+==============  ==================  ====================  ============  ===================================
+0x0000          CONFIG              Read only             ``SLOTS``     [6:0] SLOTS
+0x0001          CONTROL             Read and write        0x0000        [0] enable
+0x0002          ABORT               Write only, reads 0   0x0000        [3:0] collective
+0x0003          STATUS              Read only             0x0000        [6:0] open slots, [8] table full
+0x0004          CHUNKS_ACCEPTED     Read, write clears    0x0000        [15:0] count
+0x0005          RESULTS_SENT        Read, write clears    0x0000        [15:0] count
+0x0006          CHUNKS_DROPPED      Read, write clears    0x0000        [15:0] count
+0x0007          FRAMING_ERRORS      Read, write clears    0x0000        [15:0] count
+0x0010 + c      COLLECTIVE[c]       Read and write        0x0000        [4:0] expected count
+0x0100 + 4s     SLOT_STATE[s]       Read only             See below     [15] open, [14] closed,
+                                                                        [13:12] format, [3:0] collective
+0x0101 + 4s     SLOT_OFFSET[s]      Read only             See below     [15:0] offset
+0x0102 + 4s     SLOT_COUNT[s]       Read only             See below     [12:8] expected, [4:0] arrived
+0x0103 + 4s     (reserved)          Read only             0x0000        Reads 0
+==============  ==================  ====================  ============  ===================================
+
+Here c is 0 to 15 and s is 0 to ``SLOTS`` - 1. An access to a slot s of ``SLOTS`` or more, or to any other
+address, is answered with status 2 and data 0 and has no effect. After a core reset all slots are free, so
+SLOT_STATE[15:14] reads 0. The other fields of a free slot are not specified.
+
+5.2 Fields
+----------
+
+The meaning of each field is given below.
+
+=====================  =====================================================================================
+Field                  Meaning
+=====================  =====================================================================================
+CONFIG.SLOTS           Depth of the slot table
+CONTROL.enable         ``s_axis_tready`` stays 0 while this bit is 0
+ABORT.collective       Writing starts an abort of this collective (section 6.3)
+STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send
+STATUS.table full      No slot is free
+COLLECTIVE.expected    Contributions per chunk of the collective, 1 to 31, or 0 to drop its chunks
+SLOT_STATE.open        The slot is allocated and still takes contributions
+SLOT_STATE.closed      The last contribution has arrived, and the slot waits for or is in send
+SLOT_STATE.format      Format of the slot's chunk
+SLOT_STATE.collective  Collective of the slot's chunk
+SLOT_OFFSET.offset     Offset of the slot's chunk
+SLOT_COUNT.expected    Expected count captured when the slot was allocated
+SLOT_COUNT.arrived     Contributions added so far
+=====================  =====================================================================================
+
+A slot with both open and closed at 0 is free.
+
+
+6 Slot table, counters and abort
+================================
+
+6.1 Open chunks
+---------------
+
+A chunk is open from the acceptance of its first contribution until its last one. The sender must keep at
+most ``SLOTS`` chunks open in the slice. A new chunk that finds no free slot holds ``s_axis_tready`` at 0,
+and each contribution that would close a slot waits behind it, so more than ``SLOTS`` open chunks stop
+the input until an abort frees slots. Closed slots that wait for the output also occupy the table, but they
+free themselves once the output takes their results. STATUS gives the number of slots in use and whether
+the table is full.
+
+6.2 Counters
+------------
+
+The four counters are 16 bits wide and wrap. A ring write of any value clears a counter. The events they
+count are given below.
+
+===================  ========================================================================================
+Counter              Event
+===================  ========================================================================================
+CHUNKS_ACCEPTED      A first beat that updated the slot table (a hit or an allocation)
+RESULTS_SENT         A result whose last beat was taken by the output
+CHUNKS_DROPPED       A chunk dropped for its format, for an expected count of 0, or for a format mismatch
+FRAMING_ERRORS       A first beat whose tlast does not fit its format, or a BF16 second beat with tlast at 0
+===================  ========================================================================================
+
+6.3 Abort
+---------
+
+A write of collective c to ABORT frees the slots of c that cannot complete, for example after a
+contributor has failed or after a dropped contribution. From the moment the write reaches the core, no new
+first beat is accepted. The second beat of a BF16 chunk whose first beat was accepted is still taken. Once
+all accepted chunks have had their rows written, all open slots of c are freed. Acceptance then resumes, and
+only then is the write answered. Slots of c that had already closed are sent normally.
+
+
+7 Resets
+========
+
+Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain. Both
+clocks must run while a reset is asserted, and each reset must be held for at least 4 ``ring_clk`` cycles.
+Neither port takes a transfer while its domain is in reset. The ring port ignores a word exactly when
+``ring_rst_n`` is low at the edge that samples it, so a frame that starts in the first ``ring_clk`` cycle
+after ``ring_rst_n`` rises is served.
+
+``rst_n`` alone clears the collective table, CONTROL, the counters, all slots and all chunks and results
+in the block. During the reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0. After it, ``s_axis_tready``
+stays 0 until CONTROL.enable is written to 1. A ring access that is in flight in the core ends with a
+response of status 1. An access that arrives while the core is in reset is answered at once with status 1
+and has no effect. The data word of a read response with status 1 has no meaning. The ring node keeps
+passing other frames.
+
+``ring_rst_n`` alone resets the ring node and holds both ends of the handshake in reset. The node discards
+any frame it holds and any pending access without a response, ignores ``ring_in_valid`` and drives
+``ring_out_valid`` to 0. The master must be reset with the ring or abandon the access. A read that is
+discarded has no effect, and a write that had reached the core may have taken effect. The streams, the slots
+and the registers are not affected.
+
+
+8 Concurrent requests
+=====================
+
+This section gives the outcome wherever two requests can meet on one address or resource. Where the order
+is free, both outcomes are allowed and a testbench must accept either.
+
+8.1 Contributions to one row
+----------------------------
+
+Two contributions to the same row of a slot are at least 4 cycles apart, counted between their row issues.
+At every distance the later sum is the earlier sum plus the later element, exactly as in the reference
+model for the same order. At a distance of 4 the earlier sum is taken from the adder's result register, at
+5 from the copy of the write-back, and at 6 or more from the bank. None of the three cases is visible at
+the ports, and all must give the model's sums bit for bit. Two chunks to one key, each accepted as soon as
+allowed, give distance 4 for each row.
+
+8.2 A send and row issue on one bank group
+------------------------------------------
+
+Row issue always has priority. The send reads each row from the bank group that row issue leaves free in
+that cycle, so a send never delays the input. The output timing of a result depends on the input traffic,
+but its values and its place in the result order do not.
+
+8.3 Two chunks to one new key
+-----------------------------
+
+The block makes one lookup at a time, and first beats are accepted at least 4 cycles apart, so a hit and an
+allocation cannot meet in one lookup. When two chunks to one new key arrive back to back, the first
+allocates a slot and the second hits it, and the slot holds first + second in that order. With an expected
+count of 1 the first chunk closes its slot at once, so the second allocates a new slot and two results
+leave in input order. When the first chunk takes the last free slot, the second is held until its search
+hits that open slot and is then accepted.
+
+8.4 Collective table written during traffic
+-------------------------------------------
+
+A slot keeps the expected count that it captured at allocation, so a write to COLLECTIVE[c] affects only
+slots of c allocated after the write has taken effect. A chunk that allocates in the cycle of the write
+captures either the old or the new count, and the order is free. Results of slots already open do not
+change.
+
+8.5 Abort with rows in flight
+-----------------------------
+
+An abort waits until all accepted chunks have had their rows written, so no contribution in the pipeline is
+lost or added to a freed slot. A chunk that was accepted before the abort reached the core is added
+normally, and its slot is freed if it is still open. A first beat that is held on a full table and has
+already been found to hit an open slot is accepted and written before the abort takes effect. Under full
+traffic the input is held while the abort drains and frees, and a chunk of c accepted after that opens a new
+slot. The ring write and the stream are in different clock domains, so a chunk offered close to the write
+may fall on either side and the order is free. For an exact check, the testbench stops the traffic of c
+before the write.
+
+8.6 Full table
+--------------
+
+A new chunk that finds no free slot is held with ``s_axis_tready`` at 0 and is not accepted. A chunk that
+hits an open slot is still accepted, so contributions that close slots can pass once they reach the head
+of the input. The held chunk is accepted after a slot is freed by a send or by an abort, and it then takes
+the lowest free slot.
+
+8.7 Slot readback and counters during traffic
+---------------------------------------------
+
+A read of a SLOT register or of STATUS returns the state of one cycle during the access. Each register is
+read by a separate access, so SLOT_STATE[s] and SLOT_COUNT[s] can come from different cycles. A counter
+cleared by a write in the cycle of one of its events ends at 0 or at 1, and the order is free. The slot
+number that a chunk allocates depends on the cycle in which other slots are freed and is visible only in the
+readback.
+
+8.8 Resets in mid-traffic and during a ring access
+--------------------------------------------------
+
+The outcome of each reset alone and of an access in the first cycle after it ends is given below. A reset
+ends when its pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Stream traffic
+     - All chunks and results in the block are lost. A result half sent is cut off without its tlast.
+     - No effect
+   * - Ring access in flight
+     - Answered with status 1
+     - Discarded without a response. A write that had reached the core may have taken effect.
+   * - Ring access that arrives during the reset
+     - Answered at once with status 1, no effect
+     - Ignored
+   * - Ring access in the first cycle after the reset ends
+     - Served normally after the synchronizer delay
+     - Served normally
+   * - Input beat in the first cycle after the reset ends
+     - Held until CONTROL.enable is written to 1, then accepted normally
+     - Accepted normally
+   * - Registers after the reset
+     - Collective table, CONTROL and counters at 0, all slots free
+     - Unchanged
+
+8.9 Framing error or core reset between the two beats of a BF16 chunk
+---------------------------------------------------------------------
+
+When the beat after a BF16 first beat has tlast at 0, it is taken as the second beat and completes the
+chunk with its data. It is counted in FRAMING_ERRORS, and the following beats are discarded through the
+next beat with tlast at 1. The input is in step again at the beat after that.
+
+When ``rst_n`` asserts between the two beats, the first beat's contribution is lost. The sender still
+offers the second beat, which carries the chunk's tuser (BF16) and tlast at 1. After the reset it is taken
+as a first beat, found to be a BF16 first beat with tlast at 1, counted in FRAMING_ERRORS and discarded.
+The next beat is taken as a first beat, so the input is in step again.

@@ -1,0 +1,436 @@
+=======================
+Otter-CRE specification
+=======================
+
+1 Function
+==========
+
+Otter-CRE is one collective reduction slice of the NIC, hardened as the flat block ``otter_cre`` in ASAP7
+at 800 MHz. It takes chunks of 32 BF16 or OCP FP8 elements from a 256-bit AXI4-Stream input and matches
+each chunk to its collective and offset in a slot table. Each element is converted exactly to FP32 and
+added into a partial sum held in SRAM. When the last expected contribution to a chunk has been added, the
+32 sums are rounded to the chunk's format and sent on a 256-bit AXI4-Stream output. Configuration and
+status are reached over a daisy-chained register ring that runs on its own clock.
+
+The block contains about 52,000 standard cells (estimate) and eight ``fakeregfile_128x64`` macros of 128
+words by 64 bits, each with one read port and one write port. Its units are listed below in data-flow
+order.
+
+=======================  ==========================================================
+Unit                     Function
+=======================  ==========================================================
+``cre_in``               Sideband and beat registers, framing check, row unpacking
+``cre_slot_table``       Search by {collective, offset}, allocation, counts
+``cre_row_issue``        Row address, bank read, forwarding match
+``cre_lane`` (8)         Upcast, operand select, three-stage FP32 adder
+``cre_fp32_add``         IEEE 754 binary32 addition
+``cre_sram_1r1w`` (8)    Wrapper of one ``fakeregfile_128x64``
+``cre_send``             Send queue, bank read scheduling, packing, output buffer
+``cre_round`` (8)        Rounding from FP32 to the chunk's format
+``cre_regs``             Collective table, control, abort, status, counters
+``cre_ring_node``        Ring frames, hop-count addressing, handshake to the core
+``cre_sync``             Two-flop synchronizer
+``cre_reset_sync``       Reset synchronizer
+``cre_clock_gate``       Wrapper of the kit's integrated clock gate
+=======================  ==========================================================
+
+Ports, stream formats, ring frames and registers are specified in Otter-CRE interface.
+
+
+2 Throughput and data organization
+==================================
+
+2.1 Throughput
+--------------
+
+The NIC reduces 400 Gb/s of BF16 traffic over four slices, so one slice must absorb 100 Gb/s. A BF16 chunk
+holds 32 x 16 = 512 bits. The eight lanes add one row of eight elements per cycle, so the four rows of a
+chunk take 4 cycles, which is 5 ns at 800 MHz. One slice therefore absorbs 512 bits / 5 ns = 102.4 Gb/s,
+2.4% above the need. An FP8 chunk of 256 bits takes the same 4 cycles.
+
+The input beat is 256 bits wide. A BF16 chunk is two beats and an FP8 chunk is one, so at full rate the
+input carries a BF16 beat every 2 cycles or an FP8 beat every 4 cycles.
+
+2.2 Rows, lanes and banks
+-------------------------
+
+A chunk is processed as four rows of eight elements, and lane i adds element 8r + i of row r. A slot holds
+the 32 FP32 partials of one chunk, which are four rows of 256 bits. Row r of slot s is stored in bank
+group r[0] at the 7-bit word address {s[5:0], r[1]}. Macro j (0 to 3) of a group holds lanes 2j (bits
+31:0) and 2j + 1 (bits 63:32) of the row. The placement of the four rows of a slot is shown below.
+
+=====  ==========  ===============
+Row    Bank group  Word address
+=====  ==========  ===============
+0      0           {s[5:0], 1'b0}
+1      1           {s[5:0], 1'b0}
+2      0           {s[5:0], 1'b1}
+3      1           {s[5:0], 1'b1}
+=====  ==========  ===============
+
+The banks hold 2 groups x 4 macros x 128 words = 1,024 words of 64 bits, which is 2,048 partials, two per
+word. Each group holds two rows of each slot, and 64 slots x 2 rows = 128 words fill each macro exactly.
+Consecutive rows of a chunk alternate between the groups, so row issue reads each group every other cycle
+at most and leaves the other group's read port to the send path.
+
+
+3 Row pipeline
+==============
+
+3.1 Acceptance
+--------------
+
+While at least one slot is free, the first beat of a chunk is accepted before its lookup. The free-slot
+flag is a register, and it is correct at each acceptance because first beats are accepted at least 4
+cycles apart and a lookup allocates at most one slot. The beat and its sideband (tuser and tlast) are
+registered at the acceptance edge E0. The slot-table search, the framing check and the slot update run in
+the following cycle, and their result is registered at E1. A miss on this path always finds a free slot.
+
+When no slot is free, ``s_axis_tready`` stays low and the offered first beat's sideband is registered and
+searched without an update. AXI4-Stream holds an offered beat stable, so the result of this search stands.
+If it hits an open slot, the beat is accepted and looked up as on the fast path. Nothing else is accepted
+in between and an abort waits for this beat, so the hit still holds at the lookup. A miss keeps the ready
+low, and the search repeats until a slot is freed. An accepted beat is therefore not held for a slot.
+
+Two beat registers are used alternately, because a beat must be kept until its last row issues. First
+beats are accepted at most once every 4 cycles, and a BF16 second beat at the earliest 2 cycles after its
+first beat. A second beat that comes later delays only its rows. A row issues when its beat is held,
+and no stage of the pipeline stalls.
+
+3.2 Stages
+----------
+
+Edges are counted from the acceptance of the chunk's first beat at E0, and r is the row (0 to 3). The
+stages of one row are listed below.
+
+========  =================  ==========================================================================
+Stage     Edge               Work
+========  =================  ==========================================================================
+IN        E0                 First beat, tuser and tlast registered
+LK        E0 to E1           Lookup, framing check and slot update, result registered at E1
+RA        E2 + r             Row issued: element, format and one-hot operand select registered per
+                             lane, bank read address sampled by the macro
+OP        E3 + r             Operand registers: upcast element, and partial from bank read data, the
+                             A3 register, the WB copy or -0.0
+A1 to A3  E4 + r to E6 + r   Three-stage FP32 adder, sum in the A3 register
+WB        E7 + r             Macro samples the write of the A3 register, WB copy loads the same value
+========  =================  ==========================================================================
+
+3.3 Latency
+-----------
+
+Row 3 of an FP8 chunk is written at E10, which is the specification's limit of 10 cycles from acceptance to
+write-back. The second beat of a BF16 chunk is accepted at E2 at the earliest, and its rows 2 and 3 issue at
+E4 and E5 and are written at E9 and E10. A later second beat delays its rows, and each row is still written
+at most 10 cycles after its beat was accepted. The schedule at full rate is shown below for both formats. It
+repeats every 4 cycles, and rows without a chunk number belong to chunk n.
+
+=====  ==========================================  ==========================================
+Edge   BF16                                        FP8
+=====  ==========================================  ==========================================
+E0     Beat 0 of chunk n accepted                  Beat of chunk n accepted
+E1     Lookup result registered                    Lookup result registered
+E2     Beat 1 accepted, row 0 issued               Row 0 issued
+E3     Row 1 issued                                Row 1 issued
+E4     Beat 0 of chunk n + 1 accepted, row 2       Chunk n + 1 accepted, row 2 issued
+       issued
+E5     Row 3 issued                                Row 3 issued
+E6     Row 0 of chunk n + 1 issued                 Row 0 of chunk n + 1 issued
+E7     Row 0 of chunk n written                    Row 0 of chunk n written
+E10    Row 3 of chunk n written                    Row 3 of chunk n written
+=====  ==========================================  ==========================================
+
+Two assertions in the RTL guard the pipeline. One flags a bank read of a row that is written at the same or
+the next edge (R1), and the other flags a row that takes more than 10 cycles from its beat's acceptance to
+its write-back (R8).
+
+3.4 Forwarding
+--------------
+
+Rows issue in order, one per cycle. Between row r of one chunk and row r of any later chunk, at least three
+other rows issue (rows r + 1 to 3 of the first chunk and rows 0 to r - 1 of the second). Two contributions
+to one row are therefore at least 4 cycles apart, and this distance d is counted between their RA edges.
+
+The earlier row is written at its RA edge + 5, and the later row samples its read address at the earlier
+RA edge + d. At d = 4 the read would come one edge before the write, and at d = 5 at the same edge, so both
+distances take the sum from a register. The source of the earlier sum for each distance is given below.
+
+==================  ============================================  ===============
+Distance d          Earlier sum during the later row's OP cycle   Select
+==================  ============================================  ===============
+4                   A3 register                                   a3
+5                   WB copy register                              wb
+6 or more           Bank, written one edge or more before the     bank0 or bank1
+                    read address is sampled
+First contribution  None, the element is added to -0.0            zero
+==================  ============================================  ===============
+
+The match is made in the issue cycle against the (slot, row) addresses that sit in stages A2 and A3 during
+that cycle, because these rows are in A3 and the WB copy one cycle later, when the operand is selected. The
+result is registered as a one-hot select {zero, wb, a3, bank1, bank0} and copied once per lane, so each
+copy drives 32 operand multiplexer bits rather than 256. A matched row or a first contribution makes no
+bank read. Adding an element to -0.0 returns it unchanged, including +0 and -0.
+
+
+4 Slot table and send path
+==========================
+
+4.1 Lookup
+----------
+
+The lookup key is {collective, offset}. A hit on an open entry adds 1 to the arrived count. A miss
+allocates the lowest free slot, takes the expected count of the collective from the collective table, and
+sets the arrived count to 1. The expected count is held in the slot, so a later ring write of the
+collective table affects only slots allocated after it. The contribution that makes the arrived count equal
+to the expected count is the last. Its entry closes at once and can no longer be found, so a later chunk
+with the same key allocates a new slot. The closed slot waits for the write-back of row 3 of that last
+contribution and then enters the send queue.
+
+A chunk is dropped without any slot change when its format is 3, when its collective has an expected
+count of 0, or when its format differs from that of the open slot it hits. A first beat whose tlast does
+not fit its format is a framing error. The counting and discarding of these beats is specified in
+Otter-CRE interface, Chunk input stream.
+
+4.2 Send
+--------
+
+The send queue holds slot numbers in completion order, which is the order of the row 3 writes of the last
+contributions. The send path reads the four rows of the head slot one per cycle. Each read uses the bank
+group that row issue does not use in that cycle, or either group in a cycle with no row issued. Row issue
+always has priority, so a send never stalls the input. At full input rate row issue alternates between the
+groups, so the send path finds a free group in each cycle and takes 4 cycles per result, which matches
+the input rate.
+
+Each row read is rounded by eight ``cre_round`` units and packed into the output buffer, which holds four
+beats and is credited per beat. A slot is freed after its fourth read. The highest result rate is one BF16
+result of two beats every 4 cycles, which is half the output's beat rate. A send needs room for its beats
+only, so it starts while the previous result drains. A two-beat buffer would make each BF16 send wait for
+both entries, and the send queue would then grow until the table filled and stalled the input.
+
+4.3 Table full and abort
+------------------------
+
+A miss with no free slot holds ``s_axis_tready`` low until a slot is freed. The sender must therefore keep
+at most ``SLOTS`` chunks open, or the input stops until an abort frees slots. An abort of one collective
+stops the acceptance of new first beats, waits until all accepted chunks have had their rows written, frees
+the open slots of that collective and then resumes. Slots that have already closed are sent normally.
+
+
+5 Arithmetic
+============
+
+The model and the RTL agree bit for bit. The conversion to FP32 is exact for all input formats. A BF16
+element becomes the upper half of the FP32 word with a lower half of zero. E4M3 (bias 7, subnormals, no
+infinities, maximum 448, NaN S.1111.111) and E5M2 (bias 15, subnormals, infinities, NaN with exponent 11111
+and a nonzero mantissa) convert finite values and subnormals exactly, and E5M2 infinities become FP32
+infinities. A NaN of either FP8 format becomes the canonical NaN 32'h7FC0_0000.
+
+``cre_fp32_add`` is an IEEE 754 binary32 addition with round to nearest even. Subnormal inputs and results
+are kept without flushing, and an overflow rounds to infinity. Any NaN result is 32'h7FC0_0000, whether
+it comes from a NaN input or from the sum of infinities of opposite sign. An exact zero result is +0 for
+x + (-x) and -0 for (-0) + (-0).
+
+``cre_round`` converts each FP32 sum to the chunk's format with round to nearest even and keeps
+subnormal results and the sign of a zero. The special cases of each format are listed below.
+
+=======  ============================================  ============
+Format   Overflow and infinity                         NaN
+=======  ============================================  ============
+BF16     Rounds to infinity                            16'h7FC0
+E5M2     Rounds to infinity                            8'h7E
+E4M3     Saturates to +448 (8'h7E) or -448 (8'hFE)     8'h7F
+=======  ============================================  ============
+
+For E4M3, any magnitude that rounds above 448 saturates, and so do the FP32 infinities.
+
+
+6 Timing budget
+===============
+
+6.1 Stage budget
+----------------
+
+Each stage is one cycle of ``clk``. The logic and wire of a stage get about 1,000 ps at the slow corner
+(SS, 0.63 V, 100 C), derived below from the kit's slow Liberty for LVT scan flops at a clock slew of
+20 ps and a load of about 4 fF. The cell figures are estimates.
+
+==================================  ========
+Item                                ps
+==================================  ========
+Clock period                        1,250
+Setup uncertainty                   -40
+Clock to output                     -85
+Setup                               -15
+Scan multiplexer in the flop        -20
+OCV, 5% of clock and data paths     -60
+Left for logic and wire             1,030
+==================================  ========
+
+The critical path of each stage is listed below. The macro figures come from a typical-only model of
+``fakeregfile_128x64`` (218 ps from clock to read data, 50 ps setup), so they are estimates.
+
+==========  ===========================================================================================
+Stage       Critical path
+==========  ===========================================================================================
+LK          Compare of 64 keys of 20 bits, hit and lowest-free encode, count update, result register
+RA          Compare with the two addresses in A2 and A3, one-hot select register per lane, bank read
+            address to the macro pins
+OP          Macro read data (218 ps in place of a flop's 85 ps) to the lane, 5:1 one-hot multiplexer and
+            operand register, which leaves about 900 ps. The A3 to operand loop uses the same multiplexer
+A1 to A3    One third of the FP32 addition each
+WB          A3 register to the macro write pins (50 ps setup) and the WB copy
+Send        Macro read data, ``cre_round``, packing, output buffer register
+==========  ===========================================================================================
+
+6.2 Port budgets
+----------------
+
+The receive parser and the transmit scheduler exchange the streams with the block unsynchronized and are
+balanced to the same clock latency, so the insertion delay does not reduce the port budgets. What is left
+inside the block is the period less the outside budget and the 40 ps setup uncertainty. The budgets and
+the rules that meet them are given below.
+
+=================  ===========  ========  ===============================================================
+Port group         Outside      Inside    Rule inside
+=================  ===========  ========  ===============================================================
+Chunk input        560 ps       650 ps    All inputs go straight to registers. The beat registers
+                                          load on the registered ready, so no pin drives an enable
+``s_axis_tready``  560 ps       650 ps    Driven from a register
+Result output      500 ps       710 ps    All outputs come straight from registers
+``m_axis_tready``  500 ps       710 ps    Feeds only the control of the output buffer
+Ring               5.0 ns       4.96 ns   Registered at the pins (``ring_clk``, 10 ns)
+Scan in shift      5.0 ns       4.96 ns   Registered at the pins (10 ns shift clock)
+=================  ===========  ========  ===============================================================
+
+
+7 Clocks, resets and scan
+=========================
+
+7.1 Clocks
+----------
+
+The two clocks of the block are listed below. They are asynchronous to each other.
+
+============  ==========  ========  ======================================================================
+Clock         Frequency   Period    Clocks
+============  ==========  ========  ======================================================================
+``clk``       800 MHz     1.25 ns   All registers except those of ``cre_ring_node``
+``ring_clk``  100 MHz     10 ns     ``cre_ring_node``
+============  ==========  ========  ======================================================================
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` at 1. Only the register handshake and the reset
+synchronizers cross between the domains. One request at a time crosses by a four-phase level handshake.
+Address, data and the write flag are held stable while the request is 1, and response data and status are
+held stable while the acknowledge is 1. Each end of the handshake is held in reset while either domain is
+in reset, through its own reset or a synchronized copy of the other domain's reset.
+
+7.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own
+domain by ``cre_reset_sync`` (two flops, two cycles to assert and two to release) and distributed
+synchronously with one pipeline register per region. No flop has an asynchronous reset, because the kit's
+scan flops have none, so both clocks must run while a reset is asserted. Datapath registers have no reset.
+The distributed reset is part of the enable of every clock gate over registers with a reset, so a gated
+register is cleared like any other. What each reset alone clears is given below. The outcome at the ports
+and registers, including ring accesses in flight and the minimum reset pulse, is given in Otter-CRE
+interface, Resets.
+
+===============  ==========================================================================================
+Reset            Clears
+===============  ==========================================================================================
+``rst_n``        Collective table, CONTROL, counters, slot table, send queue, output buffer control and
+                 pipeline control, and both ends of the handshake
+``ring_rst_n``   Ring node with any frame and pending access it holds, and both ends of the handshake
+===============  ==========================================================================================
+
+7.3 Scan
+--------
+
+Scan is full and is inserted after synthesis. The flops are replaced by scan flops after the floorplan and
+stitched by location after global placement into nine chains, eight in the ``clk`` domain and one in the
+``ring_clk`` domain, so no chain needs a lockup latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in``
+is unread. ``scan_en`` drives all scan enables and the SE pins of all clock gates. The memory wrapper holds
+the macro's read and write enables low while ``scan_en`` is 1, because the shifted address and enable
+registers would otherwise read and write one address at the same edge about once in 512 cycles.
+
+
+8 Clock plan
+============
+
+The clock enters at the middle of the south edge. The tree builder builds the whole core tree from there,
+and the sixteen macro clock pins (``rclk`` and ``wclk`` of eight macros) are then hung on the register tree,
+so that they are balanced with the lane flops. Clock gates cover each lane stage, each slot entry and the
+stream registers, and the tree builder balances their branches. The limits are 350 ps of insertion delay
+and 80 ps of skew at both SS and FF, measured on the routed, extracted database. The insertion and skew
+budgets within those limits are set from the first trial tree.
+
+
+9 Floorplan
+===========
+
+9.1 Arrangement
+---------------
+
+The floorplan follows the data from west to east. Lane-pair tile j holds lanes 2j and 2j + 1 between macro
+j of group 0 and macro j of group 1. The macro of group 0 is mirrored so that its pins face east, and the
+macro of group 1 has its pins facing west, so both face the lanes. The four tiles form a two by two block at
+the centre, with tiles 0 and 1 in its west half and tiles 2 and 3 in its east half. Each macro column is
+then two macros high, and the two middle columns stand back to back. The macro columns are listed below
+from west to east.
+
+=======  ============================  ==============
+Column   Macros                        Pins face
+=======  ============================  ==============
+1        Group 0, macros 0 and 1       East
+2        Group 1, macros 0 and 1       West
+3        Group 0, macros 2 and 3       East
+4        Group 1, macros 2 and 3       West
+=======  ============================  ==============
+
+The stream input registers line the west edge, with the slot table and row issue beside them. The send
+path and the output buffer line the east edge. The ring node, the register file, the reset synchronizers
+and the clock entry sit along the south edge. The macros block M1 to M4, so signals cross them on M6 from
+east to west and on M5 and M7 from north to south.
+
+9.2 Outline
+-----------
+
+A macro is 8.36 um wide and 33.6 um high, so a column of two is 67.2 um high and the four columns take
+33.4 um of width. The eight macros cover 8 x 8.36 x 33.6 = 2,247 um². The 52,000 cells at 0.09 to 0.10 um²
+each give 4,650 to 5,250 um², about 5,000 um². Utilization counts cells and macros against the core area,
+so the core at 54% is (5,000 + 2,247) / 0.54 = 13,420 um², about 116 um square. Over the range of the
+estimate the side is 113 to 118 um. A square outline meets the limit of 1.3:1 with room, and the tile
+block of 67.2 um leaves about 49 um of height for the south and north rows of logic.
+
+The outline is to be fixed at RTL freeze from the trial netlist.
+
+9.3 Pins
+--------
+
+The stream pins are spread over M4 and M6 near the middle of the west and east edges. Each stream edge
+carries 281 pins. At a spacing of four tracks (0.19 um on M4 and 0.26 um on M6) and split between the
+two layers, they take about 36 um of the edge. The ring, reset, clock and scan pins are on the south edge.
+
+
+10 Power and threshold voltages
+===============================
+
+The grid has M1 rails, M5 and M6 straps, and an M8 and M9 mesh. The M9 straps are the block's supply pins.
+The M5 straps cross the M4 supply stripes of each macro. Signals stay on M1 to M7. The static drop must be
+at most 3% of each rail (21 mV of 0.7 V), with each macro at 2.5 mW at full rate, which is 20 mW for the
+eight macros.
+
+Cells are LVT. SLVT cells are used only where a path needs them, and they are at most 32% of all cells,
+which is the NIC's leakage budget.
+
+
+11 Sizing parameter
+===================
+
+``SLOTS`` sets the depth of the slot table and is the parameter that moves the size most. It is 64 as
+planned, and 32 to 64 are allowed. The bank mapping stays the same for any value, and the upper
+addresses stay unused with fewer slots. ``SLOTS`` is readable in CONFIG, and a slot readback above it
+answers with status 2. Each entry holds the 20-bit key, the format, the expected and arrived counts and two
+state bits. The choice is made at the first synthesis from the trial cell count, and the trial count and
+the choice are recorded in the run records.
