@@ -1,0 +1,230 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : outline, macro tiles, rows, taps and pins
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design_name
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width  [expr {sqrt($core_area / $core_aspect_ratio)}]
+set core_height [expr {$core_width * $core_aspect_ratio}]
+set core_width  [expr {round($core_width / $placement_grid_x) * $placement_grid_x}]
+set core_height [expr {round($core_height / $placement_grid_y) * $placement_grid_y}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+if {$aspect > $max_aspect_ratio} {
+  error "core aspect ratio [format %.3f $aspect] exceeds $max_aspect_ratio"
+}
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \
+        $die_width $die_height $core_width $core_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+        $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ==============================================================================
+# Macro tiles
+# ==============================================================================
+
+# Lane-pair tile j holds macro j of group 0, turned so its pins face east,
+# then lanes 2j and 2j+1, then macro j of group 1 with its pins facing west.
+# Tiles 0 and 1 form the west half and tiles 2 and 3 the east half, so the two
+# middle macro columns stand back to back.
+set macros [macro_instances]
+if {[llength $macros] != 8} {
+  error "expected 8 instances of $macro_master, found [llength $macros]"
+}
+
+set tiles {}
+foreach inst $macros {
+  set name [$inst getName]
+  regsub -all {1r1w|128x64} $name {} stripped
+  set numbers [regexp -all -inline {\d+} $stripped]
+  if {[llength $numbers] != 2} {
+    error "cannot read group and index from macro instance $name"
+  }
+  lassign $numbers group index
+  if {$group > 1 || $index > 3 || [dict exists $tiles $group,$index]} {
+    error "macro instance $name gives group $group index $index, which is out of range or taken"
+  }
+  dict set tiles $group,$index $inst
+}
+
+set macro_master_db [[lindex $macros 0] getMaster]
+set macro_width     [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height    [expr {[$macro_master_db getHeight] / double($dbu)}]
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+set block_width  [expr {4 * $macro_width + 2 * $lane_channel_width}]
+set block_height [expr {2 * $macro_height}]
+set block_x [snap [expr {$core_margin + ($core_width - $block_width) / 2}] $placement_grid_x]
+set block_y [snap [expr {$core_margin + ($core_height - $block_height) / 2}] $placement_grid_y]
+
+set side_room [expr {$block_x - $core_margin - $macro_row_halo_x}]
+if {$side_room < $min_row_length} {
+  error [format "rows beside the macro block are %.2f um long, below %.2f um" $side_room $min_row_length]
+}
+
+set column_x(0) $block_x
+set column_x(1) [snap_up [expr {$column_x(0) + $macro_width + $lane_channel_width}] $placement_grid_x]
+set column_x(2) [expr {$column_x(1) + $macro_width}]
+set column_x(3) [snap_up [expr {$column_x(2) + $macro_width + $lane_channel_width}] $placement_grid_x]
+
+foreach index {0 1 2 3} {
+  set half [expr {$index / 2}]
+  set y    [expr {$block_y + ($index % 2) * $macro_height}]
+  place_macro -macro_name [[dict get $tiles 0,$index] getName] \
+    -location [list $column_x([expr {2 * $half}]) $y] -orientation MY -exact
+  place_macro -macro_name [[dict get $tiles 1,$index] getName] \
+    -location [list $column_x([expr {2 * $half + 1}]) $y] -orientation R0 -exact
+}
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  puts [format "macro %-45s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# ==============================================================================
+# Keep-outs
+# ==============================================================================
+
+# Hard blockages over the halo of each macro keep the global placer out of the
+# rows that tapcell cuts there.
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($macro_row_halo_x * $dbu)}] \
+    [expr {[$box yMin] - round($macro_row_halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($macro_row_halo_x * $dbu)}] \
+    [expr {[$box yMax] + round($macro_row_halo_y * $dbu)}]
+}
+
+# ==============================================================================
+# Rows and taps
+# ==============================================================================
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   $macro_row_halo_x \
+  -halo_width_y   $macro_row_halo_y \
+  -row_min_width  $min_row_length
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  lsort -dictionary $names
+}
+
+# Pin shape of the layer's least area, and the track nearest to a position
+proc pin_size {layer_name along} {
+  set layer  [[ord::get_db_tech] findLayer $layer_name]
+  set width  [$layer getWidth]
+  set length [expr {max(2 * $width, 2 * (([$layer getArea] + 2 * $width - 1) / (2 * $width)))}]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set size   [list [expr {$width / double($dbu)}] [expr {$length / double($dbu)}]]
+  expr {$along eq "x" ? [lreverse $size] : $size}
+}
+
+proc nearest_track {layer_name axis position} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set target [expr {round($position * $dbu)}]
+  set best   [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  expr {$best / double($dbu)}
+}
+
+# Stream pins go in bus order over the middle of their edge, alternating
+# between the stream layers.
+proc place_stream_pins {names x low high} {
+  set step   [expr {($high - $low) / [llength $names]}]
+  set layers $::stream_pin_layers
+  set index  0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set size  [pin_size $layer x]
+    set y     [nearest_track $layer y [expr {$low + ($index + 0.5) * $step}]]
+    set edge  [expr {$x == 0 ? [lindex $size 0] / 2 : $x - [lindex $size 0] / 2}]
+    place_pin -pin_name $name -layer $layer -location [list $edge $y] -pin_size $size
+    incr index
+  }
+}
+
+set stream_span [expr {$stream_pin_share * $core_height}]
+set stream_low  [expr {$die_height / 2 - $stream_span / 2}]
+set stream_high [expr {$die_height / 2 + $stream_span / 2}]
+place_stream_pins [ports_matching s_axis_*] 0 $stream_low $stream_high
+place_stream_pins [ports_matching m_axis_*] $die_width $stream_low $stream_high
+
+# Clock entry at the middle of the south edge
+set clock_size [pin_size $clock_pin_layer y]
+place_pin -pin_name clk -layer $clock_pin_layer \
+  -location [list [nearest_track $clock_pin_layer x [expr {$die_width / 2}]] [expr {[lindex $clock_size 1] / 2}]] \
+  -pin_size $clock_size
+
+set south_pins {}
+foreach pattern {ring_* scan_* rst_n} {
+  lappend south_pins {*}[ports_matching $pattern]
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins \
+  -hor_layers $stream_pin_layers \
+  -ver_layers $south_pin_layers \
+  -exclude    top:* \
+  -exclude    left:* \
+  -exclude    right:*
+
+save_stage floorplan

@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : layout settings of otter_cre by flow stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Design and kit
+# ==============================================================================
+
+set design_name        otter_cre
+set flow_threads       4
+set platform_dir       $::env(PLATFORM_DIR)
+set lib_dir            $platform_dir/lib/NLDM
+set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_vts           {L SL R}
+set flop_vts           {L}
+set macro_master       fakeregfile_128x64
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_L
+set rc_script          $platform_dir/setRC.tcl
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+set core_utilization   0.54
+set core_aspect_ratio  1.0
+set max_aspect_ratio   1.3
+set core_margin        2.16
+set placement_grid_x   0.432
+set placement_grid_y   2.16
+set lane_channel_width 21.6
+set macro_row_halo_x   0.54
+set macro_row_halo_y   0.54
+set tap_distance       25
+set min_row_length     14.0
+
+# Stream pins take the middle share of their edge.
+set stream_pin_share   0.8
+set stream_pin_layers  {M4 M6}
+set south_pin_layers   {M5}
+set clock_pin_layer    M5
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           4.32
+set m5_offset          1.50
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           8.64
+set m6_offset          1.504
+set m7_width           0.544
+set m7_spacing         1.6
+set m8_width           1.6
+set m8_spacing         1.6
+set m8_pitch           21.6
+set m8_offset          5.4
+set m9_width           1.6
+set m9_spacing         1.6
+set m9_pitch           21.6
+set m9_offset          5.4
+set macro_m5_width     0.12
+set macro_m5_pitch     2.16
+set macro_m5_offset    0.5
+set macro_grid_halo_y  0.1
+set cut_pitch_m6_m7    {0.34 0.08}
+set cut_pitch_m8_m9    {0.114 0.114}
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set min_signal_layer   M2
+set max_signal_layer   M7
+set place_density      0.70
+set place_seed         1
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_clock_chains  8
+set scan_ring_chains   1
+set scan_max_imbalance 0.10
+set scan_band_height   2.16
+
+# ==============================================================================
+# Timing report
+# ==============================================================================
+
+set report_paths       10
