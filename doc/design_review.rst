@@ -33,7 +33,8 @@ plusarg) or the report that covers it.
        send start only with both entries free, so the table filled and the input fell to one chunk per 5
        to 7 cycles.
      - High
-     - Four-beat output buffer credited per beat, so a send starts while the previous result drains.
+     - Four buffer beats credited per beat, plus the output register. A send starts as soon as its one or
+       two beats fit in the buffer, so it starts while the previous result drains.
      - ``+test=bf16_single``
    * - R3
      - More new chunks than slots, none of them complete (65 at ``SLOTS`` = 64). The next new chunk held
@@ -48,8 +49,9 @@ plusarg) or the report that covers it.
        the core repeated the write after the reset. Other orders lost a write reported as done, or made
        a spurious access after ``ring_rst_n`` alone.
      - High
-     - Four-phase level handshake, with each end held in reset while either domain is in reset, and a
-       minimum reset pulse of 4 ``ring_clk`` cycles.
+     - Four-phase level handshake. The core end is held in reset while either domain is in reset, the
+       ring end answers with status 1 while the core is in reset, and the minimum reset pulse is 4
+       ``ring_clk`` cycles.
      - ``+test=core_reset``, ``+test=ring_reset``
    * - R5
      - A slot is open when ``rst_n`` asserts. Its clock gate opens only to allocate, update or free it, so
@@ -95,14 +97,16 @@ plusarg) or the report that covers it.
        ready can rise, so a chunk is accepted at best every 5 cycles.
      - High
      - Fixed. While a slot is free, the first beat is accepted before its lookup, a second beat register
-       holds the following beat, row r issues at E2 + r, and row 3 is written at E10.
-     - ``+test=workload``, ``+test=bf16_single``
+       holds the following beat, row r issues at E2 + r, and row 3 is written at E10. Same-row distances
+       of 4, 5 and 6 or more all occur.
+     - ``+test=distance``, ``+test=workload``
    * - S2
      - An abort under full traffic. The abort waited for an empty row pipeline, which never empties while
        a chunk arrives every 4 cycles, so the abort did not complete and a full table stayed full.
      - High
-     - Fixed. From the write no new first beat is accepted, the accepted chunks are written, the open
-       slots of the collective are freed, acceptance resumes, and only then is the write answered.
+     - Fixed. From the write no new first beat is accepted, an owed BF16 second beat is still taken, the
+       accepted chunks are written, the open slots of the collective are freed, acceptance resumes, and
+       only then is the write answered.
      - ``+test=full_table``
    * - S3
      - ``rst_n`` asserts between the two beats of a BF16 chunk. After the reset the orphan second beat was

@@ -55,13 +55,13 @@ the clock given for it.
      - in
      - ``clk``, ``ring_clk``
      - South
-     - Scan chain inputs, eight chains in ``clk`` and one in ``ring_clk``
+     - Scan chain inputs, chains 0 to 7 in ``clk`` and chain 8 in ``ring_clk``
    * - ``scan_out``
      - 9
      - out
      - ``clk``, ``ring_clk``
      - South
-     - Scan chain outputs (0 in the RTL, connected by scan insertion)
+     - Scan chain outputs, numbered as ``scan_in`` (0 in the RTL, connected by scan insertion)
    * - ``s_axis_tvalid``
      - 1
      - in
@@ -186,17 +186,24 @@ In an FP8 beat, row r is held in bits [64r+63:64r].
 ------------------
 
 The input follows AXI4-Stream. Once the sender raises ``s_axis_tvalid``, it holds it and the whole
-payload (tdata, tlast and tuser) stable until the beat is accepted. The block may raise
-``s_axis_tready`` before or after ``s_axis_tvalid``, and the sender must not wait for ``s_axis_tready``
-before offering a beat.
+payload (tdata, tlast and tuser) stable until the beat is accepted. The sender must not wait for
+``s_axis_tready`` before offering a beat.
 
-``s_axis_tready`` is 0 while the core is in reset and while CONTROL.enable is 0. With enable at 1 and a free
-slot, the block accepts first beats at most once every 4 cycles and a BF16 second beat at the earliest 2
-cycles after its first beat. Any two beats are accepted at least 2 cycles apart. A sender that offers beats
-back to back therefore gets one chunk every 4 cycles in either format, with no input stall. When no slot is
-free, a first beat is accepted only once it is known to hit an open slot or to be dropped, or once a slot
-has been freed. Clearing CONTROL.enable between the two beats of a BF16 chunk holds the second beat until
-enable is set again.
+``s_axis_tready`` comes from a register. It is held high while no beat is offered and the block can take
+one, and it falls in the cycle after each acceptance. ``s_axis_tready`` is 0 while the core is in reset
+and while CONTROL.enable is 0. Enable at 0 blocks every beat, including an owed BF16 second beat, which is
+held until enable is set again.
+
+With enable at 1 and a free slot, a first beat is accepted at least 4 cycles after the previous first beat,
+and any beat at least 2 cycles after the previous beat, so a BF16 second beat comes 2 cycles after its
+first beat at the earliest. A sender that offers beats back to back therefore gets one chunk every 4
+cycles in either format, with no input stall.
+
+When no slot is free, the offered first beat is searched without an update (a probe). The probe result is
+registered, so ``s_axis_tready`` rises one cycle after the probe. The probe lets the beat in when it hits
+an open slot, when the slot table would drop it, when it has a framing error or when its format is 3, and
+the last three are then dropped or discarded (sections 2.3 and 2.4). A hit is kept until that beat is
+accepted. A probe that misses holds the beat until a slot is freed.
 
 2.3 Lookup and drops
 --------------------
@@ -207,18 +214,28 @@ that moment. The chunk that brings the arrived count to the expected count close
 later chunk with the same key then opens a new slot. The sums follow the order in which the chunks were
 accepted.
 
-A chunk is dropped when its format is 3, when its collective has an expected count of 0, or when its
-format differs from that of the open slot that it hits. All beats of a dropped chunk are accepted and
-discarded, CHUNKS_DROPPED counts the chunk once, and no slot changes. A chunk of format 3 is discarded
-through its beat with tlast at 1.
+A chunk is dropped when its format is 3, when it would open a new slot and its collective has an expected
+count of 0, or when its format differs from that of the open slot that it hits. A hit on an open slot
+continues with the expected count captured at allocation, even after the collective's count has been set
+to 0. All beats of a dropped chunk are accepted and discarded, CHUNKS_DROPPED counts the chunk once, and
+no slot changes. The beats after the first are handled as below.
+
+* A chunk of format 3 counts only in CHUNKS_DROPPED. If its first beat has tlast at 0, the following beats
+  are discarded through the next beat with tlast at 1, with no count in FRAMING_ERRORS.
+* A BF16 first beat that the table drops still takes its second beat, which is discarded. If that beat has
+  tlast at 0, it also counts in FRAMING_ERRORS, and the following beats are discarded through the next
+  beat with tlast at 1.
+* An FP8 first beat with tlast at 0 is not a drop but a framing error (section 2.4), even when the table
+  would drop its chunk, because it is not looked up.
 
 2.4 Framing
 -----------
 
 tlast is checked against the format on the first beat of a chunk. An FP8 first beat with tlast at 0 and a
-BF16 first beat with tlast at 1 are framing errors. Such a beat is counted in FRAMING_ERRORS, is discarded
-and changes no slot. If its tlast was 0, the following beats are accepted and discarded through the next
-beat with tlast at 1, and the beat after that is taken as a first beat.
+BF16 first beat with tlast at 1 are framing errors. Such a beat counts only in FRAMING_ERRORS, is discarded
+and changes no slot. It is not looked up, so it is not counted as a drop. If its tlast was 0, the following
+beats are accepted and discarded through the next beat with tlast at 1, and the beat after that is taken
+as a first beat.
 
 A BF16 second beat with tlast at 0 still completes its chunk with its data, and the chunk counts as a
 contribution. The beat is counted in FRAMING_ERRORS, and the following beats are discarded through the
@@ -281,8 +298,10 @@ status  Meaning
 ======  ==============================================
 0       Done
 1       Core reset, no lasting effect
-2       Unmapped address, no effect, data 0
+2       Unmapped address, no effect
 ======  ==============================================
+
+Every response with a nonzero status carries data 0.
 
 4.2 Addressing and pass-through
 -------------------------------
@@ -293,17 +312,24 @@ hop 0 belongs to the node that receives it. The node takes it off the ring, perf
 core and then sends a response frame with kind 4'h9 or 4'hA, the status, hop 0, the address and the data.
 Responses, and frames of any other kind, pass unchanged.
 
-The node registers each word it passes, with a fixed latency that is the same for all words, so a frame
-leaves as three consecutive words. It passes frames in any state of its core, including while it holds
-its own access and while the core is in reset. The ring carries one outstanding transaction, so the master
-sends no frame while a request is unanswered, and a node's response cannot meet a passing frame.
+The node registers each word it passes, with a latency of 3 ``ring_clk`` cycles for every word, so a
+frame leaves as three consecutive words. It passes frames in any state of its core, including while it
+holds its own access and while the core is in reset. The ring carries one outstanding transaction, so the
+master sends no frame while a request is unanswered, and a node's response cannot meet a passing frame.
+For the same reason a request for a node that still holds an access cannot occur. The node would take such
+a request off the ring and drop it without a response.
 
 4.3 Access timing
 -----------------
 
-An access crosses into the ``clk`` domain by a four-phase handshake, so its response follows the request
-after a few cycles of each clock. A read has no side effect. A write to ABORT is answered only after the
-abort has completed (section 6.3).
+An access crosses into the ``clk`` domain by a four-phase handshake. The header of the response leaves
+``ring_out`` about 10 ``ring_clk`` cycles after the header of the request entered ``ring_in``. A write to
+ABORT is answered only after the abort has completed (section 6.3). A new access can meet a pending abort
+only after a ring reset has discarded the ABORT write, and it then waits in the core until the abort is
+done.
+
+A read has no side effect. A write with status 0 echoes the written data. A write to a read-only register
+is answered with status 0, has no effect and also echoes the data.
 
 
 5 Registers
@@ -326,16 +352,16 @@ Address         Name                Access                Reset         Fields
 0x0006          CHUNKS_DROPPED      Read, write clears    0x0000        [15:0] count
 0x0007          FRAMING_ERRORS      Read, write clears    0x0000        [15:0] count
 0x0010 + c      COLLECTIVE[c]       Read and write        0x0000        [4:0] expected count
-0x0100 + 4s     SLOT_STATE[s]       Read only             See below     [15] open, [14] closed,
+0x0100 + 4s     SLOT_STATE[s]       Read only             0x0000        [15] open, [14] closed,
                                                                         [13:12] format, [3:0] collective
-0x0101 + 4s     SLOT_OFFSET[s]      Read only             See below     [15:0] offset
-0x0102 + 4s     SLOT_COUNT[s]       Read only             See below     [12:8] expected, [4:0] arrived
+0x0101 + 4s     SLOT_OFFSET[s]      Read only             0x0000        [15:0] offset
+0x0102 + 4s     SLOT_COUNT[s]       Read only             0x0000        [12:8] expected, [4:0] arrived
 0x0103 + 4s     (reserved)          Read only             0x0000        Reads 0
 ==============  ==================  ====================  ============  ===================================
 
 Here c is 0 to 15 and s is 0 to ``SLOTS`` - 1. An access to a slot s of ``SLOTS`` or more, or to any other
-address, is answered with status 2 and data 0 and has no effect. After a core reset all slots are free, so
-SLOT_STATE[15:14] reads 0. The other fields of a free slot are not specified.
+address, is answered with status 2 and data 0 and has no effect. A free slot reads 0 in SLOT_STATE,
+SLOT_OFFSET and SLOT_COUNT, and after a core reset all slots are free.
 
 5.2 Fields
 ----------
@@ -348,8 +374,9 @@ Field                  Meaning
 CONFIG.SLOTS           Depth of the slot table
 CONTROL.enable         ``s_axis_tready`` stays 0 while this bit is 0
 ABORT.collective       Writing starts an abort of this collective (section 6.3)
-STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send
-STATUS.table full      No slot is free
+STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send,
+                       registered one cycle after the slot table
+STATUS.table full      Inverse of the registered flag that at least one slot is free
 COLLECTIVE.expected    Contributions per chunk of the collective, 1 to 31, or 0 to drop its chunks
 SLOT_STATE.open        The slot is allocated and still takes contributions
 SLOT_STATE.closed      The last contribution has arrived, and the slot waits for or is in send
@@ -386,42 +413,52 @@ count are given below.
 Counter              Event
 ===================  ========================================================================================
 CHUNKS_ACCEPTED      A first beat that updated the slot table (a hit or an allocation)
-RESULTS_SENT         A result whose last beat was taken by the output
-CHUNKS_DROPPED       A chunk dropped for its format, for an expected count of 0, or for a format mismatch
+RESULTS_SENT         The transfer of a result's last beat on the output, counted one cycle later
+CHUNKS_DROPPED       A first beat dropped by the slot table (format 3, a format mismatch, or an expected
+                     count of 0 where it would open a slot)
 FRAMING_ERRORS       A first beat whose tlast does not fit its format, or a BF16 second beat with tlast at 0
+                     (whether its chunk was added or dropped)
 ===================  ========================================================================================
+
+Each first beat counts in exactly one of CHUNKS_ACCEPTED, CHUNKS_DROPPED and FRAMING_ERRORS. An event in
+the same ``clk`` cycle as a clearing write is counted after the clear and leaves the counter at 1.
 
 6.3 Abort
 ---------
 
 A write of collective c to ABORT frees the slots of c that cannot complete, for example after a
 contributor has failed or after a dropped contribution. From the moment the write reaches the core, no new
-first beat is accepted. The second beat of a BF16 chunk whose first beat was accepted is still taken. Once
-all accepted chunks have had their rows written, all open slots of c are freed. Acceptance then resumes, and
-only then is the write answered. Slots of c that had already closed are sent normally.
+first beat and no beat of a chunk that is being discarded is accepted. An owed BF16 second beat is still
+taken, and so is a held first beat whose probe has already hit. All open slots of c are freed once no beat
+can be accepted, no second beat is owed, and no row is scheduled or in flight. The abort is done in the
+same cycle. Acceptance then resumes, and only then is the write answered. If the sender never sends an
+owed second beat, the abort waits. Slots of c that had already closed are sent normally. A pending abort
+survives a ring reset, because the core keeps the request until the abort is done.
 
 
 7 Resets
 ========
 
-Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain. Both
-clocks must run while a reset is asserted, and each reset must be held for at least 4 ``ring_clk`` cycles.
-Neither port takes a transfer while its domain is in reset. The ring port ignores a word exactly when
-``ring_rst_n`` is low at the edge that samples it, so a frame that starts in the first ``ring_clk`` cycle
-after ``ring_rst_n`` rises is served.
+Both resets are active low and asynchronous at the pins, and each is synchronized in its own domain. No
+register has an asynchronous reset, so both resets must be asserted at power-up, both clocks must run while
+a reset is asserted, and each reset must be held for at least 4 ``ring_clk`` cycles. The core reset clears
+the registers at the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer flops, one distribution
+register and the register itself), and it is released with the same delay. Neither port takes a transfer
+while its domain is in reset. The ring port ignores a word only when ``ring_rst_n`` is low at the edge that
+samples it, so a frame that starts in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is served.
 
-``rst_n`` alone clears the collective table, CONTROL, the counters, all slots and all chunks and results
-in the block. During the reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0. After it, ``s_axis_tready``
-stays 0 until CONTROL.enable is written to 1. A ring access that is in flight in the core ends with a
-response of status 1. An access that arrives while the core is in reset is answered at once with status 1
-and has no effect. The data word of a read response with status 1 has no meaning. The ring node keeps
-passing other frames.
+``rst_n`` alone clears the collective table, CONTROL, the counters, a pending abort, all slots and all
+chunks and results in the block. During the reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and
+``m_axis_tlast`` is reset to 0. A BF16 result of which one beat has been sent is cut off. After the reset,
+``s_axis_tready`` stays 0 until CONTROL.enable is written to 1. A ring access that is in flight in the core
+ends with a response of status 1. An access that arrives while the core is in reset is answered at once
+with status 1 and has no effect. The ring node keeps passing other frames.
 
-``ring_rst_n`` alone resets the ring node and holds both ends of the handshake in reset. The node discards
-any frame it holds and any pending access without a response, ignores ``ring_in_valid`` and drives
+``ring_rst_n`` alone resets the ring node and holds the core end of the handshake in reset. The node
+discards any frame it holds and any pending access without a response, ignores ``ring_in_valid`` and drives
 ``ring_out_valid`` to 0. The master must be reset with the ring or abandon the access. A read that is
-discarded has no effect, and a write that had reached the core may have taken effect. The streams, the slots
-and the registers are not affected.
+discarded has no effect, and a write that had reached the core may have taken effect. A pending abort is
+kept and completes as usual. The streams, the slots and the registers are not affected.
 
 
 8 Concurrent requests
@@ -438,14 +475,14 @@ At every distance the later sum is the earlier sum plus the later element, exact
 model for the same order. At a distance of 4 the earlier sum is taken from the adder's result register, at
 5 from the copy of the write-back, and at 6 or more from the bank. None of the three cases is visible at
 the ports, and all must give the model's sums bit for bit. Two chunks to one key, each accepted as soon as
-allowed, give distance 4 for each row.
+allowed, give distance 4 for each row, and all three distances occur in normal traffic.
 
 8.2 A send and row issue on one bank group
 ------------------------------------------
 
 Row issue always has priority. The send reads each row from the bank group that row issue leaves free in
-that cycle, so a send never delays the input. The output timing of a result depends on the input traffic,
-but its values and its place in the result order do not.
+that cycle, also when the issued row makes no bank read, so a send never delays the input. The output timing
+of a result depends on the input traffic, but its values and its place in the result order do not.
 
 8.3 Two chunks to one new key
 -----------------------------
@@ -471,28 +508,28 @@ change.
 An abort waits until all accepted chunks have had their rows written, so no contribution in the pipeline is
 lost or added to a freed slot. A chunk that was accepted before the abort reached the core is added
 normally, and its slot is freed if it is still open. A first beat that is held on a full table and has
-already been found to hit an open slot is accepted and written before the abort takes effect. Under full
-traffic the input is held while the abort drains and frees, and a chunk of c accepted after that opens a new
-slot. The ring write and the stream are in different clock domains, so a chunk offered close to the write
-may fall on either side and the order is free. For an exact check, the testbench stops the traffic of c
-before the write.
+already been found to hit is accepted and written before the abort takes effect. An owed BF16 second beat is
+accepted during the abort, and the abort waits for it. Under full traffic the input is held while the abort
+drains and frees, and a chunk of c accepted after that opens a new slot. The ring write and the stream are
+in different clock domains, so a chunk offered close to the write may fall on either side and the order is
+free. For an exact check, the testbench stops the traffic of c before the write.
 
 8.6 Full table
 --------------
 
 A new chunk that finds no free slot is held with ``s_axis_tready`` at 0 and is not accepted. A chunk that
-hits an open slot is still accepted, so contributions that close slots can pass once they reach the head
-of the input. The held chunk is accepted after a slot is freed by a send or by an abort, and it then takes
-the lowest free slot.
+hits an open slot is still accepted, and so is a chunk that is to be dropped or discarded, so contributions
+that close slots can pass once they reach the head of the input. The held chunk is accepted after a slot is
+freed by a send or by an abort, and it then takes the lowest free slot.
 
 8.7 Slot readback and counters during traffic
 ---------------------------------------------
 
 A read of a SLOT register or of STATUS returns the state of one cycle during the access. Each register is
-read by a separate access, so SLOT_STATE[s] and SLOT_COUNT[s] can come from different cycles. A counter
-cleared by a write in the cycle of one of its events ends at 0 or at 1, and the order is free. The slot
-number that a chunk allocates depends on the cycle in which other slots are freed and is visible only in the
-readback.
+read by a separate access, so SLOT_STATE[s] and SLOT_COUNT[s] can come from different cycles. STATUS lags
+the slot table by one cycle. A clearing write crosses from ``ring_clk``, so an event close to it may fall
+before or after it, and the counter then reads 0 or 1 (section 6.2). The slot number that a chunk allocates
+depends on the cycle in which other slots are freed and is visible only in the readback.
 
 8.8 Resets in mid-traffic and during a ring access
 --------------------------------------------------
@@ -510,6 +547,9 @@ ends when its pin rises.
    * - Stream traffic
      - All chunks and results in the block are lost. A result half sent is cut off without its tlast.
      - No effect
+   * - Pending abort
+     - Cleared. An ABORT write still in flight is answered with status 1.
+     - Kept. It completes and frees its slots, and its write gets no response.
    * - Ring access in flight
      - Answered with status 1
      - Discarded without a response. A write that had reached the core may have taken effect.

@@ -12,14 +12,14 @@ added into a partial sum held in SRAM. When the last expected contribution to a 
 32 sums are rounded to the chunk's format and sent on a 256-bit AXI4-Stream output. Configuration and
 status are reached over a daisy-chained register ring that runs on its own clock.
 
-The block contains about 52,000 standard cells (estimate) and eight ``fakeregfile_128x64`` macros of 128
+Besides its standard cells (section 11), the block contains eight ``fakeregfile_128x64`` macros of 128
 words by 64 bits, each with one read port and one write port. Its units are listed below in data-flow
 order.
 
 =======================  ==========================================================
 Unit                     Function
 =======================  ==========================================================
-``cre_in``               Sideband and beat registers, framing check, row unpacking
+``cre_in``               Ready, probe, framing check, abort drain, row unpacking
 ``cre_slot_table``       Search by {collective, offset}, allocation, counts
 ``cre_row_issue``        Row address, bank read, forwarding match
 ``cre_lane`` (8)         Upcast, operand select, three-stage FP32 adder
@@ -80,22 +80,33 @@ at most and leaves the other group's read port to the send path.
 3.1 Acceptance
 --------------
 
+``s_axis_tready`` is driven from a register. It is held high while no beat is offered and the block can
+take one, and it falls in the cycle after each acceptance. ``s_axis_tvalid`` reaches the ready register
+through one gate, which lets the ready fall at once, and it is the one stream input that is not registered
+first (section 6.2). Every other input goes straight to a register. The sideband (tuser and tlast) is
+registered in each cycle while CONTROL.enable is 1, and the beat registers load on the registered ready.
+The block therefore sees an acceptance one cycle after its edge.
+
 While at least one slot is free, the first beat of a chunk is accepted before its lookup. The free-slot
 flag is a register, and it is correct at each acceptance because first beats are accepted at least 4
-cycles apart and a lookup allocates at most one slot. The beat and its sideband (tuser and tlast) are
-registered at the acceptance edge E0. The slot-table search, the framing check and the slot update run in
-the following cycle, and their result is registered at E1. A miss on this path always finds a free slot.
+cycles apart and a lookup allocates at most one slot. The beat and its sideband are registered at the
+acceptance edge E0. The slot-table search, the framing check and the slot update run in the following
+cycle, and their result is registered at E1. A miss on this path always finds a free slot.
 
-When no slot is free, ``s_axis_tready`` stays low and the offered first beat's sideband is registered and
-searched without an update. AXI4-Stream holds an offered beat stable, so the result of this search stands.
-If it hits an open slot, the beat is accepted and looked up as on the fast path. Nothing else is accepted
-in between and an abort waits for this beat, so the hit still holds at the lookup. A miss keeps the ready
-low, and the search repeats until a slot is freed. An accepted beat is therefore not held for a slot.
+When no slot is free, the registered sideband of the offered first beat is searched without an update.
+This search is the probe. Its result is registered, so ``s_axis_tready`` rises one cycle after the probe
+and the beat is accepted at the next edge. The probe lets the beat in when it hits an open slot, and also
+when the beat needs no slot because the table would drop it, because it has a framing error or because
+its format is 3. Such a beat is accepted and then dropped or discarded (section 4.1). The hit is kept until
+that beat is accepted. AXI4-Stream holds an offered beat stable, nothing else is accepted in between and
+an abort waits for the beat, so the hit still holds at the lookup. A probe that misses keeps the ready low
+and is repeated until a slot is freed. An accepted beat is therefore not held for a slot.
 
-Two beat registers are used alternately, because a beat must be kept until its last row issues. First
-beats are accepted at most once every 4 cycles, and a BF16 second beat at the earliest 2 cycles after its
-first beat. A second beat that comes later delays only its rows. A row issues when its beat is held,
-and no stage of the pipeline stalls.
+Two beat registers are used alternately, because a beat must be kept until its last row issues. A first
+beat is accepted at least 4 cycles after the previous first beat, and any beat at least 2 cycles after
+the previous beat, so a BF16 second beat comes 2 cycles after its first beat at the earliest. Row k of a
+beat accepted at edge T issues at T + 2 + k. A second beat that comes later delays only its rows. A row
+issues when its beat is held, and no stage of the pipeline stalls.
 
 3.2 Stages
 ----------
@@ -147,9 +158,10 @@ its write-back (R8).
 3.4 Forwarding
 --------------
 
-Rows issue in order, one per cycle. Between row r of one chunk and row r of any later chunk, at least three
-other rows issue (rows r + 1 to 3 of the first chunk and rows 0 to r - 1 of the second). Two contributions
-to one row are therefore at least 4 cycles apart, and this distance d is counted between their RA edges.
+The acceptance pacing of section 3.1 puts two contributions to one row at least 4 cycles apart, and this
+distance d is counted between their RA edges. Distances of 4, 5, 6 and more all occur in normal traffic.
+Two chunks to one key that are accepted as early as allowed give 4 for each row, and any pause of the
+sender gives a larger distance.
 
 The earlier row is written at its RA edge + 5, and the later row samples its read address at the earlier
 RA edge + d. At d = 4 the read would come one edge before the write, and at d = 5 at the same edge, so both
@@ -186,34 +198,46 @@ to the expected count is the last. Its entry closes at once and can no longer be
 with the same key allocates a new slot. The closed slot waits for the write-back of row 3 of that last
 contribution and then enters the send queue.
 
-A chunk is dropped without any slot change when its format is 3, when its collective has an expected
-count of 0, or when its format differs from that of the open slot it hits. A first beat whose tlast does
-not fit its format is a framing error. The counting and discarding of these beats is specified in
-Otter-CRE interface, Chunk input stream.
+A chunk is dropped without any slot change when its format is 3, when it misses and its collective has an
+expected count of 0, or when its format differs from that of the open slot it hits. An expected count of 0
+therefore drops a chunk only when it would allocate a new slot. A hit on an open slot continues with the
+count captured at allocation. The rows of a dropped chunk are not issued. A first beat whose tlast does not
+fit its format is a framing error and is not looked up. The counting and discarding of these beats is
+specified in Otter-CRE interface, Chunk input stream.
 
 4.2 Send
 --------
 
 The send queue holds slot numbers in completion order, which is the order of the row 3 writes of the last
-contributions. The send path reads the four rows of the head slot one per cycle. Each read uses the bank
-group that row issue does not use in that cycle, or either group in a cycle with no row issued. Row issue
-always has priority, so a send never stalls the input. At full input rate row issue alternates between the
-groups, so the send path finds a free group in each cycle and takes 4 cycles per result, which matches
-the input rate.
+contributions. The send path reads the four rows of the head slot, one per cycle and lowest readable row
+first. Each read uses the bank group that row issue does not use in that cycle, or either group in a cycle
+with no row issued. An issued row claims its group even when it makes no bank read (a forwarded row or a
+first contribution). Row issue always has priority, so a send never stalls the input. At full input rate
+row issue alternates between the groups, so the send path finds a free group in each cycle and takes 4
+cycles per result, which matches the input rate.
 
-Each row read is rounded by eight ``cre_round`` units and packed into the output buffer, which holds four
-beats and is credited per beat. A slot is freed after its fourth read. The highest result rate is one BF16
-result of two beats every 4 cycles, which is half the output's beat rate. A send needs room for its beats
-only, so it starts while the previous result drains. A two-beat buffer would make each BF16 send wait for
-both entries, and the send queue would then grow until the table filled and stalled the input.
+Each row read is rounded by eight ``cre_round`` units and packed into the output buffer. The buffer holds
+four beats, and the output register at the port holds one more. A send starts only when the one or two
+beats of its result fit in the four buffer beats, and it takes their credit at the start. A slot is freed
+after its fourth read. The highest result rate is one BF16 result of two beats every 4 cycles, which is
+half the output's beat rate. A send needs room for its own beats only, so it starts while the previous
+result drains. A two-beat buffer would make each BF16 send wait for both entries, and the send queue would
+then grow until the table filled and stalled the input.
 
 4.3 Table full and abort
 ------------------------
 
 A miss with no free slot holds ``s_axis_tready`` low until a slot is freed. The sender must therefore keep
-at most ``SLOTS`` chunks open, or the input stops until an abort frees slots. An abort of one collective
-stops the acceptance of new first beats, waits until all accepted chunks have had their rows written, frees
-the open slots of that collective and then resumes. Slots that have already closed are sent normally.
+at most ``SLOTS`` chunks open, or the input stops until an abort frees slots.
+
+An abort of one collective is requested by a ring write. While it is pending, no new first beat and no beat
+of a chunk being discarded is accepted, and no probe runs. An owed BF16 second beat is still accepted, and
+so is a first beat whose probe hit was registered before the abort. The open slots of the collective are
+freed, and the abort is reported done in the same cycle, once no beat can be accepted at the next edge, no
+second beat is owed, no probe hit is held, and no row is scheduled or in flight. If the sender never sends
+an owed second beat, the abort waits. Acceptance then resumes. Slots that have already closed are sent
+normally. A pending abort survives a ring reset, because the register file keeps the request until the
+abort is done.
 
 
 5 Arithmetic
@@ -287,17 +311,21 @@ Send        Macro read data, ``cre_round``, packing, output buffer register
 
 The receive parser and the transmit scheduler exchange the streams with the block unsynchronized and are
 balanced to the same clock latency, so the insertion delay does not reduce the port budgets. What is left
-inside the block is the period less the outside budget and the 40 ps setup uncertainty. The budgets and
-the rules that meet them are given below.
+inside the block is the period less the outside budget and the 40 ps setup uncertainty. ``s_axis_tvalid``
+is the one input that is not registered first. It reaches the ready register through one gate, so that the
+ready falls in the cycle after an acceptance, and the 650 ps inside hold that gate and the flop's setup.
+The budgets and the rules that meet them are given below.
 
 =================  ===========  ========  ===============================================================
 Port group         Outside      Inside    Rule inside
 =================  ===========  ========  ===============================================================
-Chunk input        560 ps       650 ps    All inputs go straight to registers. The beat registers
-                                          load on the registered ready, so no pin drives an enable
+Chunk input        560 ps       650 ps    tdata, tuser and tlast go straight to registers. The beat
+                                          registers load on the registered ready, so no pin drives an
+                                          enable
+``s_axis_tvalid``  560 ps       650 ps    Its own register, and one gate to the ready register
 ``s_axis_tready``  560 ps       650 ps    Driven from a register
 Result output      500 ps       710 ps    All outputs come straight from registers
-``m_axis_tready``  500 ps       710 ps    Feeds only the control of the output buffer
+``m_axis_tready``  500 ps       710 ps    Feeds only the control of the output buffer and register
 Ring               5.0 ns       4.96 ns   Registered at the pins (``ring_clk``, 10 ns)
 Scan in shift      5.0 ns       4.96 ns   Registered at the pins (10 ns shift clock)
 =================  ===========  ========  ===============================================================
@@ -321,38 +349,44 @@ Clock         Frequency   Period    Clocks
 In scan shift both clocks run at 100 MHz with ``scan_en`` at 1. Only the register handshake and the reset
 synchronizers cross between the domains. One request at a time crosses by a four-phase level handshake.
 Address, data and the write flag are held stable while the request is 1, and response data and status are
-held stable while the acknowledge is 1. Each end of the handshake is held in reset while either domain is
-in reset, through its own reset or a synchronized copy of the other domain's reset.
+held stable while the acknowledge is 1. The core end of the handshake is held in reset while either reset is
+asserted, through its own reset or a synchronized copy of ``ring_rst_n``. The ring end is reset by
+``ring_rst_n``. While a synchronized copy of the core reset is low, the ring end raises no request and
+answers its access with status 1.
 
 7.2 Resets
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own
-domain by ``cre_reset_sync`` (two flops, two cycles to assert and two to release) and distributed
-synchronously with one pipeline register per region. No flop has an asynchronous reset, because the kit's
-scan flops have none, so both clocks must run while a reset is asserted. Datapath registers have no reset.
-The distributed reset is part of the enable of every clock gate over registers with a reset, so a gated
-register is cleared like any other. What each reset alone clears is given below. The outcome at the ports
-and registers, including ring accesses in flight and the minimum reset pulse, is given in Otter-CRE
-interface, Resets.
+domain by ``cre_reset_sync`` (two flops, two cycles to assert and two to release). The core reset is then
+distributed synchronously through one register per region, for the input, the slot table, row issue, the
+send path and the register file. The ring domain's only reset synchronizer is the one inside
+``cre_ring_node``, and its output resets the node directly. No flop has an asynchronous reset, because the
+kit's scan flops have none, so both clocks must run while a reset is asserted and both resets must be
+asserted at power-up. Datapath registers have no reset. The distributed reset is part of the enable of
+every clock gate over registers with a reset, so a gated register is cleared like any other. What each
+reset alone clears is given below. The outcome at the ports and registers, including ring accesses in
+flight and the minimum reset pulse, is given in Otter-CRE interface, Resets.
 
 ===============  ==========================================================================================
 Reset            Clears
 ===============  ==========================================================================================
-``rst_n``        Collective table, CONTROL, counters, slot table, send queue, output buffer control and
-                 pipeline control, and both ends of the handshake
-``ring_rst_n``   Ring node with any frame and pending access it holds, and both ends of the handshake
+``rst_n``        Collective table, CONTROL, counters, pending abort, slot table, send queue, output buffer
+                 and output register control, pipeline control, and the core end of the handshake
+``ring_rst_n``   Ring node with any frame and access it holds, and the core end of the handshake (a
+                 pending abort is kept)
 ===============  ==========================================================================================
 
 7.3 Scan
 --------
 
 Scan is full and is inserted after synthesis. The flops are replaced by scan flops after the floorplan and
-stitched by location after global placement into nine chains, eight in the ``clk`` domain and one in the
-``ring_clk`` domain, so no chain needs a lockup latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in``
-is unread. ``scan_en`` drives all scan enables and the SE pins of all clock gates. The memory wrapper holds
-the macro's read and write enables low while ``scan_en`` is 1, because the shifted address and enable
-registers would otherwise read and write one address at the same edge about once in 512 cycles.
+stitched by location after global placement into nine chains. Chains 0 to 7 are in the ``clk`` domain, from
+``scan_in[k]`` to ``scan_out[k]``, and chain 8 is in the ``ring_clk`` domain, so no chain needs a lockup
+latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread. ``scan_en`` drives all scan enables
+and the SE pins of all clock gates. The memory wrapper holds the macro's read and write enables low while
+``scan_en`` is 1, because the shifted address and enable registers would otherwise read and write one
+address at the same edge about once in 512 cycles.
 
 
 8 Clock plan
@@ -397,13 +431,14 @@ east to west and on M5 and M7 from north to south.
 -----------
 
 A macro is 8.36 um wide and 33.6 um high, so a column of two is 67.2 um high and the four columns take
-33.4 um of width. The eight macros cover 8 x 8.36 x 33.6 = 2,247 um². The 52,000 cells at 0.09 to 0.10 um²
-each give 4,650 to 5,250 um², about 5,000 um². Utilization counts cells and macros against the core area,
-so the core at 54% is (5,000 + 2,247) / 0.54 = 13,420 um², about 116 um square. Over the range of the
-estimate the side is 113 to 118 um. A square outline meets the limit of 1.3:1 with room, and the tile
-block of 67.2 um leaves about 49 um of height for the south and north rows of logic.
+33.4 um of width. The eight macros cover 8 x 8.36 x 33.6 = 2,247 um². The estimated 52,000 cells at 0.09 to
+0.10 um² each give 4,650 to 5,250 um², about 5,000 um². Utilization counts cells and macros against the core
+area, so the core at 54% is (5,000 + 2,247) / 0.54 = 13,420 um², about 116 um square. Over the range of the
+estimate the side is 113 to 118 um. A square outline meets the limit of 1.3:1 with room, and the tile block
+of 67.2 um leaves about 49 um of height for the south and north rows of logic.
 
-The outline is to be fixed at RTL freeze from the trial netlist.
+The floorplan stage applies the same rule to the cell and macro area of the netlist, so the outline
+follows the synthesized design rather than the estimate (section 11).
 
 9.3 Pins
 --------
@@ -428,9 +463,12 @@ which is the NIC's leakage budget.
 11 Sizing parameter
 ===================
 
-``SLOTS`` sets the depth of the slot table and is the parameter that moves the size most. It is 64 as
-planned, and 32 to 64 are allowed. The bank mapping stays the same for any value, and the upper
-addresses stay unused with fewer slots. ``SLOTS`` is readable in CONFIG, and a slot readback above it
-answers with status 2. Each entry holds the 20-bit key, the format, the expected and arrived counts and two
-state bits. The choice is made at the first synthesis from the trial cell count, and the trial count and
-the choice are recorded in the run records.
+``SLOTS`` sets the depth of the slot table and is the parameter that moves the size most. Values of 32
+to 64 are allowed. The bank mapping stays the same for any value, and the upper addresses stay unused
+with fewer slots. ``SLOTS`` is readable in CONFIG, and a slot readback above it answers with status 2.
+Each entry holds the 20-bit key, the format, the expected and arrived counts and two state bits.
+
+The trial synthesis with ``SLOTS`` = 64, the largest value allowed, gives about 28,000 standard cells,
+well below the estimate of 52,000 on which the floorplan of section 9.2 was first sized. ``SLOTS``
+therefore stays at 64, and the function is neither padded nor cut to meet the estimate. The cell count is
+taken from the trial synthesis and recorded in the run records.
