@@ -42,7 +42,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=deep"
     ]
   },
   "spec": "doc/spec.rst",

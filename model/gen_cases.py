@@ -663,7 +663,56 @@ def reset_cases():
     return cases
 
 
-BUILDERS = [workload, random_case, bf16_single, distance, full_table, backpressure, framing, reset_cases]
+def noticed_contributions(rng, data_format, count):
+    """Contributions in which losing any one changes some element."""
+    while True:
+        contributions = [[moderate(rng, data_format, spread=2) for _ in range(model.ELEMENTS)]
+                         for _ in range(count)]
+        columns = [[elements[position] for elements in contributions] for position in range(model.ELEMENTS)]
+        correct = [column_result(column, data_format) for column in columns]
+        if all(any(column_result(column[:index] + column[index + 1:], data_format) != correct[position]
+                   for position, column in enumerate(columns))
+               for index in range(count)):
+            return contributions
+
+
+def deep():
+    rng = random.Random(9009)
+
+    # Sixteen different counts, so that a count taken from another collective shows
+    counts = list(range(1, 17))
+    rng.shuffle(counts)
+    formats = [(FORMAT_E4M3, FORMAT_E5M2, FORMAT_BF16)[collective % 3] for collective in range(model.COLLECTIVES)]
+    case = Case("deep", counts)
+
+    # Every collective uses the same offsets, which differ from the base in one bit
+    base = 0x6B35
+    offsets = [base] + [base ^ (1 << bit) for bit in range(16)]
+    keys = [(formats[collective], offset, collective,
+             noticed_contributions(rng, formats[collective], counts[collective]))
+            for collective in range(model.COLLECTIVES) for offset in offsets]
+    rng.shuffle(keys)
+
+    # Up to 63 keys open, so that every slot number takes hits and closes
+    window = 63
+    active = []
+    filling = True
+    while keys or active:
+        filling = filling and len(active) < window
+        if keys and len(active) < window and (filling or rng.random() < 0.6):
+            key = keys.pop(0)
+            active.append(key)
+        else:
+            key = rng.choice(active)
+        data_format, offset, collective, contributions = key
+        gaps = (rng.choice([0, 0, 0, 0, 0, 0, 1, 4, 4, 5, 8]), rng.choice([0, 0, 0, 0, 1, 2]))
+        case.chunk(data_format, offset, collective, contributions.pop(0), gaps)
+        if not contributions:
+            active.remove(key)
+    return [case]
+
+
+BUILDERS = [workload, random_case, bf16_single, distance, full_table, backpressure, framing, reset_cases, deep]
 
 
 # =============================================================================

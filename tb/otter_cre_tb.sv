@@ -16,6 +16,7 @@ module otter_cre_tb;
   localparam int  RING_TIMEOUT  = 400;
   localparam int  DRAIN_IDLE    = 4000;
   localparam int  HOLD_CYCLES   = 64;
+  localparam int  HOLD_LIMIT    = 4000;
   localparam real RING_HALF     = 5.0;
   localparam real RING_PHASE    = 3.3;
 
@@ -621,9 +622,12 @@ module otter_cre_tb;
   int     driver_accepted = 0;
 
   // Beats 0..driver_count-1 of in_beats, each after its gap of idle cycles
-  // counted from the previous acceptance, each held until taken.
+  // counted from the previous acceptance, each held until taken. A beat held
+  // for HOLD_LIMIT cycles with the input enabled ends the run, so that a lost
+  // slot fails fast.
   always begin : stream_driver
     int gap;
+    int held;
     bit taken;
     wait (driver_active);
     @(posedge clk);
@@ -646,6 +650,7 @@ module otter_cre_tb;
       s_axis_tdata  = in_beats[index][255:0];
       driver_index  = index;
       driver_wait   = 0;
+      held          = 0;
       taken         = 1'b0;
       while (!taken && !driver_stop) begin
         @(posedge clk);
@@ -653,6 +658,11 @@ module otter_cre_tb;
         #(drive_skew);
         if (!taken)
           driver_wait++;
+        held = enable_maybe ? held + 1 : 0;
+        if (held == HOLD_LIMIT) begin
+          fail($sformatf("input beat %0d held for %0d cycles", index, HOLD_LIMIT));
+          finish_request = 1'b1;
+        end
       end
       if (taken)
         driver_accepted++;
@@ -1129,6 +1139,75 @@ module otter_cre_tb;
     check_counters(1'b0);
   endtask
 
+  // Slot readback against the own scoreboard, with the input paused. A slot
+  // may still read closed while the owed second beat of its last BF16
+  // contribution is held, so closed slots only count in STATUS.
+  task automatic check_open_slots();
+    logic [15:0] state;
+    logic [15:0] offset;
+    logic [15:0] counts;
+    int          entry;
+    int          open;
+    int          used;
+    open = 0;
+    used = 0;
+    for (int s = 0; s < slots; s++) begin
+      ring_read(ADDR_SLOT + 16'(4 * s), state);
+      if (state[15:14] == 2'b00)
+        continue;
+      used++;
+      if (state[15:14] != 2'b10) begin
+        if (state[15:14] != 2'b01)
+          fail($sformatf("SLOT_STATE[%0d] reads %04h, open and closed at once", s, state));
+        continue;
+      end
+      ring_read(ADDR_SLOT + 16'(4 * s + 1), offset);
+      ring_read(ADDR_SLOT + 16'(4 * s + 2), counts);
+      open++;
+      entry = -1;
+      for (int e = 0; e < MODEL_ENTRIES; e++)
+        if (entry_open[e] && entry_key[e] == {offset, state[3:0]})
+          entry = e;
+      if (entry < 0)
+        fail($sformatf("slot %0d holds collective %0d offset %04h, which the own scoreboard has not open", s,
+                       state[3:0], offset));
+      else if (state[13:12] != entry_format[entry] || counts[12:8] != entry_expected[entry]
+               || counts[4:0] != entry_arrived[entry])
+        fail($sformatf("slot %0d reads state %04h count %04h, own scoreboard format %0d expected %0d arrived %0d",
+                       s, state, counts, entry_format[entry], entry_expected[entry], entry_arrived[entry]));
+    end
+    if (open != model_open_count())
+      fail($sformatf("%0d slots read open, own scoreboard has %0d", open, model_open_count()));
+    note($sformatf("%0d open and %0d closed slots read back", open, used - open));
+    ring_expect_value(ADDR_STATUS, 16'h017F, 16'(used) | ((used == slots) ? 16'h0100 : 16'h0000),
+                      "STATUS with the input paused");
+  endtask
+
+  // Deep table: random output stalls with a readback pause, then long stalls
+  task automatic test_deep();
+    load_case("deep");
+    configure_case();
+    set_enable(1'b1);
+    ready_mode = READY_RANDOM;
+    fork
+      drive_stream(in_count, 1'b1);
+      begin
+        @(posedge clk);
+        while (driver_active && driver_accepted < in_count / 4)
+          @(posedge clk);
+        set_enable(1'b0);
+        repeat (200) @(posedge clk);
+        check_open_slots();
+        set_enable(1'b1);
+        while (driver_active && driver_accepted < in_count / 2)
+          @(posedge clk);
+        ready_mode = READY_STRETCH;
+      end
+    join
+    wait_drain();
+    check_counters(1'b1);
+  endtask
+
   // rst_n alone: mid-traffic during a read, during a write, and access in reset
   task automatic test_core_reset();
     logic        got;
@@ -1481,6 +1560,8 @@ module otter_cre_tb;
       run_case("distance", READY_ALWAYS, 1'b0);
     else if (test_name == "backpressure")
       run_case("backpressure", READY_STRETCH, 1'b0);
+    else if (test_name == "deep")
+      test_deep();
     else if (test_name == "framing")
       run_case("framing", READY_ALWAYS, 1'b0);
     else if (test_name == "full_table")
