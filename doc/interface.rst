@@ -191,7 +191,8 @@ payload (tdata, tlast and tuser) stable until the beat is accepted. The sender m
 
 ``s_axis_tready`` comes from a register. It is held high while no beat is offered and the block can take
 one, and it falls in the cycle after each acceptance. ``s_axis_tready`` is 0 while the core is in reset
-and while CONTROL.enable is 0. Enable at 0 blocks every beat, including an owed BF16 second beat, which is
+and from the cycle after CONTROL.enable is cleared. A beat can still be accepted in the cycle in which enable
+falls, and it is handled like any other. Enable at 0 blocks every beat, including an owed BF16 second beat, which is
 held until enable is set again.
 
 With enable at 1 and a free slot, a first beat is accepted at least 4 cycles after the previous first beat,
@@ -372,7 +373,7 @@ The meaning of each field is given below.
 Field                  Meaning
 =====================  =====================================================================================
 CONFIG.SLOTS           Depth of the slot table
-CONTROL.enable         ``s_axis_tready`` stays 0 while this bit is 0
+CONTROL.enable         ``s_axis_tready`` is 0 from the cycle after this bit is cleared
 ABORT.collective       Writing starts an abort of this collective (section 6.3)
 STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send,
                        registered one cycle after the slot table

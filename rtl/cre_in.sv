@@ -53,9 +53,11 @@ module cre_in (
     offer_q <= s_axis_tvalid;
   end
 
+  // The sideband must also load in the one cycle in which ready is still high after
+  // enable has fallen, or a beat accepted then keeps the previous tuser and tlast.
   cre_clock_gate u_sideband_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (enable | ready_q),
     .scan_en   (scan_en),
     .gated_clk (sideband_clk)
   );
