@@ -17,6 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # High-fanout nets such as scan_en get their buffer trees here, so that the
 # placed timing does not rest on unbuffered slews.
+# Every port that switches gets its own buffer, the scan outputs and both reset
+# inputs included, which reach a flop directly in the netlist.
+buffer_ports -inputs -outputs -max_utilization 0
 estimate_parasitics -placement
 repair_design
 

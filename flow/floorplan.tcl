@@ -101,10 +101,15 @@ if {$side_room < $min_row_length} {
   error [format "rows beside the macro block are %.2f um long, below %.2f um" $side_room $min_row_length]
 }
 
-set column_x(0) $block_x
-set column_x(1) [snap_up [expr {$column_x(0) + $macro_width + $lane_channel_width}] $placement_grid_x]
-set column_x(2) [expr {$column_x(1) + $macro_width}]
-set column_x(3) [snap_up [expr {$column_x(2) + $macro_width + $lane_channel_width}] $placement_grid_x]
+# Mirrored columns 0 and 2 start on a track step, unmirrored columns 1 and 3 at
+# the step plus the pin offset (see settings.tcl).
+set column_x(0) [snap $block_x $macro_track_step]
+set column_x(1) [expr {[snap_up [expr {$column_x(0) + $macro_width + $lane_channel_width}] $macro_track_step] + $macro_r0_offset}]
+set column_x(2) [expr {$column_x(1) + $macro_width + $macro_back_gap}]
+set column_x(3) [expr {[snap_up [expr {$column_x(2) + $macro_width + $lane_channel_width}] $macro_track_step] + $macro_r0_offset}]
+foreach column {0 1 2 3} {
+  set column_x($column) [expr {round($column_x($column) * $dbu) / double($dbu)}]
+}
 
 foreach index {0 1 2 3} {
   set half [expr {$index / 2}]

@@ -31,6 +31,14 @@ set placement_grid_y   2.16
 set lane_channel_width 21.6
 set macro_row_halo_x   0.54
 set macro_row_halo_y   0.54
+
+# The macro's M4 pins sit on the router's M4 tracks only when an unmirrored macro
+# starts 0.128 um past a 0.144 um step and a mirrored one on the step; off it, the
+# pin accesses fail detailed routing. Back-to-back macros keep 0.152 um between
+# their obstructions, since 0.008 um broke the obstruction spacing.
+set macro_track_step   0.144
+set macro_r0_offset    0.128
+set macro_back_gap     0.152
 set tap_distance       25
 set min_row_length     14.0
 

@@ -265,7 +265,8 @@ def check_macros(design, lef, settings, core, report):
                                   f"{2 * height:.1f} um high")
 
     gap = boxes[(0, 2)][0] - boxes[(1, 0)][2]
-    report.check(abs(gap) < 1e-3, f"middle columns back to back (gap {gap:.3f} um)")
+    wanted = settings["macro_back_gap"]
+    report.check(abs(gap - wanted) < 1e-3, f"middle columns back to back (gap {gap:.3f} um, set {wanted:.3f} um)")
 
     block = (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
              max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values()))
