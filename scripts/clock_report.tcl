@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl : core clock insertion delay and skew at one corner
+# ------------------------------------------------------------------------------
+
+# The specification's limits, in ps
+set max_insertion 350.0
+set max_skew      80.0
+
+set clock_name clk
+set vts        {L SL R}
+set macro      fakeregfile_128x64
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+
+foreach name {CLOCK_CORNER PLATFORM_DIR CLOCK_DEF CLOCK_SPEF CLOCK_SDC CLOCK_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "clock report: $name is not set"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {SS FF}} {
+  error "clock report: CLOCK_CORNER is $corner, not SS or FF"
+}
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $vts {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/$macro.lef
+
+# Liberty of the corner, the same releases as at SS
+set libs {}
+foreach vt $vts {
+  set vt_name [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    foreach slow [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt_name}_SS_nldm_*.lib*] {
+      lappend libs [string map [list _SS_ _${corner}_] $slow]
+    }
+  }
+}
+lappend libs $lib_dir/$macro.lib
+
+foreach file [concat $lefs $libs $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
+  if {![file readable $file]} {
+    error "clock report: cannot read $file"
+  }
+}
+
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(CLOCK_SPEF)
+
+# ==============================================================================
+# Insertion delay
+# ==============================================================================
+
+# A sink's insertion delay is the rising clock's arrival at its pin, midway
+# between the early and the late arrival, as sign-off measures it.
+proc insertion {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+proc clocked_by {pin clock_name} {
+  expr {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]}
+}
+
+# The macros' Liberty makes them registers too, so they are taken apart.
+set registers {}
+foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro} continue
+  dict set registers [get_full_name $pin] [insertion $pin]
+}
+
+set macros {}
+foreach cell [get_cells -filter "ref_name == $macro"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock] && [clocked_by $pin $clock_name]} {
+      dict set macros [get_full_name $pin] [insertion $pin]
+    }
+  }
+}
+
+if {![dict size $registers]} {
+  error "clock report: no register is clocked by $clock_name"
+}
+if {[dict size $macros] != 16} {
+  error "clock report: [dict size $macros] macro clock pins are clocked by $clock_name, not 16"
+}
+
+proc summary {values} {
+  set count [llength $values]
+  set mean  [expr {[tcl::mathop::+ {*}$values] / $count}]
+  list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set all_sinks [concat [dict values $registers] [dict values $macros]]
+lassign [summary $all_sinks] count mean lowest highest
+set skew [expr {$highest - $lowest}]
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "Core clock $clock_name at $corner, from [file tail $::env(CLOCK_DEF)] and [file tail $::env(CLOCK_SPEF)]"
+puts $report "Insertion delay in ps, midway between early and late arrival"
+puts $report ""
+puts $report [format "%-10s %7s %8s %8s %8s" sinks count mean min max]
+foreach {label values} [list registers [dict values $registers] macros [dict values $macros] all $all_sinks] {
+  puts $report [format "%-10s %7d %8.1f %8.1f %8.1f" $label {*}[summary $values]]
+}
+puts $report ""
+puts $report [format "%-24s %8.1f  limit %6.1f" "largest insertion delay" $highest $max_insertion]
+puts $report [format "%-24s %8.1f  limit %6.1f" "skew" $skew $max_skew]
+puts $report ""
+puts $report "Macro clock pins"
+foreach name [lsort -dictionary [dict keys $macros]] {
+  puts $report [format "  %-60s %8.1f" $name [dict get $macros $name]]
+}
+close $report
+
+puts [format "clock %s: insertion mean %.1f min %.1f max %.1f ps, skew %.1f ps" $corner $mean $lowest $highest $skew]
+
+if {$highest > $max_insertion || $skew > $max_skew} {
+  error [format "clock report: at %s the insertion delay reaches %.1f ps and the skew %.1f ps, against %.0f and %.0f" \
+           $corner $highest $skew $max_insertion $max_skew]
+}
