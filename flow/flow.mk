@@ -77,7 +77,7 @@ check-floorplan: $(PLACED_DEF)
 
 # The full-colour picture is reduced to 16 colours, which keeps it small.
 layout-picture: $(PLACED_DEF)
-	@QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/layout.png $(OPENROAD) -no_init -exit flow/picture.tcl \
+	@QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/layout.png PICTURE_DEF=$(PLACED_DEF) PICTURE_LAYERS="M4 M5 M6" $(OPENROAD) -no_init -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@convert $(LAYOUT_DIR)/layout.png -strip -colors 16 PNG8:$(LAYOUT_PICTURE)
 	@echo "picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"

@@ -115,3 +115,15 @@ check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
 	  $(addprefix --lef ,$(KIT_LEFS))
 
 handoff: gds views clock-report check-layout
+
+# ==============================================================================
+# Picture of the routed layout
+# ==============================================================================
+
+.PHONY: final-picture
+
+final-picture: $(FINAL_DEF)
+	@QT_QPA_PLATFORM=offscreen PICTURE=$(FINAL_DIR)/layout.png PICTURE_DEF=$(FINAL_DEF) PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+	@convert $(FINAL_DIR)/layout.png -strip -colors 32 PNG8:$(LAYOUT_PICTURE)
+	@echo "picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"
