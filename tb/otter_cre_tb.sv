@@ -17,6 +17,8 @@ module otter_cre_tb;
   localparam int  DRAIN_IDLE    = 4000;
   localparam int  HOLD_CYCLES   = 64;
   localparam int  HOLD_LIMIT    = 4000;
+  localparam int  CORE_HELD     = 24;
+  localparam int  ABORT_PAUSE   = 16;
   localparam real RING_HALF     = 5.0;
   localparam real RING_PHASE    = 3.3;
 
@@ -45,6 +47,7 @@ module otter_cre_tb;
   localparam int HOOK_CORE_WORD1 = 1;
   localparam int HOOK_CORE_WORD2 = 2;
   localparam int HOOK_RING_AFTER = 3;
+  localparam int HOOK_CORE_HELD  = 4;
 
   // m_axis_tready patterns
   localparam int READY_ALWAYS  = 0;
@@ -359,6 +362,11 @@ module otter_cre_tb;
   longint measure_previous = 0;
   longint measure_stall    = 0;
 
+  // first-beat acceptances while an abort is under way
+  bit          abort_log_on = 1'b0;
+  longint      abort_log_edge [$];
+  logic [21:0] abort_log_user [$];
+
   function automatic void measure_clear();
     measure_chunks   = 0;
     measure_first    = 0;
@@ -403,6 +411,11 @@ module otter_cre_tb;
             measure_stall += cycle - earliest;
         end
       end
+      if (abort_log_on && in_next_first) begin
+        abort_log_edge.push_back(cycle);
+        abort_log_user.push_back(s_axis_tuser);
+        near_abort[s_axis_tuser] = 0;
+      end
       in_next_first = s_axis_tlast;
       model_beat(s_axis_tuser, s_axis_tlast);
     end
@@ -423,6 +436,15 @@ module otter_cre_tb;
   logic         out_prev_stalled = 1'b0;
   logic [278:0] out_prev_payload = '0;
   longint       out_last_edge    = 0;
+
+  // Directed result checks, judged against the reference beat before the
+  // general comparison, so that their reason is reported first: the keys of
+  // chunks accepted while an abort was pending, and one key after its abort.
+  int           near_abort [logic [21:0]];
+  bit           fresh_armed = 1'b0;
+  logic [21:0]  fresh_tuser = '0;
+  logic [255:0] fresh_stale = '0;
+  int           fresh_seen  = 0;
 
   function automatic string element_difference(input logic [255:0] expected, input logic [255:0] got,
                                                 input logic [1:0] format);
@@ -454,6 +476,21 @@ module otter_cre_tb;
       fail($sformatf("unexpected output beat, tuser %06h tlast %0d", m_axis_tuser, m_axis_tlast));
     else begin
       expected = expected_q.pop_front();
+      if (!$isunknown(m_axis_tuser) && near_abort.exists(m_axis_tuser)) begin
+        near_abort[m_axis_tuser]++;
+        if (m_axis_tdata !== expected[255:0])
+          fail($sformatf("result %06h of a chunk accepted while an abort was pending differs, %s", m_axis_tuser,
+                         element_difference(expected[255:0], m_axis_tdata, m_axis_tuser[21:20])));
+      end
+      if (fresh_armed && m_axis_tuser === fresh_tuser) begin
+        fresh_seen++;
+        if (m_axis_tdata === fresh_stale)
+          fail($sformatf("result %06h after the abort of its collective holds the partial sum from before the abort",
+                         m_axis_tuser));
+        else if (m_axis_tdata !== expected[255:0])
+          fail($sformatf("result %06h after the abort of its collective differs, %s", m_axis_tuser,
+                         element_difference(expected[255:0], m_axis_tdata, m_axis_tuser[21:20])));
+      end
       if (m_axis_tuser !== expected[277:256] || m_axis_tlast !== expected[278])
         fail($sformatf("output beat %0d: expected tuser %06h tlast %0d, got tuser %06h tlast %0d",
                        out_beats_seen - 1, expected[277:256], expected[278], m_axis_tuser, m_axis_tlast));
@@ -696,6 +733,8 @@ module otter_cre_tb;
   longint      ring_sent_edge  = 0;
   int          ring_latency    = 0;
   bit          ring_expect     = 1'b0;
+  logic [31:0] abandoned_q [$];
+  longint      release_edge    = 0;
 
   always @(posedge ring_clk) begin : ring_receiver
     if (checks_armed && $isunknown(ring_out_valid))
@@ -714,6 +753,10 @@ module otter_cre_tb;
       ring_words[ring_word_count] = ring_out_data;
       ring_word_count++;
       if (ring_word_count == 3) begin
+        foreach (abandoned_q[k])
+          if ({ring_words[0][15:12], ring_words[1]} == {abandoned_q[k][31:28], abandoned_q[k][15:0]})
+            fail($sformatf("response %04h %04h %04h to an access abandoned at ring reset, %0d ring cycles after the release",
+                           ring_words[0], ring_words[1], ring_words[2], ring_cycle - release_edge));
         if (!ring_expect)
           fail($sformatf("unexpected ring frame %04h %04h %04h", ring_words[0], ring_words[1], ring_words[2]));
         ring_rx_q.push_back({ring_words[0], ring_words[1], ring_words[2]});
@@ -734,6 +777,7 @@ module otter_cre_tb;
   localparam int CHECK_OK    = 1;
   localparam int CHECK_VALUE = 2;
 
+  int          ring_reset_delay = 1;
   bit          request_busy     = 1'b0;
   bit          request_raw      = 1'b0;
   logic [47:0] request_frame    = '0;
@@ -772,8 +816,11 @@ module otter_cre_tb;
   // One frame on consecutive ring_clk cycles, driven on falling edges, then
   // the next frame that comes back. A request hook asserts a reset while the
   // frame is sent: rst_n with word 1 or word 2, so that the core is in reset
-  // before the request can reach it, or ring_rst_n just after the node has
-  // sampled word 2. The master abandons the access when the ring is reset.
+  // before the request can reach it, or ring_rst_n ring_reset_delay cycles
+  // after the node has sampled word 2. HOOK_CORE_HELD asserts rst_n after
+  // CORE_HELD ring cycles without a response, for an access that the core
+  // holds. The master abandons the access when the ring is reset, and any
+  // later response to it fails.
   always begin : ring_master
     logic [3:0]  kind;
     logic [15:0] address;
@@ -795,6 +842,9 @@ module otter_cre_tb;
     end
     if (!request_raw && kind == KIND_WRITE)
       ring_write_sent(address, data);
+    for (int k = abandoned_q.size() - 1; k >= 0; k--)
+      if (abandoned_q[k] == {kind | 4'h8, 12'h000, address})
+        abandoned_q.delete(k);
     ring_expect = 1'b1;
 
     @(negedge ring_clk);
@@ -811,9 +861,16 @@ module otter_cre_tb;
       assert_core_reset();
     if (request_hook == HOOK_RING_AFTER) begin
       @(posedge ring_clk);
+      for (int k = 1; k < ring_reset_delay; k++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data  = 16'h0000;
+        @(posedge ring_clk);
+      end
       #1;
       ring_rst_n = 1'b0;
-      note("ring_rst_n asserted");
+      abandoned_q.push_back({kind | 4'h8, 12'h000, address});
+      note($sformatf("ring_rst_n asserted %0d ring cycles after word 2", ring_reset_delay));
     end
     @(negedge ring_clk);
     ring_in_valid  = 1'b0;
@@ -824,6 +881,8 @@ module otter_cre_tb;
       @(posedge ring_clk);
       #1;
       waited++;
+      if (request_hook == HOOK_CORE_HELD && waited == CORE_HELD && ring_rx_q.size() == 0)
+        assert_core_reset();
     end
     ring_expect = 1'b0;
     if (ring_rx_q.size() != 0) begin
@@ -1063,10 +1122,15 @@ module otter_cre_tb;
   // before it, so the chunk held here is a key that no vector uses
   // (collective 0, offset 0FFF).
   task automatic test_full_table();
-    logic [15:0] value;
-    logic [3:0]  victim;
-    int          open_before;
-    int          beats_before;
+    logic [15:0]  value;
+    logic [3:0]   victim;
+    int           open_before;
+    int           beats_before;
+    logic [287:0] first_traffic;
+    longint       answer_edge;
+    int           answer_beats;
+    int           longest;
+    int           before_pause;
 
     load_case("full_table_fill");
     configure_case();
@@ -1136,6 +1200,86 @@ module otter_cre_tb;
       end
     join
     wait_drain();
+    check_counters(1'b0);
+
+    // Abort of collective 9 with one contribution of 4.0 open at offset 0B0B,
+    // while the backpressure traffic runs back to back. Two new contributions
+    // of 1.0 must then give 2.0 (4A would be the old partial plus one).
+    open_before = model_open_count();
+    ring_expect_value(ADDR_STATUS, 16'h017F, 16'(open_before), "STATUS before the abort under traffic");
+    load_case("backpressure");
+    if (case_uses_collective(4'd9))
+      fail("backpressure uses collective 9, which the abort under traffic needs");
+    configure_case();
+    ring_write(ADDR_COLLECTIVE + 16'd9, 16'h0002);
+    first_traffic = in_beats[0];
+    in_beats[0]   = make_beat(2'd1, 16'h0B0B, 4'd9, 1'b1, 8'h48);
+    drive_stream(1, 1'b0);
+    in_beats[0]   = first_traffic;
+    repeat (20) @(posedge clk);
+    ring_expect_value(ADDR_STATUS, 16'h017F, 16'(open_before + 1), "STATUS with collective 9 open at offset 0B0B");
+    for (int i = 0; i < in_count; i++)
+      in_beats[i][287:280] = 8'h00;
+
+    abort_log_edge.delete();
+    abort_log_user.delete();
+    fork
+      drive_stream(in_count, 1'b0);
+      begin
+        @(posedge clk);
+        while (driver_active && driver_accepted < 16)
+          @(posedge clk);
+        abort_log_on = 1'b1;
+        ring_write(ADDR_ABORT, 16'h0009);
+        abort_log_on = 1'b0;
+        answer_edge  = cycle;
+        answer_beats = driver_accepted;
+
+        // the longest gap between first beats is the pause for the abort
+        longest      = 0;
+        before_pause = -1;
+        for (int k = 1; k < abort_log_edge.size(); k++)
+          if (int'(abort_log_edge[k] - abort_log_edge[k - 1]) > longest) begin
+            longest      = int'(abort_log_edge[k] - abort_log_edge[k - 1]);
+            before_pause = k - 1;
+          end
+        note($sformatf("abort of collective 9 answered at cycle %0d, input paused %0d cycles between first beats, %0d chunks taken meanwhile",
+                       answer_edge, longest, abort_log_edge.size()));
+        if (!driver_active)
+          fail("the traffic had ended before the abort of collective 9 was answered");
+        if (longest <= 4)
+          fail("the input did not pause for the abort of collective 9");
+        else if (longest - 4 > ABORT_PAUSE)
+          fail($sformatf("the input paused %0d cycles beyond the pacing for the abort of collective 9, limit %0d",
+                         longest - 4, ABORT_PAUSE));
+        if (before_pause < 0 || answer_edge - abort_log_edge[$] > longest)
+          fail("the abort of collective 9 was answered before the input resumed");
+        else
+          note($sformatf("chunk %06h accepted at cycle %0d, just before the pause", abort_log_user[before_pause],
+                         abort_log_edge[before_pause]));
+        repeat (ABORT_PAUSE) @(posedge clk);
+        if (driver_active && driver_accepted == answer_beats)
+          fail("the input stopped after the abort of collective 9 was answered");
+      end
+    join
+    wait_drain();
+    if (before_pause >= 0 && near_abort[abort_log_user[before_pause]] == 0)
+      fail($sformatf("no result for %06h, the chunk accepted just before the abort", abort_log_user[before_pause]));
+    near_abort.delete();
+    ring_expect_value(ADDR_STATUS, 16'h017F, 16'(model_open_count()), "STATUS after the abort under traffic");
+
+    in_beats[0] = make_beat(2'd1, 16'h0B0B, 4'd9, 1'b1, 8'h38);
+    in_beats[1] = make_beat(2'd1, 16'h0B0B, 4'd9, 1'b1, 8'h38);
+    expected_q.push_back(make_beat(2'd1, 16'h0B0B, 4'd9, 1'b1, 8'h40));
+    fresh_tuser = in_beats[0][277:256];
+    fresh_stale = {32{8'h4A}};
+    fresh_seen  = 0;
+    fresh_armed = 1'b1;
+    drive_stream(2, 1'b0);
+    wait_drain();
+    if (fresh_seen != 1)
+      fail($sformatf("%0d results for collective 9 offset 0B0B after the abort, expected 1", fresh_seen));
+    fresh_armed = 1'b0;
     check_counters(1'b0);
   endtask
 
@@ -1210,11 +1354,12 @@ module otter_cre_tb;
 
   // rst_n alone: mid-traffic during a read, during a write, and access in reset
   task automatic test_core_reset();
-    logic        got;
-    logic [3:0]  status;
-    logic [15:0] value;
-    int          before_results;
-    int          tries;
+    logic         got;
+    logic [3:0]   status;
+    logic [15:0]  value;
+    int           before_results;
+    int           tries;
+    logic [287:0] orphan;
 
     read_config();
     load_case("reset_before");
@@ -1300,7 +1445,61 @@ module otter_cre_tb;
     ring_expect_value(ADDR_COLLECTIVE + 16'd6, 16'h001F, 16'h000B, "COLLECTIVE[6] written first after reset");
     ring_expect_value(ADDR_COLLECTIVE + 16'd5, 16'h001F, 16'h0000, "COLLECTIVE[5] written during reset");
 
-    // stale slots must not add to new sums
+    // Core reset between the two beats of a BF16 chunk. An abort of its
+    // collective waits for the owed second beat, so the core still holds the
+    // ABORT write when rst_n asserts.
+    load_case("reset_after");
+    configure_case();
+    set_enable(1'b1);
+    orphan = in_beats[1];
+    if (in_beats[0][277:276] != 2'd0 || in_beats[0][278] || orphan[278] !== 1'b1)
+      fail("reset_after does not begin with a BF16 chunk");
+    drive_stream(1, 1'b0);
+    repeat (20) @(posedge clk);
+    ring_expect_value(ADDR_ACCEPTED, 16'hFFFF, 16'h0001, "CHUNKS_ACCEPTED after a BF16 first beat");
+    ring_access(KIND_WRITE, ADDR_ABORT, {12'h000, orphan[259:256]}, HOOK_CORE_HELD, got, status, value);
+    if (!got)
+      fail("no response to the ABORT write held in the core at the core reset");
+    else if (rst_n)
+      fail($sformatf("ABORT write answered with status %0d before the core reset, while a BF16 second beat was owed",
+                     status));
+    else if (status != STATUS_RESET || value != 16'h0000)
+      fail($sformatf("ABORT write held in the core at the core reset answered with status %0d, data %04h, expected status 1",
+                     status, value));
+    while (core_reset_edges < CORE_GRACE)
+      @(posedge clk);
+    expected_q.delete();
+    result_beat   = 0;
+    model_clear();
+    in_next_first = 1'b1;
+    driver_stop   = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #1;
+    rst_n = 1'b1;
+    note("rst_n released with a BF16 second beat owed");
+    tries = 0;
+    do begin
+      ring_access(KIND_READ, ADDR_CONFIG, 16'h0000, HOOK_NONE, got, status, value);
+      tries++;
+    end while (got && status == STATUS_RESET && tries < 8);
+    if (!got || status != STATUS_OK)
+      fail($sformatf("first read after the core reset with an abort pending: response %0d, status %0d", got, status));
+    configure_case();
+    set_enable(1'b1);
+
+    // the orphan second beat comes first and must be dropped as a framing error
+    in_beats[0] = {8'h00, orphan[279:0]};
+    drive_stream(1, 1'b0);
+    repeat (20) @(posedge clk);
+    ring_expect_value(ADDR_FRAMING, 16'hFFFF, 16'h0001, "FRAMING_ERRORS after the orphan second beat");
+    ring_expect_value(ADDR_ACCEPTED, 16'hFFFF, 16'h0000, "CHUNKS_ACCEPTED after the orphan second beat");
+    ring_expect_value(ADDR_DROPPED, 16'hFFFF, 16'h0000, "CHUNKS_DROPPED after the orphan second beat");
+    ring_expect_value(ADDR_STATUS, 16'h017F, 16'h0000, "STATUS after the orphan second beat");
+    check_counters(1'b0);
+    for (int k = 0; k < 4; k++)
+      ring_write(ADDR_ACCEPTED + 16'(k), 16'h0000);
+
+    // stale slots must not add to new sums, and the input is in step again
     run_case("reset_after", READY_ALWAYS, 1'b0);
   endtask
 
@@ -1328,29 +1527,38 @@ module otter_cre_tb;
           @(posedge clk);
         accepted_before = driver_accepted;
 
-        for (int round = 0; round < 2; round++) begin
-          if (round == 0)
+        // read and write held in the node, then held while the core answers
+        for (int round = 0; round < 4; round++) begin
+          ring_reset_delay = (round < 2) ? 1 : 4;
+          if (round % 2 == 0)
             ring_access(KIND_READ, ADDR_STATUS, 16'h0000, HOOK_RING_AFTER, got, status, value);
           else
             ring_access(KIND_WRITE, ADDR_COLLECTIVE + 16'(spare), 16'h0011, HOOK_RING_AFTER, got, status, value);
-          if (got)
-            fail($sformatf("%s held at ring reset was answered", round == 0 ? "read" : "write"));
+          if (got && round % 2 == 0)
+            fail($sformatf("read held at ring reset (%0d cycles after word 2) was answered", ring_reset_delay));
+          else if (got)
+            fail($sformatf("write held at ring reset (%0d cycles after word 2) was answered", ring_reset_delay));
           repeat (8) @(posedge ring_clk);
           #1;
-          ring_rst_n = 1'b1;
+          ring_rst_n   = 1'b1;
+          release_edge = ring_cycle;
           note("ring_rst_n released");
           ring_access(KIND_READ, ADDR_CONTROL, 16'h0000, HOOK_NONE, got, status, value);
           if (!got || status != STATUS_OK || value[0] !== 1'b1)
             fail($sformatf("read in the first ring cycle after ring reset: response %0d, status %0d, data %04h",
                            got, status, value));
+
+          // a late response to the abandoned access would arrive here
+          repeat (24) @(posedge ring_clk);
         end
+        ring_reset_delay = 1;
 
         ring_read(ADDR_COLLECTIVE + 16'(spare), value);
         if (value[4:0] != 5'd0 && value[4:0] != 5'h11)
           fail($sformatf("COLLECTIVE[%0d] reads %04h after a write cut by ring reset", spare, value));
         model_table[spare] = value[4:0];
         if (driver_active || driver_accepted > accepted_before)
-          note($sformatf("%0d input beats taken while the ring was reset twice", driver_accepted - accepted_before));
+          note($sformatf("%0d input beats taken while the ring was reset four times", driver_accepted - accepted_before));
         if (driver_accepted == accepted_before && driver_active)
           fail("the input stopped while the ring was in reset");
       end
