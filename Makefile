@@ -154,9 +154,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: lec $(FINAL_DEF) $(FINAL_GDS)
+# The sign-off command, then the project's own checks on the final netlist: the
+# scan shift through every chain and the four-state reset check.
+signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 	@test -n "$(FINAL_DEF)" || { echo "the layout stages define no final layout" >&2; exit 1; }
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
+	$(MAKE) --no-print-directory scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

@@ -26,10 +26,16 @@ set block [ord::get_db_block]
 # Parasitics
 # ==============================================================================
 
-# Sign-off's own extraction of the last final layout is used where it exists,
-# one file a corner. Otherwise the router extracts the routed database.
-set signoff_spef [dict create ss $::env(SIGNOFF_PARASITICS)/SS.spef ff $::env(SIGNOFF_PARASITICS)/FF.spef]
-set found [lmap file [dict values $signoff_spef] {file exists $file}]
+# Sign-off's own extraction of this routed layout is used when the make rule
+# names it, one file a corner. Otherwise the router extracts the routed database.
+set found {0 0}
+if {$::env(SIGNOFF_PARASITICS) ne ""} {
+  set signoff_spef [dict create ss $::env(SIGNOFF_PARASITICS)/SS.spef ff $::env(SIGNOFF_PARASITICS)/FF.spef]
+  set found [lmap file [dict values $signoff_spef] {file exists $file}]
+  if {0 in $found} {
+    error "sign-off parasitics are missing: [dict values $signoff_spef]"
+  }
+}
 
 if {0 ni $found} {
   dict for {corner file} $signoff_spef {
@@ -37,9 +43,6 @@ if {0 ni $found} {
     read_spef -corner $corner $file
   }
 } else {
-  if {1 in $found} {
-    error "sign-off parasitics are there for one corner only: [dict values $signoff_spef]"
-  }
   set spef $layout_dir/eco_extracted.spef
   puts "eco: parasitics extracted by the router into $spef"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

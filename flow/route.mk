@@ -3,7 +3,10 @@
 # ------------------------------------------------------------------------------
 
 FINAL_DIR          ?= $(BUILD)/final
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+# The ECO reads sign-off's parasitics only when they are named here, and they
+# must come from a sign-off run of this same routed layout; by default the
+# router extracts the routed database, so a build never depends on an older run.
+SIGNOFF_PARASITICS ?=
 KLAYOUT_PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 export FINAL_DIR SIGNOFF_PARASITICS
@@ -26,7 +29,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS  = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Sign-off's parasitics of the last final layout, when there are any
-SIGNOFF_SPEFS = $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
+SIGNOFF_SPEFS = $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
 
 SIGNOFF_PREREQUISITES += $(FINAL_DEF) $(FINAL_GDS) check-layout clock-report
 
