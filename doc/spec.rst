@@ -440,6 +440,20 @@ of 67.2 um leaves about 49 um of height for the south and north rows of logic.
 The floorplan stage applies the same rule to the cell and macro area of the netlist, so the outline
 follows the synthesized design rather than the estimate (section 11).
 
+The RTL is frozen at commit d7db934. At the frozen netlist the floorplan stage gives the outline below,
+from 4,310 um² of standard cells (28,002 cells) and 2,247 um² of macros at 54.03% utilization. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+=====================  ===========================
+Figure                 Value
+=====================  ===========================
+Die                    114.48 x 114.48 um
+Die area               13,106 um²
+Core                   110.16 x 110.16 um
+Core area              12,135 um²
+Aspect ratio           1.00
+=====================  ===========================
+
 9.3 Pins
 --------
 
@@ -452,7 +466,10 @@ two layers, they take about 36 um of the edge. The ring, reset, clock and scan p
 ===============================
 
 The grid has M1 rails, M5 and M6 straps, and an M8 and M9 mesh. The M9 straps are the block's supply pins.
-The M5 straps cross the M4 supply stripes of each macro. Signals stay on M1 to M7. The static drop must be
+The M5 straps cross the M4 supply stripes of each macro. Each macro draws about 7 mW in the sign-off's
+power analysis, its Liberty power plus the 2.5 mW assumed here, so the macros take nearly all of the
+block's 60 mW. The grid is therefore dense: M5 and M6 straps every 4.32 um, M7 and M9 straps every
+10.8 um, and M8 straps every 5.4 um so that the M7 runs between M8 crossings stay short. Signals stay on M1 to M7. The static drop must be
 at most 3% of each rail (21 mV of 0.7 V), with each macro at 2.5 mW at full rate, which is 20 mW for the
 eight macros.
 
