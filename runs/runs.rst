@@ -37,3 +37,21 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - not run
      - not run
      - 4,969
+   * - `r03 <r03_first_route.rst>`_
+     - 4862d93
+     - sign-off (FAIL: ir, record)
+     - +18.4
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 5,539
+   * - `r04 <r04_power_grid.rst>`_
+     - 8b9c0ef
+     - power and ir (PASS)
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0
+     - 0
+     - not rerun
