@@ -457,9 +457,9 @@ Aspect ratio           1.00
 9.3 Pins
 --------
 
-The stream pins are spread over M4 and M6 near the middle of the west and east edges. Each stream edge
-carries 281 pins. At a spacing of four tracks (0.19 um on M4 and 0.26 um on M6) and split between the
-two layers, they take about 36 um of the edge. The ring, reset, clock and scan pins are on the south edge.
+The stream pins are spread over M4 and M6 along the middle 80% of the west and east edges, about 88 um
+of each, so that the 281 pins of an edge meet the rows of input and output registers without crowding
+the tracks at one point. The ring, reset, clock and scan pins are on the south edge.
 
 
 10 Power and threshold voltages

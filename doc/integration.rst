@@ -1,0 +1,270 @@
+===========================
+Otter-CRE integration notes
+===========================
+
+``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz and a
+register ring clock ``ring_clk`` at 100 MHz. It contains eight ``fakeregfile_128x64`` macros. At the top it
+is placed with the receive parser abutting its west edge and the transmit scheduler facing its east edge.
+Unless a figure names another run, it comes from the routed and extracted layout at commit 8b9c0ef, whose
+grid change is recorded as run r04. The block is not yet signed off (Otter-CRE README, Targets and
+results).
+
+
+1 Hand-off views
+================
+
+``make handoff`` builds every view below from the checkout and the installed tools, and then checks the
+layout's utilization, aspect ratio and SLVT share. The views are written under ``build/final/``. None of them
+is committed, because ``build/`` is outside version control, and make rebuilds them when a script, a
+constraint or the layout changes.
+
+=============  ================================  =========================================================
+View           Path under ``build/final/``       Made by
+=============  ================================  =========================================================
+Layout         ``otter_cre.gds``                 ``flow/gds.py``, final DEF merged with the kit's cell GDS
+Abstract       ``otter_cre.lef``                 ``flow/views.tcl``, written in the SS session
+Timing model   ``otter_cre_<corner>.lib``        ``flow/views.tcl``, one session per corner (SS, TT, FF)
+Parasitics     ``otter_cre_<corner>.spef``       ``flow/views.tcl``, in the same session as the model
+Netlist        ``otter_cre.v``                   ``flow/finish.tcl``, without fill and tap cells
+Constraints    ``otter_cre_<mode>.sdc``          Copies of ``constraints/func.sdc`` and ``shift.sdc``
+Clock latency  ``otter_cre_clock_<corner>.rpt``  ``scripts/clock_report.tcl``, SS and FF
+=============  ================================  =========================================================
+
+Each Liberty file is written in a session of its own, because with several corners loaded the fast model
+would take the slow clock-to-output. The models are timed without the port driving cell, so the driver at
+the top sets the input slew through the model's tables. Each model also holds the block's clock tree as
+minimum and maximum clock tree path tables, so timing at the top sees the insertion delay of section 3.
+The final database (``otter_cre.odb``) and DEF (``otter_cre.def``) are written next to the views.
+
+By their Liberty headers the SS model is characterized at 0.63 V and 100 C and the FF model at 0.77 V
+and 0 C. For the layout at 8b9c0ef only the targets that sign-off needs were made, so the TT model and
+parasitics and the two SDC copies were not built.
+
+
+2 Outline, pins and power
+=========================
+
+2.1 Outline and blockages
+-------------------------
+
+The abstract is a ``CLASS BLOCK`` macro of 114.48 x 114.48 um (13,106 um²) with its origin at the lower
+left corner. Its standard cells and macros fill 65.1% of the core (run r04). Signals inside the block use
+M1 to M7, and M8 and M9 carry only power. The abstract obstructs M1 to M9 and the threshold-voltage layers
+over the whole outline, so the top routes no wire across the block and reaches it only at its pins.
+
+2.2 Signal pins
+---------------
+
+The block has 619 signal pins, all on the west, east and south edges, and none on the north edge. They are
+listed below from the abstract. Positions are the lower left corners of the pin shapes in um from the
+block origin.
+
+=======  ====================================  =======  ==============  ================================
+Edge     Ports                                 Pins     Layers          Position
+=======  ====================================  =======  ==============  ================================
+West     ``s_axis_*``                          281      M4 141, M6 140  y = 13.344 to 101.136
+East     ``m_axis_*``                          281      M4 141, M6 140  y = 13.344 to 101.136
+South    Clocks, resets, ring and scan         57       M5              x = 0.768 to 112.224
+=======  ====================================  =======  ==============  ================================
+
+On each stream edge the pins alternate between M4 and M6 about 0.3 um apart, from ``tdata[0]`` at the
+south end up to ``tdata[255]``, then ``tlast``, ``tready``, ``tuser[0]`` to ``tuser[21]`` and ``tvalid``.
+The east pins are at the same heights as the west pins. The south pins are grouped as given below.
+
+=========================================  ======================
+Ports                                      x (um)
+=========================================  ======================
+``scan_in[0]`` to ``scan_in[7]``           0.768 to 1.440
+``ring_in_valid``, ``ring_in_data[15:0]``  27.936 to 31.008
+``ring_rst_n``, ``ring_clk``, ``rst_n``    28.032, 29.760, 29.952
+``ring_out_valid``, ``ring_out_data``      30.720 to 33.120
+``scan_out[0]`` to ``scan_out[8]``         33.024 to 33.888
+``scan_en``                                50.880
+``clk``                                    57.216
+``scan_in[8]``                             112.224
+=========================================  ======================
+
+2.3 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, which run north to south from y = 2.151 um to 112.329 um. They
+are listed below, with sizes from ``flow/settings.tcl`` and places from the PINS section of the final DEF.
+
+=====  =======  ========  =========  ==============================
+Net    Straps   Width     Pitch      Centres (x, um)
+=====  =======  ========  =========  ==============================
+VDD    10       1.6 um    10.8 um    10.76 + 10.8 k, k = 0 to 9
+VSS    10       1.6 um    10.8 um    7.56 + 10.8 k, k = 0 to 9
+=====  =======  ========  =========  ==============================
+
+Neighbouring VDD and VSS straps are 1.6 um apart, and no other layer carries a supply pin. The top must
+connect its grid to every one of the 20 straps.
+
+2.4 Static IR drop
+------------------
+
+The block's own static drop was measured with every M9 pin held at an ideal supply in the sign-off's IR
+check of run r04, at the block's power of 59.9 mW in the same run (55.5 mW of it in the eight macros,
+which includes 2.5 mW assumed per macro). The drop at the top adds to the block's own, so the
+specification's limit of 3% per rail (21 mV of 0.7 V) is divided between the levels. The share left to the
+top, up to the block's M9 pins, is derived below.
+
+=======  ==================  ==================
+Rail     Block (run r04)     Left to the top
+=======  ==================  ==================
+VDD      4.82 mV, 0.69%      16.2 mV, 2.31%
+VSS      5.24 mV, 0.75%      15.8 mV, 2.25%
+=======  ==================  ==================
+
+The macro power rests on a typical-only model, so both drops are estimates (section 7).
+
+
+3 Clocking
+==========
+
+``clk`` enters on M5 at x = 57.216 um, the middle of the south edge. The tree is built from that pin, and
+the sixteen macro clock pins (``rclk`` and ``wclk`` of each macro) are balanced with the register sinks.
+The insertion delay and skew of the routed, extracted layout are given below, from the clock reports of the
+layout at commit 8b9c0ef (``otter_cre_clock_SS.rpt`` and ``otter_cre_clock_FF.rpt``). A sink's insertion
+delay is taken midway between its early and late arrival, and the sinks are 6,947 registers and the 16
+macro clock pins.
+
+==========================  ========  ========  ===========
+Figure                      SS (ps)   FF (ps)   Limit (ps)
+==========================  ========  ========  ===========
+Mean insertion delay        185.0     116.2
+Smallest insertion delay    164.5     104.8
+Largest insertion delay     201.5     126.7     350
+Skew                        37.0      22.0      80
+Mean at macro clock pins    187.6     118.5
+==========================  ========  ========  ===========
+
+The receive parser and the transmit scheduler exchange the streams with the block unsynchronized. Their
+budgets outside the block, 560 ps for ``s_axis_*`` and 500 ps for ``m_axis_*`` in both directions, are
+counted from the mean clock arrival at the block's registers, which is the arrival at the ``clk`` pin plus
+185.0 ps at SS and 116.2 ps at FF. The top must clock the stream registers of the parser and the scheduler
+at that time, at both corners. Note that the offset differs by 68.8 ps between the corners, so a fixed
+delay balanced at one corner does not hold at the other. A difference from the block's mean arrival is
+taken out of the outside budget in one direction and out of the hold margin in the other, because the
+minimum port delays are 0.
+
+``ring_clk`` enters on M5 at x = 29.760 um and is asynchronous to ``clk``. The ring ports are timed against
+the mean ``ring_clk`` arrival (section 6.2) and need no balancing against ``clk``. The clock reports cover
+``clk`` only.
+
+
+4 Resets
+========
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside in its
+own domain by two flops, and the core reset is then distributed synchronously. No register has an
+asynchronous reset, so both clocks must run while a reset is asserted. Both resets must be asserted at
+power-up and held for at least 4 ``ring_clk`` cycles (40 ns). The core reset takes effect at the fourth
+``clk`` edge after ``rst_n`` falls and is released with the same delay.
+
+``rst_n`` alone clears the core, drops every chunk and result in the block and holds ``s_axis_tready`` and
+``m_axis_tvalid`` at 0, while the ring node keeps passing frames. ``ring_rst_n`` alone resets the ring node
+and leaves the streams untouched. The outcome at the ports, including ring accesses in flight, is given in
+Otter-CRE interface, Resets, and in Otter-CRE interface, Resets in mid-traffic and during a ring access.
+
+
+5 Scan
+======
+
+Scan is full, with nine chains stitched by location. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
+``ring_clk``, so no chain crosses a clock domain and none needs a lockup latch. The chains are listed below
+with their lengths from ``build/layout/scan_chains.rpt`` of the layout at commit 8b9c0ef.
+
+=======  ============  ===============  ================  =======  =====================
+Chain    Clock         Input            Output            Flops    Data at the output
+=======  ============  ===============  ================  =======  =====================
+0 to 2   ``clk``       ``scan_in[k]``   ``scan_out[k]``   869      Inverted
+3 to 7   ``clk``       ``scan_in[k]``   ``scan_out[k]``   868      True
+8        ``ring_clk``  ``scan_in[8]``   ``scan_out[8]``   117      Inverted
+=======  ============  ===============  ================  =======  =====================
+
+The 7,064 flops are ``SDFH`` scan flops, which have only a QN output, and each one drives the next scan
+input from QN. A chain therefore inverts at every stage, and a chain of odd length delivers the complement
+of the bit shifted in. Test patterns must account for this.
+
+In shift mode ``scan_en`` is held at 1, and both clocks run at 100 MHz. ``scan_en`` also opens every clock
+gate. The memory wrapper holds the read and write enables of every macro low while ``scan_en`` is 1, because
+the shifting address and enable registers would otherwise read and write one address at the same edge. The
+macro contents are therefore neither scanned nor changed by a shift. The scan shift simulation passed on
+all nine chains with no mismatch on the final netlist of run r03, which has the same chain lengths, and it
+was not repeated on the layout at 8b9c0ef.
+
+
+6 Timing modes and constraints
+==============================
+
+6.1 Modes
+---------
+
+The block is closed in the two modes below. Both modes use 40 ps of setup and 10 ps of hold uncertainty.
+
+=========  ===============  ==============  ============  ===============================
+Mode       ``clk``          ``ring_clk``    ``scan_en``   SDC
+=========  ===============  ==============  ============  ===============================
+func       1,250 ps         10,000 ps       0             ``otter_cre_func.sdc``
+shift      10,000 ps        10,000 ps       1             ``otter_cre_shift.sdc``
+=========  ===============  ==============  ============  ===============================
+
+6.2 Port delays
+---------------
+
+Every port delay is given against the mean clock arrival at the block's registers. Each SDC reads the
+sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` returns the clock alone
+before the tree is built and adds a reference pin at that mean arrival once it is. The maximum delays
+outside the block are listed below. Every minimum delay is 0.
+
+=================================================  ===============  ============  ============
+Ports                                              Clock            func (ps)     shift (ps)
+=================================================  ===============  ============  ============
+``s_axis_*``, in and out                           ``clk``          560           5,000
+``m_axis_*``, in and out                           ``clk``          500           5,000
+``ring_*``, in and out                             ``ring_clk``     5,000         5,000
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``   ``clk``          625           5,000
+``scan_in[8]``, ``scan_out[8]``                    ``ring_clk``     5,000         5,000
+``rst_n``                                          ``clk``          625           5,000
+``ring_rst_n``                                     ``ring_clk``     5,000         5,000
+=================================================  ===============  ============  ============
+
+6.3 Derates and crossings
+-------------------------
+
+Cell and net delays are derated by 0.95 early and 1.05 late. The macro has a typical view only, so its
+delays are derated by 0.90 and 1.10, and its setup and hold checks are raised by 10%.
+
+The two resets are asynchronous inputs, and only the register handshake crosses between the clocks.
+These paths are bounded rather than cut, and the bounds ignore clock latency. A reset path runs from its
+pin to the first flop of a synchronizer and is bounded to one period of its own clock (1,250 ps for ``rst_n``,
+10,000 ps for ``ring_rst_n``). The handshake paths are bounded to 1,250 ps in both directions, because
+request and acknowledge pass two-flop synchronizers while address and data are held. Hold is not checked
+on any of them. In shift mode every bound is one shift period of 10,000 ps.
+
+6.4 Constraints at the top
+--------------------------
+
+The block's ports were closed with a ``BUFx4_ASAP7_75t_L`` driving every input and a load of 5 fF on every
+output. The top's SDC must carry the same driver and load on these ports, because a weaker driver or a heavier
+load takes time from the block's inside budgets. The top must also declare ``ring_clk`` asynchronous to
+``clk``, hold ``scan_en`` at 0 in the func mode and at 1 in shift, and keep the stream paths of the parser
+and the scheduler within the outside budgets of section 6.2.
+
+In the func mode the finish stage's timing report of the layout at commit 8b9c0ef, on the router's
+extraction, gives a worst setup slack of +21.1 ps at SS and a worst hold slack of +11.5 ps at FF. The last
+sign-off timing, on the layout of run r03, gave +18.4 ps of setup and +1.2 ps of hold slack.
+
+
+7 Known limits of the views
+===========================
+
+The ``fakeregfile_128x64`` macro has a typical-only Liberty view and no layout. The same typical view is
+read in the SS and FF sessions, so the macro's arcs inside ``otter_cre_SS.lib`` and ``otter_cre_FF.lib``,
+the timing of every path through a macro, the insertion delay at the macro clock pins, the block's power
+and its IR drop are estimates. The macro is a black box in the GDS, where its cell is left empty, and in
+LVS, so nothing inside it is checked by DRC or LVS.
+
+Both SPEF files come from the router's extraction with the kit's one rule set, so they hold the same
+parasitics. Sign-off extracts its own parasitics for each corner and does not use these files.
