@@ -64,7 +64,10 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit(f"gds: {len(layout.top_cells())} top cells are left, not one")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, {len(masters)} masters, {len(unused)} unused cells removed")
 
 

@@ -7,9 +7,13 @@ FINAL_DIR          ?= $(BUILD)/final
 # must come from a sign-off run of this same routed layout; by default the
 # router extracts the routed database, so a build never depends on an older run.
 SIGNOFF_PARASITICS ?=
+
+# The views take sign-off's parasitics of the final layout when this names
+# them; setting it never reruns the ECO.
+VIEW_PARASITICS ?=
 KLAYOUT_PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-export FINAL_DIR SIGNOFF_PARASITICS
+export FINAL_DIR SIGNOFF_PARASITICS VIEW_PARASITICS
 
 FINAL_ODB     = $(FINAL_DIR)/$(TOP).odb
 FINAL_DEF     = $(FINAL_DIR)/$(TOP).def
@@ -77,7 +81,8 @@ define view_session
   || { tail -n 20 $(LAYOUT_DIR)/views_$(1).log; exit 1; }
 endef
 
-VIEW_INPUTS = flow/views.tcl $(LAYOUT_SCRIPTS) $(FINAL_ODB) $(SDC_FUNC) $(SIGNOFF_SPEFS)
+VIEW_SPEFS  = $(if $(VIEW_PARASITICS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef))
+VIEW_INPUTS = flow/views.tcl $(LAYOUT_SCRIPTS) $(FINAL_ODB) $(SDC_FUNC) $(VIEW_SPEFS)
 
 $(FINAL_DIR)/$(TOP)_SS.lib $(FINAL_DIR)/$(TOP)_SS.spef $(FINAL_LEF) &: $(VIEW_INPUTS)
 	$(call view_session,SS)

@@ -44,7 +44,7 @@ set_layer_parasitics
 # ==============================================================================
 
 # Sign-off's extraction of this corner where it exists, else the router's.
-set signoff_spef $::env(SIGNOFF_PARASITICS)/$view_corner.spef
+set signoff_spef $::env(VIEW_PARASITICS)/$view_corner.spef
 set spef         $final_dir/${design_name}_$view_corner.spef
 if {[file exists $signoff_spef]} {
   file copy -force $signoff_spef $spef
