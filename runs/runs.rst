@@ -55,3 +55,12 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - 0
      - 0
      - not rerun
+   * - `r05 <r05_signoff_pass.rst>`_
+     - 8b9c0ef
+     - sign-off (PASS)
+     - +35.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 5,572
