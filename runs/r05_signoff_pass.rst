@@ -84,3 +84,10 @@ the figures had been recorded, gave the same figures and compared them with
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS otter_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A fresh clone of commit 63c1720, built with ``make signoff`` from the committed
+files alone (38 min 28 s at the default of 4 sign-off cores), gave the same final
+DEF and GDS byte for byte and again SIGNOFF PASS with 29 checks, record included.
+Its clock reports read the router's extraction, since no sign-off parasitics are
+named in a clean build: 201.5 ps largest insertion and 37.0 ps skew at SS,
+126.7 ps and 22.0 ps at FF.
