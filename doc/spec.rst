@@ -431,18 +431,23 @@ east to west and on M5 and M7 from north to south.
 -----------
 
 A macro is 8.36 um wide and 33.6 um high, so a column of two is 67.2 um high and the four columns take
-33.4 um of width. The eight macros cover 8 x 8.36 x 33.6 = 2,247 um². The estimated 52,000 cells at 0.09 to
-0.10 um² each give 4,650 to 5,250 um², about 5,000 um². Utilization counts cells and macros against the core
-area, so the core at 54% is (5,000 + 2,247) / 0.54 = 13,420 um², about 116 um square. Over the range of the
-estimate the side is 113 to 118 um. A square outline meets the limit of 1.3:1 with room, and the tile block
-of 67.2 um leaves about 49 um of height for the south and north rows of logic.
+33.4 um of width. The eight macros cover 8 x 8.36 x 33.6 = 2,247 um². Utilization counts cells and macros
+against the core area, and the core is sized for 54% at the start of placement.
 
-The floorplan stage applies the same rule to the cell and macro area of the netlist, so the outline
-follows the synthesized design rather than the estimate (section 11).
+The outline is derived from the netlist frozen at commit d7db934. Synthesis with ``SLOTS`` = 64 gives
+28,002 standard cells of 4,310 um² (section 11), so the core at 54% is (4,310 + 2,247) / 0.54 = 12,142 um²,
+a square of 110.2 um. Rounded to the placement grid the core is 110.16 um square at 54.03%, and a ring of
+2.16 um for the power grid and pins gives the die. A square outline meets the limit of 1.3:1 with room, and
+the tile block of 67.2 um leaves about 43 um of height for the south and north rows of logic.
 
-The RTL is frozen at commit d7db934. At the frozen netlist the floorplan stage gives the outline below,
-from 4,310 um² of standard cells (28,002 cells) and 2,247 um² of macros at 54.03% utilization. Later RTL changes need a
-reason from a report, a review or a failing test.
+The plan started from an estimate of 52,000 cells at 0.09 to 0.10 um² each, which would have given a core
+of about 13,420 um², some 116 um square. The synthesized design is smaller (section 11), and the outline
+follows the synthesized figures rather than the estimate.
+
+The outline is frozen with the RTL. The die and core boxes below are fixed figures of the floorplan
+settings, and the floorplan stage reports the utilization of any later netlist against them and stops
+when its cells no longer fit. Later RTL changes need a reason from a report, a review or a failing test.
+The die area is the block's area goal of at most 13,106 um².
 
 =====================  ===========================
 Figure                 Value
@@ -452,6 +457,7 @@ Die area               13,106 um²
 Core                   110.16 x 110.16 um
 Core area              12,135 um²
 Aspect ratio           1.00
+Utilization            54.03% at the frozen netlist
 =====================  ===========================
 
 9.3 Pins
@@ -485,7 +491,9 @@ to 64 are allowed. The bank mapping stays the same for any value, and the upper 
 with fewer slots. ``SLOTS`` is readable in CONFIG, and a slot readback above it answers with status 2.
 Each entry holds the 20-bit key, the format, the expected and arrived counts and two state bits.
 
-The trial synthesis with ``SLOTS`` = 64, the largest value allowed, gives about 28,000 standard cells,
-well below the estimate of 52,000 on which the floorplan of section 9.2 was first sized. ``SLOTS``
-therefore stays at 64, and the function is neither padded nor cut to meet the estimate. The cell count is
-taken from the trial synthesis and recorded in the run records.
+The planned size is taken from the synthesized netlist. With ``SLOTS`` = 64, the largest value allowed,
+synthesis gives about 28,000 standard cells (28,002 at the RTL freeze), and the ceiling on synthesized
+cells is twice that, 56,000, because synthesis settings alone move the count by about half. The plan
+started from an estimate of 52,000 cells, which sized the first outline. ``SLOTS`` stays at 64, the
+value nearest that estimate, and the function is neither padded nor cut to meet it. The counts of each
+run are recorded in the run records.

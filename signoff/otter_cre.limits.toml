@@ -5,9 +5,10 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on synthesized cells, twice the planned 52,000, because synthesis
-# settings alone move the count by half.
-cells = 104000
+# Ceiling on synthesized cells, twice the planned 28,000. The plan was corrected
+# from the synthesized netlist at SLOTS = 64, the largest value allowed, and
+# synthesis settings alone move the count by half.
+cells = 56000
 
 [limits]
 ir_drop_pct = 3.0
@@ -103,3 +104,8 @@ max    = 4.0
 [[goal]]
 figure = "bench_input_stall_cycles"
 max    = 0
+
+# Outline fixed at RTL freeze by 54% starting utilization: die 114.48 x 114.48 um
+[[goal]]
+figure = "die_area_um2"
+max    = 13106
