@@ -14,6 +14,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ==============================================================================
 
+lassign $die_area  die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
+set die_width   [expr {$die_right - $die_left}]
+set die_height  [expr {$die_top - $die_bottom}]
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+if {$aspect > $max_aspect_ratio} {
+  error "core aspect ratio [format %.3f $aspect] exceeds $max_aspect_ratio"
+}
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,31 +37,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $core_aspect_ratio)}]
-set core_height [expr {$core_width * $core_aspect_ratio}]
-set core_width  [expr {round($core_width / $placement_grid_x) * $placement_grid_x}]
-set core_height [expr {round($core_height / $placement_grid_y) * $placement_grid_y}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-if {$aspect > $max_aspect_ratio} {
-  error "core aspect ratio [format %.3f $aspect] exceeds $max_aspect_ratio"
-}
-
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
-  -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
-
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (fixed)" \
         $die_width $die_height $core_width $core_height]
 puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
-        $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+        $cell_area $macro_area [expr {100 * $utilization}]]
+
+if {$utilization > $max_utilization} {
+  error [format "the netlist no longer fits the frozen outline: utilization %.2f%%, above %.0f%%" \
+           [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+if {abs($utilization - $target_utilization) > $target_tolerance} {
+  puts [format "outline: warning, utilization %.2f%% is more than %.0f point off the %.0f%% target" \
+          [expr {100 * $utilization}] [expr {100 * $target_tolerance}] [expr {100 * $target_utilization}]]
+}
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
 
 # ==============================================================================
 # Macro tiles
@@ -93,10 +98,10 @@ proc snap_up {value grid} {
 
 set block_width  [expr {4 * $macro_width + 2 * $lane_channel_width}]
 set block_height [expr {2 * $macro_height}]
-set block_x [snap [expr {$core_margin + ($core_width - $block_width) / 2}] $placement_grid_x]
-set block_y [snap [expr {$core_margin + ($core_height - $block_height) / 2}] $placement_grid_y]
+set block_x [snap [expr {$core_left + ($core_width - $block_width) / 2}] $placement_grid_x]
+set block_y [snap [expr {$core_bottom + ($core_height - $block_height) / 2}] $placement_grid_y]
 
-set side_room [expr {$block_x - $core_margin - $macro_row_halo_x}]
+set side_room [expr {$block_x - $core_left - $macro_row_halo_x}]
 if {$side_room < $min_row_length} {
   error [format "rows beside the macro block are %.2f um long, below %.2f um" $side_room $min_row_length]
 }

@@ -22,10 +22,20 @@ set rc_script          $platform_dir/setRC.tcl
 # Floorplan
 # ==============================================================================
 
-set core_utilization   0.54
-set core_aspect_ratio  1.0
+# The outline is frozen with the RTL (Otter-CRE specification, section 9.2).
+# Boxes are x and y of the lower left and upper right corners, in um.
+set die_area           {0 0 114.48 114.48}
+set core_area          {2.16 2.16 112.32 112.32}
 set max_aspect_ratio   1.3
-set core_margin        2.16
+
+# Utilization counts cells and macros against the core. The frozen netlist
+# grows from 54.03% here to 65.1% in the final layout, so one that starts above
+# 58% would end above the placer's 70% target density. The floorplan stage
+# stops above 58% and only reports a start outside the target's tolerance.
+set target_utilization 0.54
+set target_tolerance   0.01
+set max_utilization    0.58
+
 set placement_grid_x   0.432
 set placement_grid_y   2.16
 set lane_channel_width 21.6

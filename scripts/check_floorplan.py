@@ -33,6 +33,16 @@ def read_settings(path):
     return settings
 
 
+def read_box(settings, name):
+    try:
+        box = [float(value) for value in settings[name]]
+    except (KeyError, TypeError, ValueError):
+        box = []
+    if len(box) != 4:
+        raise SystemExit(f"floorplan check: {name} in the settings is not a box of four numbers")
+    return box
+
+
 class Lef:
     def __init__(self):
         self.sizes = {}
@@ -95,8 +105,11 @@ class Def:
     def __init__(self, path):
         text = Path(path).read_text()
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-        self.die = [v / self.dbu for v in die]
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+        if not die:
+            raise SystemExit(f"floorplan check: {path} has no DIEAREA of two corners")
+        self.die_dbu = [int(v) for v in die.groups()]
+        self.die = [v / self.dbu for v in self.die_dbu]
 
         self.rows = []
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -204,7 +217,7 @@ def check_outline(design, lef, settings, report):
         swapped = re.sub(r"^SDFHx(\d+)_", r"DFFHQNx\1_", master)
         starting_area += lef.sizes[swapped][0] * lef.sizes[swapped][1] if swapped in lef.sizes else area
 
-    target = settings["core_utilization"]
+    target = settings["target_utilization"]
     starting = starting_area / core_area
     placed = placed_area / core_area
     aspect = max(width, height) / min(width, height)
@@ -213,6 +226,19 @@ def check_outline(design, lef, settings, report):
     die_aspect = max(die_width, die_height) / min(die_width, die_height)
 
     print(f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um")
+
+    # The outline is frozen, so the die and the rows' extent must equal the
+    # settings' boxes to the database unit.
+    def corners(box):
+        return " ".join(f"{value:.3f}" for value in box)
+
+    frozen_die = read_box(settings, "die_area")
+    frozen_core = read_box(settings, "core_area")
+    report.check(design.die_dbu == [round(value * design.dbu) for value in frozen_die],
+                 f"die box {corners(design.die)} um, frozen outline {corners(frozen_die)} um")
+    report.check([round(value * design.dbu) for value in core] == [round(value * design.dbu) for value in frozen_core],
+                 f"core box of the rows {corners(core)} um, frozen outline {corners(frozen_core)} um")
+
     # Placement repair adds buffers to the synthesized cells, so the starting
     # figure may lie up to two points above the target.
     report.check(target - 0.005 <= starting <= target + 0.02,
@@ -241,8 +267,8 @@ def check_macros(design, lef, settings, core, report):
         group, index = key
         wanted = "FN" if group == 0 else "N"
         report.check(component["orient"] == wanted,
-                     f"macro {group}.{index} orientation {component['orient']}, pins facing "
-                     f"{'east' if component['orient'] == 'FN' else 'west'}")
+                     f"macro {group}.{index} orientation {component['orient']}, wanted {wanted} "
+                     f"(pins facing {'east' if group == 0 else 'west'})")
         on_grid = all(abs(v / lef.grid - round(v / lef.grid)) < 1e-6 for v in box[:2])
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         report.check(component["status"] == "FIXED" and on_grid and inside,
