@@ -150,7 +150,7 @@ def main():
     for name, measured, limit, passed in checks:
         print(f"{name:<22} {measured:<26} {limit:<26} {'pass' if passed else 'FAIL'}")
         failed += not passed
-    print(f"{len(checks) - failed} passed, {failed} failed")
+    print(f"layout targets: {len(checks) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
