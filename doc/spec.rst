@@ -446,7 +446,7 @@ follows the synthesized figures rather than the estimate.
 
 The outline is frozen with the RTL. The die and core boxes below are fixed figures of the floorplan
 settings, and the floorplan stage reports the utilization of any later netlist against them. It warns
-when the start is more than one point off 54% and stops above 58%, where the cells no longer fit: the
+when the start is more than one point off 54% and stops above 58%, where the cells no longer fit. The
 frozen netlist grows from 54% to 65% by the end of the flow, so a start above 58% would end above the
 placer's target density of 70%. Later RTL changes need a reason from a report, a review or a failing test.
 The die area is the block's area goal of at most 13,106 um².
