@@ -125,13 +125,23 @@ check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
 handoff: gds views clock-report check-layout
 
 # ==============================================================================
-# Picture of the routed layout
+# Pictures of the final layout
 # ==============================================================================
 
-.PHONY: final-picture
+FLOORPLAN_PICTURE ?= doc/floorplan.png
+# Run whose final layout the floorplan picture shows, named in its title
+PICTURE_RUN       ?= r05
+
+.PHONY: final-picture floorplan-picture
 
 final-picture: $(FINAL_DEF)
 	@QT_QPA_PLATFORM=offscreen PICTURE=$(FINAL_DIR)/layout.png PICTURE_DEF=$(FINAL_DEF) PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
 	@convert $(FINAL_DIR)/layout.png -strip -colors 32 PNG8:$(LAYOUT_PICTURE)
 	@echo "picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"
+
+floorplan-picture: scripts/floorplan_picture.py $(FINAL_DEF)
+	@$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
+	  --run $(PICTURE_RUN) --out $(FLOORPLAN_PICTURE) > $(FINAL_DIR)/floorplan.txt 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/floorplan.txt; exit 1; }
+	@cat $(FINAL_DIR)/floorplan.txt
