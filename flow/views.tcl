@@ -47,7 +47,9 @@ set_layer_parasitics
 set signoff_spef $::env(VIEW_PARASITICS)/$view_corner.spef
 set spef         $final_dir/${design_name}_$view_corner.spef
 if {[file exists $signoff_spef]} {
+  # The copy keeps the source's date, which make would take as out of date.
   file copy -force $signoff_spef $spef
+  file mtime $spef [clock seconds]
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef

@@ -2,21 +2,29 @@
 # clock_report.tcl : core clock insertion delay and skew at one corner
 # ------------------------------------------------------------------------------
 
-# The specification's limits, in ps
+# The specification's limits, in ps. CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW can
+# tighten them for a trial, never loosen them.
 set max_insertion 350.0
 set max_skew      80.0
 
 set clock_name clk
-set vts        {L SL R}
 set macro      fakeregfile_128x64
 
 # ==============================================================================
 # Inputs
 # ==============================================================================
 
-foreach name {CLOCK_CORNER PLATFORM_DIR CLOCK_DEF CLOCK_SPEF CLOCK_SDC CLOCK_REPORT} {
+foreach name {CLOCK_CORNER PLATFORM_DIR VIEW_SEQ_DIR CLOCK_DEF CLOCK_SPEF CLOCK_SDC CLOCK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock report: $name is not set"
+  }
+}
+foreach {name limit} {CLOCK_MAX_INSERTION max_insertion CLOCK_MAX_SKEW max_skew} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)] || $::env($name) > [set $limit]} {
+      error "clock report: $name is $::env($name), which does not tighten [set $limit] ps"
+    }
+    set $limit $::env($name)
   }
 }
 set corner $::env(CLOCK_CORNER)
@@ -24,36 +32,20 @@ if {$corner ni {SS FF}} {
   error "clock report: CLOCK_CORNER is $corner, not SS or FF"
 }
 set platform $::env(PLATFORM_DIR)
-set lib_dir  $platform/lib/NLDM
+set seq_dir  $::env(VIEW_SEQ_DIR)
+source [file join [file dirname [info script]] timing_views.tcl]
 
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt $vts {
-  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-lappend lefs $platform/lef/$macro.lef
-
-# Liberty of the corner, the same releases as at SS
-set libs {}
-foreach vt $vts {
-  set vt_name [dict get {L LVT SL SLVT R RVT} $vt]
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    foreach slow [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt_name}_SS_nldm_*.lib*] {
-      lappend libs [string map [list _SS_ _${corner}_] $slow]
-    }
-  }
-}
-lappend libs $lib_dir/$macro.lib
-
-foreach file [concat $lefs $libs $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
+foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
   if {![file readable $file]} {
     error "clock report: cannot read $file"
   }
 }
 
-foreach lef $lefs {
+foreach lef $kit_lefs {
   read_lef $lef
 }
-foreach lib $libs {
+suppress_message STA 1212
+foreach lib $kit_libs {
   read_liberty $lib
 }
 read_def $::env(CLOCK_DEF)
@@ -61,7 +53,34 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# The routed layout's extraction, which must annotate every net that is driven.
+# Outputs left open (an adder's unused carry, say) have no net to annotate.
 read_spef $::env(CLOCK_SPEF)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially} $annotation -> count listed partial]} {
+  error "clock report: no parasitic annotation summary in\n$annotation"
+}
+set unannotated {}
+foreach name [split [string trim $listed] \n] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {$pin eq ""} {
+    error "clock report: unannotated driver '[string trim $name]' is not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    lappend unannotated [get_full_name $pin]
+  }
+}
+if {[llength $unannotated] || $partial} {
+  error "clock report: [llength $unannotated] driven nets and $partial partly have no parasitics in $::env(CLOCK_SPEF): [lrange $unannotated 0 9]"
+}
+set handle [open $::env(CLOCK_SPEF)]
+set spef_head [read $handle 2000]
+close $handle
+if {![regexp -line {^\*DATE\s+"([^"]*)"} $spef_head -> spef_date]} {
+  error "clock report: $::env(CLOCK_SPEF) has no *DATE line"
+}
 
 # ==============================================================================
 # Insertion delay
@@ -115,7 +134,7 @@ set skew [expr {$highest - $lowest}]
 # ==============================================================================
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "Core clock $clock_name at $corner, from [file tail $::env(CLOCK_DEF)] and [file tail $::env(CLOCK_SPEF)]"
+puts $report "Core clock $clock_name at $corner, from [file tail $::env(CLOCK_DEF)] and [file tail $::env(CLOCK_SPEF)] ($spef_date)"
 puts $report "Insertion delay in ps, midway between early and late arrival"
 puts $report ""
 puts $report [format "%-10s %7s %8s %8s %8s" sinks count mean min max]
@@ -135,6 +154,6 @@ close $report
 puts [format "clock %s: insertion mean %.1f min %.1f max %.1f ps, skew %.1f ps" $corner $mean $lowest $highest $skew]
 
 if {$highest > $max_insertion || $skew > $max_skew} {
-  error [format "clock report: at %s the insertion delay reaches %.1f ps and the skew %.1f ps, against %.0f and %.0f" \
+  error [format "clock report: at %s the insertion delay reaches %.1f ps and the skew %.1f ps, against %.1f and %.1f" \
            $corner $highest $skew $max_insertion $max_skew]
 }
