@@ -2,17 +2,9 @@
 # cts.tcl : core clock tree, macro clock hookup and timing repair
 # ------------------------------------------------------------------------------
 
-# Setup is timed at SS and hold at SS and FF, so every Liberty file that
-# load.tcl reads at SS is read at FF as well, under a second corner.
-define_corners ss ff
-rename read_liberty read_liberty_single
-proc read_liberty {file} {
-  read_liberty_single -corner ss $file
-  read_liberty_single -corner ff [string map {_SS_ _FF_} $file]
-}
+# Setup is timed at SS, hold at SS and FF.
+set timing_corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
-rename read_liberty {}
-rename read_liberty_single read_liberty
 
 load_stage detail_place
 read_constraints $::env(FLOW_SDC)

@@ -2,71 +2,135 @@
 # eco.tcl : timing repair on the routed database
 # ------------------------------------------------------------------------------
 
-# Setup is timed at SS and hold at SS and FF, so every Liberty file that
-# load.tcl reads at SS is read at FF as well, under a second corner.
-define_corners ss ff
-rename read_liberty read_liberty_single
-proc read_liberty {file} {
-  read_liberty_single -corner ss $file
-  read_liberty_single -corner ff [string map {_SS_ _FF_} $file]
-}
+# Setup is timed at SS, hold at SS and FF.
+set timing_corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
-rename read_liberty {}
-rename read_liberty_single read_liberty
 
-load_stage route
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# ==============================================================================
+# Starting database
+# ==============================================================================
+
+# Sign-off extracts the final layout, which is the last database of this stage
+# with fill added. Its parasitics are therefore read onto that database, and a
+# repair goes on from there. With the router's own extraction the stage always
+# starts again from the routed database.
+set signoff_dir $::env(SIGNOFF_PARASITICS)
+if {$signoff_dir ne ""} {
+  set start eco
+  foreach file [list $layout_dir/eco.odb $signoff_dir/SS.spef $signoff_dir/FF.spef] {
+    if {![file exists $file]} {
+      error "sign-off parasitics are read onto the last ECO database, and $file is missing"
+    }
+  }
+  if {[file mtime $layout_dir/route.odb] > [file mtime $layout_dir/eco.odb]} {
+    error "the routed database is newer than the last ECO database, so sign-off's parasitics are of an older layout"
+  }
+} else {
+  set start route
+}
+
+load_stage $start
 set_layer_parasitics
-
 set block [ord::get_db_block]
 
 # ==============================================================================
 # Parasitics
 # ==============================================================================
 
-# Sign-off's own extraction of this routed layout is used when the make rule
-# names it, one file a corner. Otherwise the router extracts the routed database.
-set found {0 0}
-if {$::env(SIGNOFF_PARASITICS) ne ""} {
-  set signoff_spef [dict create ss $::env(SIGNOFF_PARASITICS)/SS.spef ff $::env(SIGNOFF_PARASITICS)/FF.spef]
-  set found [lmap file [dict values $signoff_spef] {file exists $file}]
-  if {0 in $found} {
-    error "sign-off parasitics are missing: [dict values $signoff_spef]"
+if {$signoff_dir ne ""} {
+  set spef_files [dict create ss $signoff_dir/SS.spef ff $signoff_dir/FF.spef]
+} else {
+  set spef $layout_dir/eco_extracted.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set spef_files [dict create ss $spef ff $spef]
+}
+dict for {corner file} $spef_files {
+  puts "eco: parasitics of $corner from $file"
+}
+
+# Files of another layout only warn about the nets, pins and nodes that they
+# name and the database lacks, so those warnings stop the stage.
+proc read_parasitics {files} {
+  dict for {corner file} $files {
+    tee -variable messages [list read_spef -corner $corner $file]
+    set foreign [regexp -all -line -inline {^.*(there is no net|has no pin|has no node).*$} $messages]
+    if {[llength $foreign]} {
+      error "$file does not fit the $::start database:\n[join [lrange $foreign 0 9] \n]"
+    }
   }
 }
 
-if {0 ni $found} {
-  dict for {corner file} $signoff_spef {
-    puts "eco: parasitics of $corner from $file"
-    read_spef -corner $corner $file
+# Every driver of a net with a load must be annotated in full.
+proc check_annotation {} {
+  tee -variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+          $report -> unannotated_count unannotated partial_count partial]} {
+    error "the parasitic annotation report cannot be read:\n$report"
   }
-} else {
-  set spef $layout_dir/eco_extracted.spef
-  puts "eco: parasitics extracted by the router into $spef"
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  set unannotated [regexp -all -inline {\S+} $unannotated]
+  set partial     [regexp -all -inline {\S+} $partial]
+  if {[llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
+    error "the parasitic annotation report lists other drivers than it counts:\n$report"
+  }
+  set loaded {}
+  foreach pin_name $unannotated {
+    set pin_name  [string map {\\ {}} $pin_name]
+    set separator [string last / $pin_name]
+    if {$separator < 0} {
+      set term [$::block findBTerm $pin_name]
+    } else {
+      set inst [$::block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]}]
+    }
+    if {$term eq "NULL"} {
+      error "unannotated driver $pin_name is not in the database"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $pin_name
+    }
+  }
+  if {[llength $loaded] || $partial_count} {
+    error "parasitics miss [llength $loaded] loaded drivers and part of $partial_count more:\n[join [lrange [concat $loaded $partial] 0 9] \n]"
+  }
+  puts "eco: every loaded net annotated, $unannotated_count drivers without load"
 }
+
+# The constraints come after the parasitics, because the port delays take
+# their reference pins from the registers' clock arrivals (at_mean_arrival),
+# and before any parasitics these lack the wires. The parasitics are then read
+# again, in the order that sign-off uses.
+read_parasitics $spef_files
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $spef_files
+check_annotation
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
+foreach corner $timing_corners {
+  puts [format "eco: %s setup slack %.1f ps, hold slack %.1f ps" $corner \
+          [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
 # The routed database is handed on as it is when nothing fails. It is copied
 # rather than written again, because this session has extracted it, and a
 # copy that is already there is left alone, so that later stages do not run
-# again for new parasitics alone.
+# again for new parasitics alone. The last ECO database stays as it is.
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  foreach suffix {odb def} {
-    set routed $layout_dir/route.$suffix
-    set kept   $layout_dir/eco.$suffix
-    if {![file exists $kept] || [catch {exec cmp -s $routed $kept}]} {
-      file copy -force $routed $kept
+  if {$start eq "route"} {
+    foreach suffix {odb def} {
+      set routed $layout_dir/route.$suffix
+      set kept   $layout_dir/eco.$suffix
+      if {![file exists $kept] || [catch {exec cmp -s $routed $kept}]} {
+        file copy -force $routed $kept
+      }
     }
   }
-  puts "eco: nothing fails, the routed database is kept"
+  puts "eco: nothing fails, the $start database is kept"
   exit 0
 }
 

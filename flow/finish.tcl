@@ -2,22 +2,11 @@
 # finish.tcl : fill, final checks and the final layout files
 # ------------------------------------------------------------------------------
 
-# The final timing is reported at SS and FF, so every Liberty file that
-# load.tcl reads at SS is read at FF as well, under a second corner.
-define_corners ss ff
-rename read_liberty read_liberty_single
-proc read_liberty {file} {
-  read_liberty_single -corner ss $file
-  read_liberty_single -corner ff [string map {_SS_ _FF_} $file]
-}
+# The final timing is reported at SS and FF.
+set timing_corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
-rename read_liberty {}
-rename read_liberty_single read_liberty
 
 load_stage eco
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 set_layer_parasitics
 
 set block [ord::get_db_block]
@@ -140,9 +129,22 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $final_dir/$design_
 # Extracted timing
 # ==============================================================================
 
+set spef $layout_dir/finish.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/finish.spef
-read_spef  $layout_dir/finish.spef
+write_spef $spef
+
+# The constraints come after the parasitics, because the port delays take
+# their reference pins from the registers' clock arrivals (at_mean_arrival).
+# The parasitics are then read again, in the order that sign-off uses.
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef
+}
 
 set timing_report $layout_dir/finish_timing.rpt
 file delete $timing_report

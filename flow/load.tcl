@@ -4,6 +4,31 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# ==============================================================================
+# Timing corners
+# ==============================================================================
+
+# A stage that times hold sets timing_corners to {ss ff} before it sources this
+# file. Each Liberty file below is then read once a corner, with the corner's
+# name in place of SS, and the macro's typical view serves every corner. Other
+# stages read the slow corner alone.
+if {![info exists timing_corners]} {
+  set timing_corners {}
+}
+if {[llength $timing_corners]} {
+  define_corners {*}$timing_corners
+}
+
+proc read_corner_liberty {file} {
+  if {![llength $::timing_corners]} {
+    read_liberty $file
+    return
+  }
+  foreach corner $::timing_corners {
+    read_liberty -corner $corner [string map [list _SS_ _[string toupper $corner]_] $file]
+  }
+}
+
 set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir
 set_thread_count $flow_threads
@@ -18,18 +43,17 @@ foreach vt $cell_vts {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 
-# Slow corner only, because the placement stages time setup in func mode.
 # Flops and clock gates come in the flavours that synthesis maps them to.
 set vt_names {L LVT R RVT SL SLVT}
 foreach vt $cell_vts {
   foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_[dict get $vt_names $vt]_SS_nldm_*.lib*]
+    read_corner_liberty [glob $lib_dir/asap7sc7p5t_${family}_[dict get $vt_names $vt]_SS_nldm_*.lib*]
   }
 }
 foreach vt $flop_vts {
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_[dict get $vt_names $vt]_SS_nldm_*.lib]
+  read_corner_liberty [glob $lib_dir/asap7sc7p5t_SEQ_[dict get $vt_names $vt]_SS_nldm_*.lib]
 }
-read_liberty $lib_dir/$macro_master.lib
+read_corner_liberty $lib_dir/$macro_master.lib
 
 # Repairs keep to the cells that synthesis may use.
 set_dont_use $::env(DONT_USE)

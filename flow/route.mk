@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------------------
 
 FINAL_DIR          ?= $(BUILD)/final
-# The ECO reads sign-off's parasitics only when they are named here, and they
-# must come from a sign-off run of this same routed layout; by default the
-# router extracts the routed database, so a build never depends on an older run.
+# The ECO reads sign-off's parasitics only when they are named here. They must
+# come from a sign-off run of the current final layout, and the ECO then goes on
+# from its own last database, which that layout holds with fill added. By
+# default the router extracts the routed database, so a build never depends on
+# an older run.
 SIGNOFF_PARASITICS ?=
 
 # The views take sign-off's parasitics of the final layout when this names

@@ -2,17 +2,9 @@
 # route.tcl : global route, repair, antennas and detailed route
 # ------------------------------------------------------------------------------
 
-# Hold is repaired at SS and FF, so every Liberty file that load.tcl reads at
-# SS is read at FF as well, under a second corner.
-define_corners ss ff
-rename read_liberty read_liberty_single
-proc read_liberty {file} {
-  read_liberty_single -corner ss $file
-  read_liberty_single -corner ff [string map {_SS_ _FF_} $file]
-}
+# Hold is repaired at SS and FF.
+set timing_corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
-rename read_liberty {}
-rename read_liberty_single read_liberty
 
 load_stage cts
 set ::clock_tree_built 1
@@ -46,6 +38,12 @@ global_route \
 
 set hold_margin 10
 
+# The port delays take their reference pins from the registers' clock arrivals
+# (at_mean_arrival), which have lacked the wires until now, so the constraints
+# are read again on the global routes.
+estimate_parasitics -global_routing
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
