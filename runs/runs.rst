@@ -64,3 +64,39 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - 0
      - 0
      - 5,572
+   * - `r06 <r06_frozen_outline.rst>`_
+     - f31686d
+     - detailed placement to GDS (rebuild, same files as r05)
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0
+     - not rerun
+     - 5,572
+   * - `r07 <r07_timer_correlation.rst>`_
+     - 9debc46
+     - sign-off by groups (PASS)
+     - +33.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - not recorded
+   * - `r08 <r08_mutant_28.rst>`_
+     - 364fcfa
+     - formal model of the send path
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `r09 <r09_handoff_views.rst>`_
+     - bf3cf56
+     - hand-off views of the r05 layout
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
