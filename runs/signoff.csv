@@ -1,16 +1,16 @@
 name,figure,value
 otter_cre,bench_chunk_interval_cycles,4
 otter_cre,bench_input_stall_cycles,0
-otter_cre,cell_area_um2,5571.73
+otter_cre,cell_area_um2,5528.71
 otter_cre,core_area_um2,12135.2
 otter_cre,die_area_um2,13105.7
 otter_cre,excepted_endpoints,588
 otter_cre,exceptions,15
-otter_cre,hold_slack_ns,0.011108
+otter_cre,hold_slack_ns,0.009225
 otter_cre,max_delays_ns,11.25
 otter_cre,period_ns,1.25
-otter_cre,power_mw,59.8742
-otter_cre,setup_slack_ns,0.035603
+otter_cre,power_mw,59.8595
+otter_cre,setup_slack_ns,0.033365
 otter_cre,synth_cells,28002
 otter_cre,timed_endpoints,30654
-otter_cre,wire_length_um,213656
+otter_cre,wire_length_um,213380
