@@ -5,30 +5,33 @@ Otter-CRE integration notes
 ``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz and a
 register ring clock ``ring_clk`` at 100 MHz. It contains eight ``fakeregfile_128x64`` macros. At the top it
 is placed with the receive parser abutting its west edge and the transmit scheduler facing its east edge.
-Unless a figure names another run, it comes from the routed and extracted layout at commit 8b9c0ef, whose
-grid change is recorded as run r04. The block is not yet signed off (Otter-CRE README, Targets and
-results).
+Unless a figure names another run, it comes from run r10, the sign-off of the layout that the flow of
+commit 1d0d7ba builds from the RTL frozen at d7db934. That run gave SIGNOFF PASS in both modes at the SS,
+TT and FF corners (Otter-CRE README, Targets and results). The views and their checks were made from the
+same layout with sign-off's extraction.
 
 
 1 Hand-off views
 ================
 
-``make handoff`` builds every view below from the checkout and the installed tools, and then checks the
-layout's utilization, aspect ratio and SLVT share. The views are written under ``build/final/``. None of them
-is committed, because ``build/`` is outside version control, and make rebuilds them when a script, a
-constraint or the layout changes.
+``make handoff`` builds every view below from the checkout and the installed tools, holds each one to the
+layout by a check of its own, and fails when any check fails. The views are written under ``build/final/``.
+None of them is committed, because ``build/`` is outside version control, and make rebuilds them when a
+script, a constraint or the layout changes. A clean build reads the router's extraction, and
+``VIEW_PARASITICS=build/signoff/otter_cre/parasitics`` makes the views from sign-off's extraction after a
+sign-off run.
 
-=============  ================================  =========================================================
-View           Path under ``build/final/``       Made by
-=============  ================================  =========================================================
-Layout         ``otter_cre.gds``                 ``flow/gds.py``, final DEF merged with the kit's cell GDS
-Abstract       ``otter_cre.lef``                 ``flow/views.tcl``, written in the SS session
-Timing model   ``otter_cre_<corner>.lib``        ``flow/views.tcl``, one session per corner (SS, TT, FF)
-Parasitics     ``otter_cre_<corner>.spef``       ``flow/views.tcl``, in the same session as the model
-Netlist        ``otter_cre.v``                   ``flow/finish.tcl``, without fill and tap cells
-Constraints    ``otter_cre_<mode>.sdc``          Copies of ``constraints/func.sdc`` and ``shift.sdc``
-Clock latency  ``otter_cre_clock_<corner>.rpt``  ``scripts/clock_report.tcl``, SS and FF
-=============  ================================  =========================================================
+=============  =================================  =========================================================
+View           Path under ``build/final/``        Made by
+=============  =================================  =========================================================
+Layout         ``otter_cre.gds``                  ``flow/gds.py``, final DEF merged with the kit's cell GDS
+Abstract       ``otter_cre.lef``                  ``flow/views.tcl``, written in the SS session
+Timing model   ``otter_cre_<corner>.lib``         ``flow/views.tcl``, one session per corner (SS, TT, FF)
+Parasitics     ``otter_cre_<corner>.spef``        ``flow/views.tcl``, in the same session as the model
+Netlist        ``otter_cre.v``                    ``flow/finish.tcl``, without fill and tap cells
+Constraints    ``otter_cre_<mode>_<corner>.sdc``  ``scripts/handoff_sdc.tcl``, one file a mode and corner
+Clock latency  ``otter_cre_clock_<corner>.rpt``   ``scripts/clock_report.tcl``, SS and FF
+=============  =================================  =========================================================
 
 Each Liberty file is written in a session of its own, because with several corners loaded the fast model
 would take the slow clock-to-output. The models are timed without the port driving cell, so the driver at
@@ -37,8 +40,20 @@ minimum and maximum clock tree path tables, so timing at the top sees the insert
 The final database (``otter_cre.odb``) and DEF (``otter_cre.def``) are written next to the views.
 
 By their Liberty headers the SS model is characterized at 0.63 V and 100 C and the FF model at 0.77 V
-and 0 C. For the layout at 8b9c0ef only the targets that sign-off needs were made, so the TT model and
-parasitics and the two SDC copies were not built.
+and 0 C. The checks of the views are listed below with their results in run r10.
+
+=============  ==================================================================  =======================
+View           Check                                                               Result, run r10
+=============  ==================================================================  =======================
+Constraints    Each file read by a plain timer on the delivered netlist and SPEF   Within 0.005 ps
+               gives the slack of every data port within 1 ps of
+               ``constraints/<mode>.sdc``, with no warning
+Timing model   Setup and hold at the inputs, clock to output at the outputs, per   Within 0.65 ps (SS),
+               port group, within 2 ps or 2% of the flat netlist with its SPEF     0.41 ps (FF)
+Abstract       Size, every pin's layer and shapes, and obstructions against the    Passed
+               final DEF
+Clock latency  Insertion delay at most 350 ps and skew at most 80 ps               Passed (section 3)
+=============  ==================================================================  =======================
 
 
 2 Outline, pins and power
@@ -48,7 +63,7 @@ parasitics and the two SDC copies were not built.
 -------------------------
 
 The abstract is a ``CLASS BLOCK`` macro of 114.48 x 114.48 um (13,106 um²) with its origin at the lower
-left corner. Its standard cells and macros fill 65.1% of the core (run r04). Signals inside the block use
+left corner. Its standard cells and macros fill 64.7% of the core. Signals inside the block use
 M1 to M7, and M8 and M9 carry only power. The abstract obstructs M1 to M9 and the threshold-voltage layers
 over the whole outline, so the top routes no wire across the block and reaches it only at its pins.
 
@@ -104,13 +119,13 @@ connect its grid to every one of the 20 straps.
 ------------------
 
 The block's own static drop was measured with every M9 pin held at an ideal supply in the sign-off's IR
-check of run r04, at the block's power of 59.9 mW in the same run (55.5 mW of it in the eight macros,
-which includes 2.5 mW assumed per macro). The drop at the top adds to the block's own, so the
+check, at the block's power of 59.86 mW in the same run (55.53 mW of it in the eight macros, which
+includes 2.5 mW assumed per macro). The drop at the top adds to the block's own, so the
 specification's limit of 3% per rail (21 mV of 0.7 V) is divided between the levels. The share left to the
 top, up to the block's M9 pins, is derived below.
 
 =======  ==================  ==================
-Rail     Block (run r04)     Left to the top
+Rail     Block (run r10)     Left to the top
 =======  ==================  ==================
 VDD      4.82 mV, 0.69%      16.2 mV, 2.31%
 VSS      5.24 mV, 0.75%      15.8 mV, 2.25%
@@ -124,29 +139,39 @@ The macro power rests on a typical-only model, so both drops are estimates (sect
 
 ``clk`` enters on M5 at x = 57.216 um, the middle of the south edge. The tree is built from that pin, and
 the sixteen macro clock pins (``rclk`` and ``wclk`` of each macro) are balanced with the register sinks.
-The insertion delay and skew of the routed, extracted layout are given below, from the clock reports of the
-layout at commit 8b9c0ef (``otter_cre_clock_SS.rpt`` and ``otter_cre_clock_FF.rpt``). A sink's insertion
-delay is taken midway between its early and late arrival, and the sinks are 6,947 registers and the 16
-macro clock pins.
+The insertion delay and skew of the routed layout with sign-off's extraction are given below, from the
+clock reports ``otter_cre_clock_SS.rpt`` and ``otter_cre_clock_FF.rpt``. A sink's insertion delay is taken
+midway between its early and late arrival, and the sinks are 6,947 registers and the 16 macro clock pins.
 
 ==========================  ========  ========  ===========
 Figure                      SS (ps)   FF (ps)   Limit (ps)
 ==========================  ========  ========  ===========
-Mean insertion delay        185.0     116.2
-Smallest insertion delay    164.5     104.8
-Largest insertion delay     201.5     126.7     350
-Skew                        37.0      22.0      80
-Mean at macro clock pins    187.6     118.5
+Mean at the registers       185.4     116.6
+Smallest insertion delay    165.8     105.9
+Largest insertion delay     201.1     126.7     350
+Skew                        35.3      20.9      80
+Mean at macro clock pins    188.4     119.1
 ==========================  ========  ========  ===========
 
 The receive parser and the transmit scheduler exchange the streams with the block unsynchronized. Their
 budgets outside the block, 560 ps for ``s_axis_*`` and 500 ps for ``m_axis_*`` in both directions, are
-counted from the mean clock arrival at the block's registers, which is the arrival at the ``clk`` pin plus
-185.0 ps at SS and 116.2 ps at FF. The top must clock the stream registers of the parser and the scheduler
-at that time, at both corners. Note that the offset differs by 68.8 ps between the corners, so a fixed
-delay balanced at one corner does not hold at the other. A difference from the block's mean arrival is
-taken out of the outside budget in one direction and out of the hold margin in the other, because the
-minimum port delays are 0.
+counted from the mean clock arrival at the block's registers. The constraints take it at the register
+nearest that mean, and the hand-off constraints state that register's arrival at each corner, as listed
+below. The top must balance the stream registers of the parser and the scheduler to the arrival at the
+``clk`` pin plus the mean below, at every corner.
+
+==========================  ========  ========  ========
+Figure                      SS (ps)   TT (ps)   FF (ps)
+==========================  ========  ========  ========
+Mean arrival, ``clk``       185.4     140.7     116.6
+Reference register, early   168.6     128.6     107.4
+Reference register, late    202.2     152.7     125.9
+Mean arrival, ``ring_clk``  88.4      66.6      54.7
+==========================  ========  ========  ========
+
+Note that the mean differs by 68.8 ps between SS and FF, so a fixed delay balanced at one corner does not
+hold at the other. A difference from the block's mean arrival is taken out of the outside budget in one
+direction and out of the hold margin in the other, because the minimum port delays are 0.
 
 ``ring_clk`` enters on M5 at x = 29.760 um and is asynchronous to ``clk``. The ring ports are timed against
 the mean ``ring_clk`` arrival (section 6.2) and need no balancing against ``clk``. The clock reports cover
@@ -173,7 +198,7 @@ Otter-CRE interface, Resets, and in Otter-CRE interface, Resets in mid-traffic a
 
 Scan is full, with nine chains stitched by location. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
 ``ring_clk``, so no chain crosses a clock domain and none needs a lockup latch. The chains are listed below
-with their lengths from ``build/layout/scan_chains.rpt`` of the layout at commit 8b9c0ef.
+with their lengths from ``build/layout/scan_chains.rpt``.
 
 =======  ============  ===============  ================  =======  =====================
 Chain    Clock         Input            Output            Flops    Data at the output
@@ -191,8 +216,7 @@ In shift mode ``scan_en`` is held at 1, and both clocks run at 100 MHz. ``scan_e
 gate. The memory wrapper holds the read and write enables of every macro low while ``scan_en`` is 1, because
 the shifting address and enable registers would otherwise read and write one address at the same edge. The
 macro contents are therefore neither scanned nor changed by a shift. The scan shift simulation passed on
-all nine chains with no mismatch on the final netlist of run r03, which has the same chain lengths, and it
-was not repeated on the layout at 8b9c0ef.
+all nine chains with no mismatch on the final netlist of run r10.
 
 
 6 Timing modes and constraints
@@ -206,17 +230,20 @@ The block is closed in the two modes below. Both modes use 40 ps of setup and 10
 =========  ===============  ==============  ============  ===============================
 Mode       ``clk``          ``ring_clk``    ``scan_en``   SDC
 =========  ===============  ==============  ============  ===============================
-func       1,250 ps         10,000 ps       0             ``otter_cre_func.sdc``
-shift      10,000 ps        10,000 ps       1             ``otter_cre_shift.sdc``
+func       1,250 ps         10,000 ps       0             ``otter_cre_func_<corner>.sdc``
+shift      10,000 ps        10,000 ps       1             ``otter_cre_shift_<corner>.sdc``
 =========  ===============  ==============  ============  ===============================
 
 6.2 Port delays
 ---------------
 
-Every port delay is given against the mean clock arrival at the block's registers. Each SDC reads the
-sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` returns the clock alone
-before the tree is built and adds a reference pin at that mean arrival once it is. The maximum delays
-outside the block are listed below. Every minimum delay is 0.
+Every port delay is given against the mean clock arrival at the block's registers. The project's own SDC
+takes it from the sign-off's SDC procedures, which add a reference pin at the register nearest that mean
+once the tree is built. The hand-off constraints are plain SDC. Each states the reference register's
+propagated arrival at its corner as a figure (section 3), adds the late arrival to every maximum delay and
+the early arrival to every minimum delay, and sets the clocks propagated. Each file must be read in a
+session of its own corner, with that corner's Liberty and SPEF. The maximum delays outside the block are
+listed below, and every minimum delay is 0.
 
 =================================================  ===============  ============  ============
 Ports                                              Clock            func (ps)     shift (ps)
@@ -252,9 +279,9 @@ load takes time from the block's inside budgets. The top must also declare ``rin
 ``clk``, hold ``scan_en`` at 0 in the func mode and at 1 in shift, and keep the stream paths of the parser
 and the scheduler within the outside budgets of section 6.2.
 
-In the func mode the finish stage's timing report of the layout at commit 8b9c0ef, on the router's
-extraction, gives a worst setup slack of +21.1 ps at SS and a worst hold slack of +11.5 ps at FF. The last
-sign-off timing, on the layout of run r03, gave +18.4 ps of setup and +1.2 ps of hold slack.
+Sign-off of run r10 gives a worst setup slack of +33.4 ps at SS and a worst hold slack of +9.2 ps at FF
+in the func mode, and +4,446 ps of setup and +9.2 ps of hold in the shift mode. The worst hold paths are
+scan connections inside the block and do not reach a port.
 
 
 7 Known limits of the views
@@ -266,5 +293,18 @@ the timing of every path through a macro, the insertion delay at the macro clock
 and its IR drop are estimates. The macro is a black box in the GDS, where its cell is left empty, and in
 LVS, so nothing inside it is checked by DRC or LVS.
 
-Both SPEF files come from the router's extraction with the kit's one rule set, so they hold the same
-parasitics. Sign-off extracts its own parasitics for each corner and does not use these files.
+The timing model carries the func mode only, with ``scan_en`` held at 0, so shift timing at the top needs
+the flat netlist. Its clock-to-output arcs carry no derate, while its setup and hold arcs already hold the
+block's, so the top must apply its 5% cell derate to the model as to any cell. The model cannot carry the
+bounds on the resets, which are ``set_max_delay -ignore_clock_latency`` with hold not checked. It times each
+reset as a setup arc against its clock with the latency taken off, and so reads more slack than the flat
+netlist (``rst_n`` 541.4 ps against 387.8 ps at SS in run r09). The top should take the resets from the
+flat netlist. The crossings between ``clk`` and ``ring_clk`` are inside the block and meet no port.
+
+ASAP7's clock gates pass no clock edge in the timer once ``scan_en`` holds their SE pin at 1, so a shift
+mode session with the stock Liberty leaves every gated register untimed. The hand-off checks read run-time
+copies of the sequential Liberty without the ``when`` condition of the gate's clock arc, and a top that
+times the shift mode must do the same.
+
+The abstract's obstruction on M9 also covers the supply pins, so the top reaches the straps only through
+the pin shapes.

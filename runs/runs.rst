@@ -100,3 +100,12 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - not rerun
      - not rerun
      - not rerun
+   * - `r10 <r10_closing_signoff.rst>`_
+     - 1d0d7ba
+     - sign-off (PASS, with the die-area goal)
+     - +33.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,529
