@@ -187,11 +187,40 @@ picoseconds, and the scan stitching would order each chain so that a flop feeds
 the next one in the same gated branch where it can, which takes the skew of the
 gate branches out of these paths.
 
+Clean rebuild and release run
+=============================
+
+A fresh clone of commit 73e6dc4, which holds the same flow, constraints and
+recorded figures, was built with ``make signoff SIGNOFF_J=8`` from the committed
+files alone in 26 min 44 s. Its final DEF and GDS equal those above byte for
+byte, and the sign-off run compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otter_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan shift: 9 chains of 7064 flops passed in 1 s
+   xcheck: passed in 1 s (synthesized and final netlists)
+
+Its clock reports read the router's extraction, as every clean build does:
+184.7 ps mean, 201.7 ps largest and 37.5 ps skew at SS, 116.0 ps, 126.0 ps and
+21.4 ps at FF. ``make -j6 handoff`` in the same clone took 4 min 19 s and
+passed every view check: the constraints of both modes at three corners within
+1 ps, the timing model within 0.64 ps at SS and 0.45 ps at FF, and the abstract.
+
+``signoff run signoff/otter_cre.toml -j 6 --release`` on the same layout, at
+commit 396ad71, ran every check in 25 min 51 s and passed with the record
+compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS otter_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 =======
 
 The ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` checks had
-nothing to judge, and ``record`` wrote the figures instead of comparing them.
+nothing to judge, and in the first run ``record`` wrote the figures instead of comparing them.
 Sign-off reads the locked ``cells = 56000`` as the planned size and bounds the
 synthesized cells at 1.5 times it (84,000). The locked comment calls 56,000 the
 ceiling. The 28,002 synthesized cells meet both readings.
