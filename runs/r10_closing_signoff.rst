@@ -216,6 +216,13 @@ compared:
 
    SIGNOFF PASS otter_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The commit that holds this record up to the paragraph above, 7fe4db7, is
+tagged ``v1.0``. A fresh clone of it repeated the build: ``make signoff
+SIGNOFF_J=8`` took 20 min 53 s, gave the same final DEF and GDS and SIGNOFF PASS
+with 29 checks, the record included, and ``make -j6 handoff`` passed every view
+check in 4 min 14 s. CI (``.ci/run`` in another fresh clone, with an empty
+environment apart from the search path) gave 10 passed, 0 failed in 9 min 13 s.
+
 Not run
 =======
 
