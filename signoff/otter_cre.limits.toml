@@ -5,9 +5,10 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on synthesized cells, twice the planned 28,000. The plan was corrected
-# from the synthesized netlist at SLOTS = 64, the largest value allowed, and
-# synthesis settings alone move the count by half.
+# Sign-off reads this figure as the planned size and bounds the synthesized
+# cells at 1.5 times it. It is twice the 28,000 cells of the netlist frozen at
+# SLOTS = 64, the largest value allowed, since synthesis settings alone move the
+# count by half.
 cells = 56000
 
 [limits]
