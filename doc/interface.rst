@@ -249,7 +249,16 @@ next beat with tlast at 1.
 A result has the same packing as a chunk of its format (section 2.1). A BF16 result is two beats and an
 FP8 result one beat, with ``m_axis_tlast`` at 1 on the last beat and ``m_axis_tuser`` equal to the
 chunk's tuser on each beat. The values are the FP32 sums rounded to the format as given in Otter-CRE
-specification, Arithmetic.
+specification, Arithmetic. Both FP8 formats saturate, so no E4M3 or E5M2 result is an infinity.
+
+The result stream changed in release 1.1, as given below.
+
+=======  ==============================================================================================
+Release  E5M2 result that overflows, or that comes from an FP32 infinity
+=======  ==============================================================================================
+1.0      An infinity of the sum's sign
+1.1      The largest finite E5M2 value of the sum's sign (saturation, as E4M3 results already had)
+=======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last
 contributions of the chunks were accepted. For traffic without drops this order does not depend on the

@@ -257,15 +257,27 @@ x + (-x) and -0 for (-0) + (-0).
 ``cre_round`` converts each FP32 sum to the chunk's format with round to nearest even and keeps
 subnormal results and the sign of a zero. The special cases of each format are listed below.
 
-=======  ============================================  ============
-Format   Overflow and infinity                         NaN
-=======  ============================================  ============
-BF16     Rounds to infinity                            16'h7FC0
-E5M2     Rounds to infinity                            8'h7E
-E4M3     Saturates to +448 (8'h7E) or -448 (8'hFE)     8'h7F
-=======  ============================================  ============
+=======  ================================================  ============
+Format   Overflow and infinity                             NaN
+=======  ================================================  ============
+BF16     Rounds to infinity                                16'h7FC0
+E5M2     Saturates to +57,344 (8'h7B) or -57,344 (8'hFB)   8'h7E
+E4M3     Saturates to +448 (8'h7E) or -448 (8'hFE)         8'h7F
+=======  ================================================  ============
 
-For E4M3, any magnitude that rounds above 448 saturates, and so do the FP32 infinities.
+In a saturating format, any magnitude that rounds above the largest finite value gives that value with
+the sign of the sum, and so do the FP32 infinities. An E5M2 result is therefore never an infinity. Every
+E5M2 magnitude from 57,344 up gives 57,344, including the tie at 61,440, which round to nearest even would
+otherwise carry up to 65,536. Below 57,344 the rounding is the same as without saturation.
+
+E5M2 saturation was introduced in release 1.1. The earlier behaviour is given below.
+
+=======  ==========================================================================================
+Release  E5M2 result of a magnitude that rounds above 57,344, or of an FP32 infinity
+=======  ==========================================================================================
+1.0      Infinity of the same sign (8'h7C or 8'hFC), so every magnitude from 61,440 up overflows
+1.1      Saturation to 57,344 of the same sign (8'h7B or 8'hFB)
+=======  ==========================================================================================
 
 
 6 Timing budget
