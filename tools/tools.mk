@@ -92,17 +92,32 @@ $(LEC_DIR)/synth/passed: $(LEC_DIR)/synth/inputs.sha256
 	@$(call run_lec,$(LEC_DIR)/synth/job.yaml,$(LEC_DIR)/synth)
 	@touch $@
 
-# The scan outputs come off a copy of the placed netlist too, where they are
-# wires of the last flop in each chain.
+# The scan outputs come off a copy of the netlist too, where they are wires of
+# the last flop in each chain: $(call lec_scan_netlist,stage,netlist)
+define lec_scan_netlist
+@rm -f $@
+@perl -0777 -pe 's{\A(.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b(?=\s*[,)])//; $$h =~ s/\bscan_out\s*,\s*//; $$h}se; \
+  s/^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out;/$$1wire$$2 scan_out;/m' \
+  $(2) > $(LEC_DIR)/$(1)/netlist.v
+@$(call lec_job,$(LEC_DIR)/$(1)/job.yaml,$(LEC_DIR)/reference_noscan.v,$(LEC_DIR)/$(1)/netlist.v,$(LEC_DIR)/$(1))
+@echo "equivalence: $(@D)/eqcheck.log"
+@$(call run_lec,$(LEC_DIR)/$(1)/job.yaml,$(LEC_DIR)/$(1))
+@touch $@
+endef
+
 $(LEC_DIR)/place/passed: $(LEC_DIR)/place/inputs.sha256
-	@rm -f $@
-	@perl -0777 -pe 's{\A(.*?\);)}{my $$h = $$1; $$h =~ s/,\s*scan_out\b(?=\s*[,)])//; $$h =~ s/\bscan_out\s*,\s*//; $$h}se; \
-	  s/^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out;/$$1wire$$2 scan_out;/m' \
-	  $(PLACED_NETLIST) > $(LEC_DIR)/place/netlist.v
-	@$(call lec_job,$(LEC_DIR)/place/job.yaml,$(LEC_DIR)/reference_noscan.v,$(LEC_DIR)/place/netlist.v,$(LEC_DIR)/place)
-	@echo "equivalence: $(@D)/eqcheck.log"
-	@$(call run_lec,$(LEC_DIR)/place/job.yaml,$(LEC_DIR)/place)
-	@touch $@
+	$(call lec_scan_netlist,place,$(PLACED_NETLIST))
+
+# The final netlist of a release is proved against its RTL as well.
+$(LEC_DIR)/final/inputs.sha256: $(FINAL_NETLIST) $(LEC_DIR)/reference_noscan.v tools/eqcheck.yaml.in FORCE
+	@test -n "$(FINAL_NETLIST)" || { echo "no final netlist: the layout stages define none" >&2; exit 1; }
+	$(call write_stamp,$(filter-out FORCE,$^),$(LEC_BUDGET))
+
+$(LEC_DIR)/final/passed: $(LEC_DIR)/final/inputs.sha256
+	$(call lec_scan_netlist,final,$(FINAL_NETLIST))
+
+.PHONY: lec-final
+lec-final: $(LEC_DIR)/final/passed
 
 # ==============================================================================
 # Machine check
@@ -114,3 +129,31 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing on this machine: $$tool" >&2; exit 1; }; \
 	done
 	@$(SYNTHESIS) --version && $(PNR) --version && $(EQUIVALENCE) --version
+
+# ==============================================================================
+# Comparison of two synthesized netlists
+# ==============================================================================
+
+# Registers are paired by name, so a difference names each register whose
+# next state differs; only that answer (exit 1) is taken.
+# $(call compare_netlists,golden,candidate,hints,out folder)
+define compare_netlists
+@mkdir -p $(4)
+@cp $(1) $(4)/golden.v
+@cp $(2) $(4)/candidate.v
+@sed -e 's|@TOP@|$(TOP)|g' \
+  -e 's|@GOLDEN@|$(call in_build,$(4))/golden.v|g' \
+  -e 's|@CANDIDATE@|$(call in_build,$(4))/candidate.v|g' \
+  -e 's|@BOXES@|$(call in_build,$(LEC_DIR))/reference.v.boxes|g' \
+  -e 's|@HINTS@|$(call in_build,$(3))|g' \
+  -e 's|@OUT@|$(call in_build,$(4))|g' \
+  -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,\]|]|" \
+  -e 's|@THREADS@|$(LEC_THREADS)|g' \
+  -e 's|@BUDGET@|$(LEC_BUDGET)|g' \
+  tools/compare.yaml.in > $(4)/job.yaml
+@echo "comparison: $(4)/eqcheck.log"
+@cd $(LEC_ROOT) && $(EQUIVALENCE) --config $(call in_build,$(4))/job.yaml > $(call in_build,$(4))/eqcheck.out 2>&1; \
+  status=$$?; tail -n 1 $(call in_build,$(4))/eqcheck.out; \
+  if [ $$status -ne 1 ]; then echo "comparison: exit $$status, where only a difference (1) is an answer" >&2; exit 1; fi
+@python3 tools/compare_registers.py --report $(4)/report.json --log $(4)/eqcheck.log --out $@
+endef
