@@ -92,6 +92,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 -include flow/route.mk
 include tools/tools.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # ==============================================================================
 # Stamp rules
@@ -121,8 +122,9 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off run on the final layout"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports"
+	@echo "make signoff    the full sign-off runs of release 1.0 and of release 1.1 (ECO)"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of both releases"
+	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
 
@@ -142,7 +144,7 @@ mutants:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) --only coverage,mutants --out $(BUILD)/signoff/$(TOP).mutants
 
 # Each step runs on its own, so that one failure does not hide the others.
-CI_STEPS := bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift
+CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift
 
 ci:
 	@passed=0; failed=0; \
@@ -154,12 +156,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The sign-off command, then the project's own checks on the final netlist: the
-# scan shift through every chain and the four-state reset check.
+# Release 1.0: the sign-off command, then the project's own checks on the final
+# netlist, its proof against the RTL, the scan shift through every chain and the
+# four-state reset check. Release 1.1, the ECO on that layout, follows.
 signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 	@test -n "$(FINAL_DEF)" || { echo "the layout stages define no final layout" >&2; exit 1; }
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
-	$(MAKE) --no-print-directory scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory lec-final scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eco-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

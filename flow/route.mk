@@ -60,9 +60,13 @@ $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(
 	  echo "eco: failed, see $(LAYOUT_DIR)/eco.log"; exit 1; \
 	fi
 
+# A functional ECO writes its own final files, and a make call on them sets
+# FINAL_FROM_ECO, so that they are taken as they are.
+ifndef FINAL_FROM_ECO
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/eco.odb
 	@rm -f $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST)
 	$(call layout_stage,finish)
+endif
 
 # ==============================================================================
 # Hand-off views
