@@ -125,7 +125,7 @@ lec-final: $(LEC_DIR)/final/passed
 
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTHESIS) $(PNR) $(SIMULATOR) $(EQUIVALENCE) signoff openroad python3 sha256sum; do \
+	@for tool in $(SYNTHESIS) $(PNR) $(SIMULATOR) $(EQUIVALENCE) signoff openroad python3 sha256sum patch cmp; do \
 	  command -v $$tool > /dev/null || { echo "missing on this machine: $$tool" >&2; exit 1; }; \
 	done
 	@$(SYNTHESIS) --version && $(PNR) --version && $(EQUIVALENCE) --version
