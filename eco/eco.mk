@@ -160,3 +160,17 @@ eco-handoff: eco-handoff-views
 ifndef FINAL_FROM_ECO
 handoff: eco-handoff
 endif
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+ECO_PICTURE ?= doc/eco_patch.png
+
+.PHONY: eco-picture
+
+eco-picture: scripts/floorplan_picture.py $(ECO_DEF)
+	@$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(ECO_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
+	  --run r11 --mark eco_sat_ --mark-label "RELEASE 1.1 PATCH CELLS" --out $(ECO_PICTURE) \
+	  > $(ECO_FINAL)/picture.txt 2>&1 || { tail -n 20 $(ECO_FINAL)/picture.txt; exit 1; }
+	@tail -n 2 $(ECO_FINAL)/picture.txt

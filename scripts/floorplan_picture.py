@@ -28,11 +28,12 @@ UNIT_LABELS = {
 }
 
 # Registers and clock gates keep their RTL path, so the prefix names the unit.
-# The top-level reset retiming flops are named after the unit they feed.
+# The top-level reset retiming flops are named after the unit they feed, and
+# the release 1.1 patch cells serve the send path.
 NAME_RULES = [
     (r"u_in\.|u_slot_table\.|u_row_issue\.|(in|table|issue)_reset_n_q\b", "input"),
     (r"g_lane\[",                                                           "lanes"),
-    (r"u_send\.|send_reset_n_q\b",                                          "send"),
+    (r"u_send\.|send_reset_n_q\b|eco_sat_",                                 "send"),
     (r"u_ring_node\.|u_regs\.|u_core_reset_sync\.|regs_reset_n_q\b",        "ring"),
     (r"g_group\[",                                                          "macro"),
 ]
@@ -347,6 +348,8 @@ LEGEND = [
     [(None, "MACRO G0 M1 IS G_GROUP[0].G_MACRO[1]")],
 ]
 LEGEND_COLUMN = 372
+MARK = (213, 0, 0)
+MARK_RADIUS = 2
 
 
 def box_sum(counts, radius):
@@ -394,14 +397,15 @@ def footprint(masters, master, orient, units):
     return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
 
 
-def draw(design, masters, kinds, title):
+def draw(design, masters, kinds, title, marked=(), mark_label=""):
     die_left, die_bottom, die_right, die_top = design["die"]
     units = design["units"]
     scale = DIE_PIXELS / (die_right - die_left)
     die_height = round((die_top - die_bottom) * scale)
     die_top_pixel = MARGIN + TITLE_HEIGHT + 8 + PIN_LENGTH
     legend_top = die_top_pixel + die_height + PIN_LENGTH + 12
-    height = legend_top + len(LEGEND) * (TEXT_HEIGHT + 8) + MARGIN
+    legend = LEGEND + ([[(MARK, mark_label)]] if marked else [])
+    height = legend_top + len(legend) * (TEXT_HEIGHT + 8) + MARGIN
     width = DIE_PIXELS + 2 * (MARGIN + PIN_LENGTH)
     die_left_pixel = MARGIN + PIN_LENGTH
     canvas = numpy.empty((height, width, 3), dtype=numpy.uint8)
@@ -483,9 +487,16 @@ def draw(design, masters, kinds, title):
             mask = text_mask(text, TEXT_HEIGHT)
             blend(canvas, (top + bottom) // 2 + offset, (left + right - mask.shape[1]) // 2, mask, INK)
 
+    # Marked cells, drawn over everything else so that single cells show
+    for name in marked:
+        master, x, y, orient = design["components"][name]
+        cell_width, cell_height = footprint(masters, master, orient, units)
+        row, column = pixel_y(y + cell_height / 2), pixel_x(x + cell_width / 2)
+        fill_box(canvas, row - MARK_RADIUS, column - MARK_RADIUS, row + MARK_RADIUS + 1, column + MARK_RADIUS + 1, MARK)
+
     # Title and legend
     blend(canvas, MARGIN, MARGIN, text_mask(title, TITLE_HEIGHT), INK)
-    for row, entries in enumerate(LEGEND):
+    for row, entries in enumerate(legend):
         top = legend_top + row * (TEXT_HEIGHT + 8)
         for column, (colour, label) in enumerate(entries):
             left = MARGIN + column * LEGEND_COLUMN
@@ -534,6 +545,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--run", required=True, help="run that made the layout, named in the title")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark", help="prefix of the instances to mark, such as an ECO's cells")
+    parser.add_argument("--mark-label", default="MARKED CELLS", help="legend entry of the marked cells")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -555,7 +568,13 @@ def main():
                 print(f"{group:<8} {basis:<14} {count:>8} {area:>10.1f}")
     print(f"{shared} cells attributed through nets touch more than one unit and go to the largest")
 
-    canvas = draw(design, masters, kinds, f"OTTER_CRE FINAL LAYOUT, RUN {args.run.upper()}")
+    marked = []
+    if args.mark:
+        marked = sorted(name for name in design["components"] if name.replace("\\", "").startswith(args.mark))
+        if not marked:
+            fail(f"no instance starts with {args.mark}")
+        print(f"{len(marked)} instances marked")
+    canvas = draw(design, masters, kinds, f"OTTER_CRE FINAL LAYOUT, RUN {args.run.upper()}", marked, args.mark_label)
     write_png(args.out, canvas, {
         "Title": f"otter_cre floorplan, final layout of run {args.run}",
         "Software": "scripts/floorplan_picture.py",
