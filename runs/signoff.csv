@@ -14,3 +14,18 @@ otter_cre,setup_slack_ns,0.033365
 otter_cre,synth_cells,28002
 otter_cre,timed_endpoints,30654
 otter_cre,wire_length_um,213380
+otter_cre_e5m2_sat,bench_chunk_interval_cycles,4
+otter_cre_e5m2_sat,bench_input_stall_cycles,0
+otter_cre_e5m2_sat,cell_area_um2,5543.05
+otter_cre_e5m2_sat,core_area_um2,12135.2
+otter_cre_e5m2_sat,die_area_um2,13105.7
+otter_cre_e5m2_sat,excepted_endpoints,588
+otter_cre_e5m2_sat,exceptions,15
+otter_cre_e5m2_sat,hold_slack_ns,0.009225
+otter_cre_e5m2_sat,max_delays_ns,11.25
+otter_cre_e5m2_sat,period_ns,1.25
+otter_cre_e5m2_sat,power_mw,59.8718
+otter_cre_e5m2_sat,setup_slack_ns,0.033245
+otter_cre_e5m2_sat,synth_cells,28071
+otter_cre_e5m2_sat,timed_endpoints,30654
+otter_cre_e5m2_sat,wire_length_um,214971
