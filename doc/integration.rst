@@ -5,10 +5,11 @@ Otter-CRE integration notes
 ``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz and a
 register ring clock ``ring_clk`` at 100 MHz. It contains eight ``fakeregfile_128x64`` macros. At the top it
 is placed with the receive parser abutting its west edge and the transmit scheduler facing its east edge.
-Unless a figure names another run, it comes from run r10, the sign-off of the layout that the flow of
-commit 1d0d7ba builds from the RTL frozen at d7db934. That run gave SIGNOFF PASS in both modes at the SS,
-TT and FF corners (Otter-CRE README, Targets and results). The views and their checks were made from the
-same layout with sign-off's extraction.
+Unless a figure names another run, it comes from run r10, the sign-off of release 1.0, the layout that the
+flow of commit 1d0d7ba builds from the RTL frozen at d7db934. That run gave SIGNOFF PASS in both modes at
+the SS, TT and FF corners (Otter-CRE README, Targets and results). The views and their checks were made
+from the same layout with sign-off's extraction. Release 1.1 is a functional ECO on that layout, signed off
+in run r11, and section 8 gives what it changes for the top.
 
 
 1 Hand-off views
@@ -308,3 +309,38 @@ times the shift mode must do the same.
 
 The abstract's obstruction on M9 also covers the supply pins, so the top reaches the straps only through
 the pin shapes.
+
+
+8 Releases
+==========
+
+Two releases of the block are delivered. Both have the same outline, pins, supply pins, clock tree and
+constraints, and each has its own set of views.
+
+=======  ====================  ==============================  ==========================================
+Release  Views                 Signed off                      Function
+=======  ====================  ==============================  ==========================================
+1.0      ``build/final/``      run r10, commit 1d0d7ba layout  E5M2 results overflow to infinity
+1.1      ``build/eco/final/``  run r11, ECO of commit 04a2593  E5M2 results saturate to +-57,344
+=======  ====================  ==============================  ==========================================
+
+For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
+FP32 infinity, is 8'h7B or 8'hFB (+-57,344) instead of 8'h7C or 8'hFC, as the interface's result section
+states. BF16 and E4M3 results, NaN and every other E5M2 result are unchanged. The consumers of the result
+stream, which convert both FP8 formats with saturation, see no infinity from either FP8 format.
+
+The release 1.1 abstract is byte for byte release 1.0's, so the placement, pin access and power hook-up of
+the block at the top do not change. Its clock reports agree with release 1.0's within 0.1 ps at SS and FF
+(185.5 ps mean, 201.2 ps largest and 35.3 ps skew at SS with sign-off's extraction), so a top balanced to
+section 3 stays balanced. The port timing of its models is compared with release 1.0's below. The patch
+adds 129 cells between the register file macros' read pins and the output buffer, inside the block. The
+block's worst setup slack moves from +33.4 ps to +33.2 ps, and its worst hold slack stays at +9.2 ps.
+
+The timing models of release 1.1 agree with release 1.0's within 0.08 ps on the setup and hold figure of
+every port at SS and FF. The hand-off constraints state the arrival of the register nearest the mean
+clock arrival (section 6.2). At SS another register is nearest in release 1.1 (``u_regs.slot_info_q[8]``,
+early 169.2 ps and late 200.2 ps, in place of ``g_lane[7].u_lane.u_add.a2_zero_sign`` at 168.0 ps and
+201.5 ps), so the port slacks under the constraints of ``otter_cre_func_SS.sdc`` and
+``otter_cre_shift_SS.sdc`` move by up to 1.3 ps. At TT and FF they agree within 0.5 ps. These figures
+come from the router's extraction of both layouts in one build.
+

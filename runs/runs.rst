@@ -109,3 +109,12 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - 0
      - 0
      - 5,529
+   * - `r11 <r11_e5m2_saturation_eco.rst>`_
+     - 04a2593 (ECO), 9024947 (sign-off)
+     - release 1.1 ECO, sign-off (PASS, with the frozen check, goals and release bars)
+     - +33.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,543
