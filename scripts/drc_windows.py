@@ -8,15 +8,23 @@
 Sign-off cuts the die into a grid of windows and runs the deck on a draw of
 them; each drawn window is kept as windowN.gds in the run's drc folder. This
 maps each window's extent to its place in the grid, for every run folder
-given, and prints the windows of each run and their union.
+given, and prints the windows of each run and their union. With --changed,
+it also finds the windows that hold a difference between two DEFs of one
+design (a cell added, moved or of another master, or a net wired anew) and
+says how many of them the runs checked.
 """
 
 import argparse
 import pathlib
+import re
 import sys
 
 import klayout.db as db
 
+
+# ==============================================================================
+# Windows of the runs
+# ==============================================================================
 
 def window_places(drc_folder, die_um, grid):
     places = set()
@@ -40,16 +48,80 @@ def window_places(drc_folder, die_um, grid):
             place = (int(center.x // step), int(center.y // step))
             votes[place] = votes.get(place, 0) + 1
         if not votes:
-            sys.exit(f"drc_windows.py: {path} is empty")
-        place = max(votes, key=votes.get)
-        places.add(place)
+            sys.exit(f"drc_windows.py: {path} gives no window")
+        places.add(max(votes, key=votes.get))
     return places
 
+
+# ==============================================================================
+# Windows that hold a change
+# ==============================================================================
+
+def def_items(path):
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    cells = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M):
+        name, master, x, y = match.groups()
+        cells[name] = (master, int(x) / units, int(y) / units)
+
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.M | re.S):
+        name, body = match.groups()
+        segments = []
+        # Each wire piece is a chain of points, where * repeats the previous
+        # coordinate. RECT patches hold offsets, not points, and are skipped.
+        for piece in re.split(r"\b(?:ROUTED|NEW)\b", body)[1:]:
+            piece = re.sub(r"RECT\s*\([^)]*\)", "", piece)
+            chain = []
+            for x, y in re.findall(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)[^)]*\)", piece):
+                last = chain[-1] if chain else (None, None)
+                chain.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            if not chain or None in chain[0]:
+                continue
+            if len(chain) == 1:
+                chain.append(chain[0])
+            segments.extend(zip(chain, chain[1:]))
+        nets[name] = (body, segments)
+    return cells, nets
+
+
+def changed_places(start, final, die_um, grid):
+    step = die_um / grid
+    start_cells, start_nets = def_items(start)
+    final_cells, final_nets = def_items(final)
+
+    boxes = []
+    for name, cell in final_cells.items():
+        if not name.startswith("FILLER") and start_cells.get(name) != cell:
+            boxes.append((cell[1], cell[2], cell[1], cell[2]))
+    for name, (body, segments) in final_nets.items():
+        if name in start_nets and start_nets[name][0] == body:
+            continue
+        for (x1, y1), (x2, y2) in segments:
+            boxes.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+
+    places = set()
+    for left, bottom, right, top in boxes:
+        for column in range(int(left // step), int(right // step) + 1):
+            for row in range(int(bottom // step), int(top // step) + 1):
+                places.add((min(column, grid - 1), min(row, grid - 1)))
+    return places
+
+
+# ==============================================================================
+# Main
+# ==============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die-um", type=float, required=True, help="die width, which equals its height")
     parser.add_argument("--grid", type=int, required=True, help="windows along each side")
+    parser.add_argument("--changed", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="DEFs before and after a change, whose windows are counted")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -62,6 +134,13 @@ def main():
     missing = [(c, r) for r in range(args.grid) for c in range(args.grid) if (c, r) not in union]
     if missing:
         print("not checked: " + " ".join(f"{c},{r}" for c, r in missing))
+
+    if args.changed:
+        changed = changed_places(*args.changed, args.die_um, args.grid)
+        print(f"changed: {len(changed)} windows hold a change, {len(changed & union)} of them checked")
+        left = sorted(changed - union, key=lambda place: (place[1], place[0]))
+        if left:
+            print("changed and not checked: " + " ".join(f"{c},{r}" for c, r in left))
 
 
 if __name__ == "__main__":
