@@ -38,11 +38,13 @@ Two patches were weighed:
   parallel with the rounder: the FP32 exponent above 142, or 142 with mantissa
   bits 22 to 20 all set (the tie at 61,440 included), from either bank group as
   ``round_row_q[0]`` selects, when ``round_format_q`` is E5M2. Old bit 1 tells
-  the NaN apart. Each data net then gets one gate after its old driver
-  (bit 1: OR with the flag; bit 2: AND with flag-not or old bit 1; bit 0: OR
-  with flag and not old bit 1). This is 129 cells: 4 shared, 7 for each lane's
-  flag, and 4 for each of 15 lane and parity groups, since lane 0's odd-parity
-  nets already take their FP8 value from the patched even-parity nets.
+  the NaN apart. Each data net then gets one gate after its old driver. Bit 1
+  becomes old bit 1 or the flag, bit 2 becomes old bit 2 and (not the flag or
+  old bit 1), and bit 0 becomes old bit 0 or (the flag and not old bit 1). This
+  is 129 cells: 5 shared (format and row select decode), 8 for each lane's flag
+  and its inverse, and 4 for each of 15 lane and parity groups, since lane 0's
+  odd-parity nets already take their FP8 value from the patched even-parity
+  nets.
 
 The hand patch was chosen. It adds one gate to the second-worst setup family
 of r10 (SRAM read into the send path's rounding, +34.2 ps at
@@ -205,8 +207,8 @@ of the two releases agree within 0.08 ps on every port at SS and FF.
 
 Sign-off's notes that qualify both release runs:
 
-- DRC ran on 36 of the die's 144 windows in each run; the other windows are
-  covered by the extra DRC runs below.
+- DRC ran on 36 of the die's 144 windows in each run; the extra DRC runs
+  below cover more of them, not all.
 - The macro has a typical-only Liberty view and no layout: its paths, power and
   IR drop are estimates, and DRC and LVS take it as its LEF pins.
 - LVS traced the GDS's metal and vias to the cells' pins; ASAP7 has no LVS
@@ -221,8 +223,9 @@ DRC windows
 Each sign-off run judges DRC on 36 of the die's 144 windows (a grid of 12 by
 12, each 9.54 um square), drawn by its seed. ``signoff run CONFIG --only drc
 --seed N`` was run with further seeds on both final layouts, and
-``scripts/drc_windows.py`` maps the windows kept in each run's ``drc`` folder to
-the grid. Every run passed with 0 violations.
+``scripts/drc_windows.py`` maps the windows kept in each run's ``drc`` folder
+to the grid. A seed draws the same windows on both layouts. All 36 runs passed
+with 0 violations outside the 13 rules that stock blocks break too.
 
 .. list-table:: DRC windows checked
    :header-rows: 1
@@ -230,15 +233,41 @@ the grid. Every run passed with 0 violations.
    * - Layout
      - Seeds
      - Windows checked
+     - Windows that hold an ECO change
    * - Release 1.0
-     - default and 2 to 10
-     - 111 of 144
+     - default and 2 to 12
+     - 114 of 144
+     - not applicable
    * - Release 1.1
-     - default and 2 to 3
-     - 74 of 144
+     - default and 2 to 24
+     - 125 of 144
+     - 48 of 52
 
-The draws rarely reach the bottom row of windows (11 of its 12 are not yet
-checked on release 1.0).
+The windows that hold an ECO change are those with a new cell, a resized cell
+or a net wired anew (``--changed`` with both final DEFs). The four of them left
+unchecked, and most of the 19 windows that no seed drew on release 1.1, lie
+over the middle column of macros or along the south edge:
+
+.. code-block:: text
+
+   union: 125 of 144 windows
+   not checked: 1,0 2,0 7,0 8,0 9,0 10,0 11,0 6,3 6,4 6,5 6,6 1,7 5,7 6,7 1,8 6,8 10,8 0,11 11,11
+   changed: 52 windows hold a change, 48 of them checked
+   changed and not checked: 6,3 6,4 6,5 6,6
+
+Clean rebuild and CI
+====================
+
+A fresh clone of commit 26c03b3 rebuilt both releases: ``make signoff
+SIGNOFF_J=6`` took 39 min 22 s (beside extra DRC runs) and gave SIGNOFF PASS for
+``otter_cre`` (29 checks, record compared) and for ``otter_cre_e5m2_sat``
+(30 checks with frozen, goals and record), with the eqcheck proofs, scan shift
+and four-state checks of both final netlists. Its final DEFs and GDS equal those
+above byte for byte (``789c855f48a4``, ``b75bfe63821e``, ``f8e747795c2d``,
+``d45654e398e2``). ``make -j6 handoff`` in the same clone passed every view
+check of both releases in 4 min 41 s. CI (``.ci/run`` in another fresh clone,
+with an empty environment apart from the search path) gave 11 passed, 0 failed
+in 7 min 23 s, the patched copy's lock, design and bench checks included.
 
 What failed or was not checked
 ==============================
@@ -254,3 +283,6 @@ What failed or was not checked
 - The hold of the patched paths was not repaired, only checked (+78.3 ps).
 - Sign-off's ``frozen`` check does not judge fill; the fill changes are counted
   here from the DEFs.
+- DRC never ran on 19 of the 144 windows of release 1.1 (30 of release 1.0),
+  four of which hold ECO wiring (windows 6,3 to 6,6, over the middle column of
+  macros).

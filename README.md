@@ -108,8 +108,11 @@ Open or known weak:
   the `bench` check and the release bars of coverage and mutants do not
   (run r11).
 - Each sign-off run's DRC judges 36 of the die's 144 windows. Extra runs with
-  other seeds brought the checked windows to 111 of 144 on release 1.0 and 74
-  on release 1.1, with no violation; the rest are unchecked (run r11).
+  other seeds, all without violation, brought the checked windows to 114 of
+  144 on release 1.0 (12 seeds) and 125 of 144 on release 1.1 (24 seeds),
+  where 48 of the 52 windows that hold an ECO change were checked. The rest,
+  over the middle column of macros and along the south edge, are unchecked
+  (run r11).
 
 ## Hand-off views
 
