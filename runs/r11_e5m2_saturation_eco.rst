@@ -269,6 +269,10 @@ check of both releases in 4 min 41 s. CI (``.ci/run`` in another fresh clone,
 with an empty environment apart from the search path) gave 11 passed, 0 failed
 in 7 min 23 s, the patched copy's lock, design and bench checks included.
 
+The commit that holds this record without this paragraph, 5ae5de4, is tagged
+``v1.1``. Against the cloned commit it changes only the documents and
+``scripts/drc_windows.py``, which no build step runs.
+
 What failed or was not checked
 ==============================
 

@@ -174,9 +174,10 @@ testbench change, which make applies to a copy in `build/eco/src`, and
 every other cell in place, and routes only the changed nets.
 [doc/eco_patch.png](doc/eco_patch.png) shows where the patch cells went. The
 layout was built at commit 04a2593 and signed off at commit 9024947 (final DEF
-`f8e747795c2d...`, GDS `d45654e398e2...`); `--release` passed on it. The
-record of run r11 gives the plan, the paths before and after, and what was
-left unchecked.
+`f8e747795c2d...`, GDS `d45654e398e2...`); `--release` passed on it. Release
+1.1 is commit 5ae5de4, tagged `v1.1`, whose clean rebuild reproduced both
+releases. The record of run r11 gives the plan, the paths before and after,
+and what was left unchecked.
 
 ## Layout of the repository
 
