@@ -171,12 +171,12 @@ result already saturates to +-448. Release 1.0's RTL, testbench and scripts stay
 as they are. `eco/e5m2_saturate.patch` holds the RTL, model, vector and
 testbench change, which make applies to a copy in `build/eco/src`, and
 `eco/e5m2_saturate.tcl` adds 129 cells to release 1.0's final database, with
-every other cell in place, and routes only the changed nets.
+every other cell in place, and routes the nets whose pins changed again.
 [doc/eco_patch.png](doc/eco_patch.png) shows where the patch cells went. The
 layout was built at commit 04a2593 and signed off at commit 9024947 (final DEF
 `f8e747795c2d...`, GDS `d45654e398e2...`); `--release` passed on it. Release
-1.1 is commit 5ae5de4, tagged `v1.1`, whose clean rebuild reproduced both
-releases. The record of run r11 gives the plan, the paths before and after,
+1.1 is commit 5ae5de4, tagged `v1.1`. A clean rebuild of commit 26c03b3, which
+has the same build inputs, reproduced both releases byte for byte. The record of run r11 gives the plan, the paths before and after,
 and what was left unchecked.
 
 ## Layout of the repository
