@@ -25,6 +25,7 @@ endif
 SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 SDC_FLOW    := constraints/flow.sdc
+SDC_SOURCES ?= $(SDC_FUNC)
 
 # ==============================================================================
 # Kit
@@ -93,6 +94,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 include tools/tools.mk
 include tools/sim.mk
 include eco/eco.mk
+include grade/g900.mk
 
 # ==============================================================================
 # Stamp rules
@@ -106,7 +108,7 @@ $(RTL_STAMP): FORCE
 	$(call write_stamp,$(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS),$(TOP) $(TOOL_VERSIONS))
 
 $(SYNTH_STAMP): $(RTL_STAMP) FORCE
-	$(call write_stamp,$(RTL_STAMP) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl,$(DONT_USE) slots=$(SLOTS) effort=$(SYNTH_EFFORT))
+	$(call write_stamp,$(RTL_STAMP) $(SDC_SOURCES) $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl,$(DONT_USE) slots=$(SLOTS) effort=$(SYNTH_EFFORT))
 
 # ==============================================================================
 # Targets

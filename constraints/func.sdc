@@ -7,7 +7,10 @@
 # Clocks
 # ==============================================================================
 
-set core_period 1250
+# A speed grade sets its own core period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 1250
+}
 set ring_period 10000
 
 create_clock -name clk      -period $core_period [get_ports clk]

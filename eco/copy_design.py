@@ -21,6 +21,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--copy", required=True, help="folder of the patched copy")
     parser.add_argument("--spec", required=True, help="specification of the current release")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, for a speed grade")
+    parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
+                        help="the flow's constraints, for a speed grade")
     args = parser.parse_args()
 
     copy = pathlib.Path(args.copy)
@@ -43,6 +47,19 @@ def main():
     bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
     design["spec"] = args.spec
+
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"copy_design.py: cannot set clock {setting}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        for name in args.sdc:
+            if not pathlib.Path(name).exists():
+                sys.exit(f"copy_design.py: {name} is missing")
+        design["flow"]["sdc"] = args.sdc
 
     path.write_text(json.dumps(design, indent=2) + "\n")
 

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade overrides some settings from a file of its own.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # ==============================================================================
 # Timing corners
 # ==============================================================================

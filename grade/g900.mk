@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------------
+# g900.mk : release 1.2, the 900 MHz speed grade
+# ------------------------------------------------------------------------------
+# Included by the Makefile after the release 1.1 rules.
+
+# ==============================================================================
+# Grade settings
+# ==============================================================================
+
+# The grade is release 1.1's function built again at 900 MHz in release 1.0's
+# outline and pins. Its layout settings stand in grade/g900.tcl, its functional
+# constraints in constraints/func_900.sdc.
+G900_NAME      := 900
+G900_PERIOD_NS := 1.111
+G900_SDC_FUNC  := constraints/func_900.sdc
+G900_SETTINGS  := grade/g900.tcl
+G900_PATCHES   := $(ECO_PATCH)
+
+G900_DIR      := $(BUILD)/g900
+G900_SRC      := $(G900_DIR)/src
+G900_CFG      := signoff/$(TOP)_$(G900_NAME).toml
+G900_RTL       = $(addprefix $(G900_SRC)/,$(RTL_FILES))
+G900_SYNTH     = $(G900_DIR)/synth/$(TOP).v
+G900_LAYOUT    = $(G900_DIR)/layout
+G900_FINAL     = $(G900_DIR)/final
+G900_PLACED    = $(G900_LAYOUT)/detail_place.def
+G900_DEF       = $(G900_FINAL)/$(TOP).def
+G900_GDS       = $(G900_FINAL)/$(TOP).gds
+
+# ==============================================================================
+# Patched copy of the sources
+# ==============================================================================
+
+$(G900_DIR)/sources.sha256: FORCE
+	$(call write_stamp,$(ECO_COPIED) $(G900_PATCHES) eco/copy_design.py $(G900_SDC_FUNC) $(SDC_SHIFT),$(G900_SRC) $(G900_PERIOD_NS))
+
+# The copy takes every patch in order, then a design description at the
+# grade's clock and constraints.
+$(G900_SRC)/design.json: $(G900_DIR)/sources.sha256
+	@rm -rf $(G900_SRC)
+	@mkdir -p $(G900_SRC)
+	@cp --parents $(ECO_COPIED) $(G900_SRC)
+	@for patch in $(G900_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(G900_SRC) < $$patch || exit 1; \
+	done
+	@python3 eco/copy_design.py --copy $(G900_SRC) --spec doc/spec.rst \
+	  --clock clk=$(G900_PERIOD_NS) --sdc $(G900_SDC_FUNC) --sdc $(SDC_SHIFT)
+	@echo "grade $(G900_NAME): sources patched in $(G900_SRC)"
+
+# ==============================================================================
+# Build of the grade
+# ==============================================================================
+
+# The same rules as release 1.0 in a build folder of its own, with the grade's
+# constraints and layout settings.
+g900_make = $(MAKE) --no-print-directory BUILD=$(G900_DIR) RTL_FILES='$(G900_RTL)' \
+            SDC_FUNC=$(G900_SDC_FUNC) SDC_SOURCES='$(G900_SDC_FUNC) $(SDC_FUNC)' \
+            LAYOUT_DIR=$(G900_LAYOUT) FINAL_DIR=$(G900_FINAL) \
+            GRADE_SETTINGS=$(G900_SETTINGS) LAYOUT_SCRIPTS='$(LAYOUT_SCRIPTS) $(G900_SETTINGS)' \
+            SIGNOFF_CFG=$(G900_CFG) IN_GRADE=$(G900_NAME)
+
+.PHONY: g900-sources g900-synth g900-place g900-final g900-early g900-lec g900-check-floorplan
+
+g900-sources: $(G900_SRC)/design.json
+
+g900-synth: $(G900_SRC)/design.json
+	@$(g900_make) synth
+
+g900-place: g900-synth
+	@$(g900_make) place
+
+g900-final: g900-synth
+	@$(g900_make) final
+
+g900-lec: g900-synth
+	@$(g900_make) lec
+
+g900-early: g900-place
+	@$(g900_make) early
+
+g900-check-floorplan: g900-place
+	@$(g900_make) check-floorplan
