@@ -49,10 +49,13 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,route)
 
 # The ECO keeps its database when nothing fails, so its recipe does not remove
-# it before the run, and the final layout is not made again.
+# it before the run. A kept database is a copy that carries the routed
+# database's date, so the recipe dates it anew; otherwise every make call would
+# run the stage again.
 $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(SIGNOFF_SPEFS)
 	@start=$$(date +%s); \
 	if $(PNR) -no_init -exit flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1; then \
+	  touch $(LAYOUT_DIR)/eco.odb; \
 	  echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/stage_times.txt; \
 	  grep '^eco:' $(LAYOUT_DIR)/eco.log; \
 	else \
