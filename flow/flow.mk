@@ -60,7 +60,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/detail_place.odb
 # Targets
 # ==============================================================================
 
-.PHONY: place check-floorplan layout-picture
+.PHONY: place check-floorplan layout-picture path-families
 .PHONY: layout-floorplan layout-pdn layout-scan-swap layout-place layout-scan-stitch
 
 layout-floorplan:   $(LAYOUT_DIR)/floorplan.odb
@@ -81,3 +81,11 @@ layout-picture: $(PLACED_DEF)
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@convert $(LAYOUT_DIR)/layout.png -strip -colors 16 PNG8:$(LAYOUT_PICTURE)
 	@echo "picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"
+
+# Worst setup and hold slack by path family of one stage's database
+PATH_STAGE ?= detail_place
+
+path-families: $(LAYOUT_DIR)/$(PATH_STAGE).odb
+	@FAMILY_STAGE=$(PATH_STAGE) $(PNR) -no_init -exit flow/path_families.tcl > $(LAYOUT_DIR)/paths_$(PATH_STAGE).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/paths_$(PATH_STAGE).log; exit 1; }
+	@grep '^paths:' $(LAYOUT_DIR)/paths_$(PATH_STAGE).log | tee $(LAYOUT_DIR)/paths_$(PATH_STAGE).txt

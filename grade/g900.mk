@@ -80,3 +80,20 @@ g900-early: g900-place
 
 g900-check-floorplan: g900-place
 	@$(g900_make) check-floorplan
+
+g900-gds: g900-final
+	@$(g900_make) gds
+
+# ==============================================================================
+# Sign-off of the grade
+# ==============================================================================
+
+.PHONY: g900-bench g900-gds g900-signoff
+
+g900-bench: $(G900_SRC)/design.json
+	signoff run $(G900_CFG) -j $(SIGNOFF_J) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(G900_NAME).bench
+
+.PHONY: g900-paths
+
+g900-paths: g900-synth
+	@$(g900_make) path-families PATH_STAGE=$(PATH_STAGE)
