@@ -114,7 +114,7 @@ $(SYNTH_STAMP): $(RTL_STAMP) FORCE
 # Targets
 # ==============================================================================
 
-.PHONY: help synth lec lec-synth lec-place early bench mutants ci signoff clean
+.PHONY: help synth lec lec-synth lec-place early bench mutants ci release-signoff signoff clean
 
 help:
 	@echo "make synth      synthesis, netlist in $(SYNTH_NETLIST)"
@@ -124,8 +124,8 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off runs of release 1.0 and of release 1.1 (ECO)"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of both releases"
+	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO) and 1.2 (900 MHz grade)"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the three releases"
 	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
@@ -158,14 +158,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.0: the sign-off command, then the project's own checks on the final
-# netlist, its proof against the RTL, the scan shift through every chain and the
-# four-state reset check. Release 1.1, the ECO on that layout, follows.
-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
+# One release: the sign-off command, then the project's own checks on the
+# final netlist, its proof against the RTL, the scan shift through every chain
+# and the four-state reset check.
+release-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 	@test -n "$(FINAL_DEF)" || { echo "the layout stages define no final layout" >&2; exit 1; }
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
 	$(MAKE) --no-print-directory lec-final scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
+
+# Release 1.0, then release 1.1 (the ECO on its layout) and release 1.2 (the
+# 900 MHz grade)
+signoff: release-signoff
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory g900-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

@@ -155,9 +155,9 @@ eco-handoff: eco-handoff-views
 # Release targets
 # ==============================================================================
 
-# make signoff and make handoff cover both releases. A call on the ECO's own
+# make handoff covers every release. A call on the ECO's or the grade's own
 # build folder does not come back here.
-ifndef FINAL_FROM_ECO
+ifeq ($(FINAL_FROM_ECO)$(IN_GRADE),)
 handoff: eco-handoff
 endif
 

@@ -115,6 +115,9 @@ $(FINAL_DIR)/$(TOP)_FF.lib $(FINAL_DIR)/$(TOP)_FF.spef &: $(VIEW_INPUTS)
 
 STA           ?= sta
 HANDOFF_MODES  = func shift
+# Constraints that each mode's hand-off file is written from
+HANDOFF_SOURCE_func  = $(SDC_FUNC)
+HANDOFF_SOURCE_shift = $(SDC_SHIFT)
 MODEL_CORNERS  = SS FF
 HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sdc_$(mode)_$(corner).passed)) \
@@ -146,10 +149,10 @@ $(VIEW_SEQ_DIR)/%.lib: $(LIB_DIR)/%.lib
 # parasitics, which must give the same slacks within 1 ps.
 define handoff_sdc_rules
 $(FINAL_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/sdc_$(1)_$(2).reference &: scripts/handoff_sdc.tcl $(TIMING_VIEWS) \
-    constraints/$(1).sdc $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(2).spef
+    $(HANDOFF_SOURCE_$(1)) $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(2).spef
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off constraints $(1) $(2): $(HANDOFF_DIR)/sdc_$(1)_$(2).log"
-	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_DEF=$(FINAL_DEF) \
+	@HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$(HANDOFF_SOURCE_$(1)) HANDOFF_DEF=$(FINAL_DEF) \
 	  HANDOFF_SPEF=$(FINAL_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=$(FINAL_DIR)/$(TOP)_$(1)_$(2).sdc \
 	  HANDOFF_SLACKS=$(HANDOFF_DIR)/sdc_$(1)_$(2).reference \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 \

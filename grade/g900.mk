@@ -93,6 +93,41 @@ g900-gds: g900-final
 g900-bench: $(G900_SRC)/design.json
 	signoff run $(G900_CFG) -j $(SIGNOFF_J) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(G900_NAME).bench
 
+# The sign-off command and every own check of a release, with the floorplan
+# check on the grade's placed design
+g900-signoff: g900-synth
+	@$(g900_make) release-signoff check-floorplan
+
+# ==============================================================================
+# Hand-off views of the grade
+# ==============================================================================
+
+# The top takes either grade in one place, so the grade's abstract must equal
+# release 1.0's: size, pins with their layers and shapes, supply pins and
+# obstructions.
+G900_HANDOFF = $(G900_DIR)/handoff
+
+$(G900_HANDOFF)/abstract_equal.passed: $(FINAL_LEF) $(G900_FINAL)/$(TOP).lef
+	@mkdir -p $(@D)
+	@rm -f $@
+	@cmp $(FINAL_LEF) $(G900_FINAL)/$(TOP).lef || { echo "abstract: release 1.2 differs from release 1.0" >&2; exit 1; }
+	@echo "abstract: release 1.2 equals release 1.0"
+	@touch $@
+
+.PHONY: g900-handoff-views g900-handoff-checks g900-handoff
+
+g900-handoff-views: g900-synth
+	@$(g900_make) handoff
+
+g900-handoff-checks: $(G900_HANDOFF)/abstract_equal.passed
+
+g900-handoff: g900-handoff-views
+	@$(MAKE) --no-print-directory g900-handoff-checks
+
+ifeq ($(FINAL_FROM_ECO)$(IN_GRADE),)
+handoff: g900-handoff
+endif
+
 .PHONY: g900-paths
 
 g900-paths: g900-synth
