@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 TOP         := otter_cre
 BUILD       := build
 SIGNOFF_CFG := signoff/$(TOP).toml
+LIMITS_FILE := signoff/$(TOP).limits.toml
 SIGNOFF_DIR := /opt/signoff
 SIGNOFF_J   ?= 4
 

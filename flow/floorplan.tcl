@@ -96,33 +96,51 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-set block_width  [expr {4 * $macro_width + 2 * $lane_channel_width}]
-set block_height [expr {2 * $macro_height}]
-set block_x [snap [expr {$core_left + ($core_width - $block_width) / 2}] $placement_grid_x]
-set block_y [snap [expr {$core_bottom + ($core_height - $block_height) / 2}] $placement_grid_y]
-
-set side_room [expr {$block_x - $core_left - $macro_row_halo_x}]
-if {$side_room < $min_row_length} {
-  error [format "rows beside the macro block are %.2f um long, below %.2f um" $side_room $min_row_length]
+# The block sits at the core centre unless the settings move it by
+# macro_block_offset (x and y in um).
+if {![info exists macro_block_offset]} {
+  set macro_block_offset {0 0}
 }
+lassign $macro_block_offset block_offset_x block_offset_y
 
-# Mirrored columns 0 and 2 start on a track step, unmirrored columns 1 and 3 at
-# the step plus the pin offset (see settings.tcl).
-set column_x(0) [snap $block_x $macro_track_step]
-set column_x(1) [expr {[snap_up [expr {$column_x(0) + $macro_width + $lane_channel_width}] $macro_track_step] + $macro_r0_offset}]
+set block_width  [expr {4 * $macro_width + 2 * $lane_channel_width}]
+set block_height [expr {2 * $macro_height + $macro_stack_gap}]
+set block_x [snap [expr {$core_left + ($core_width - $block_width) / 2 + $block_offset_x}] $placement_grid_x]
+set block_y [snap [expr {$core_bottom + ($core_height - $block_height) / 2 + $block_offset_y}] $placement_grid_y]
+
+# A column of unmirrored macros starts at a track step plus the pin offset, a
+# mirrored one on the step (see settings.tcl). Column 2 follows column 1 by the
+# back gap alone, which lands it on its step for this macro and gap.
+lassign $macro_orientations group_orientation(0) group_orientation(1)
+foreach group {0 1} {
+  set track_offset($group) [expr {$group_orientation($group) in {R0 MX} ? $macro_r0_offset : 0.0}]
+}
+set column_x(0) [expr {[snap $block_x $macro_track_step] + $track_offset(0)}]
+set column_x(1) [expr {[snap_up [expr {$column_x(0) + $macro_width + $lane_channel_width}] $macro_track_step] + $track_offset(1)}]
 set column_x(2) [expr {$column_x(1) + $macro_width + $macro_back_gap}]
-set column_x(3) [expr {[snap_up [expr {$column_x(2) + $macro_width + $lane_channel_width}] $macro_track_step] + $macro_r0_offset}]
+set column_x(3) [expr {[snap_up [expr {$column_x(2) + $macro_width + $lane_channel_width}] $macro_track_step] + $track_offset(1)}]
 foreach column {0 1 2 3} {
   set column_x($column) [expr {round($column_x($column) * $dbu) / double($dbu)}]
 }
 
+set west_room [expr {$column_x(0) - $core_left - $macro_row_halo_x}]
+set east_room [expr {$core_right - $column_x(3) - $macro_width - $macro_row_halo_x}]
+foreach {side room} [list west $west_room east $east_room] {
+  if {$room < $min_row_length} {
+    error [format "rows %s of the macro block are %.2f um long, below %.2f um" $side $room $min_row_length]
+  }
+}
+if {$block_y < $core_bottom || $block_y + $block_height > $core_top} {
+  error [format "the macro block at y %.3f to %.3f um leaves the core" $block_y [expr {$block_y + $block_height}]]
+}
+
 foreach index {0 1 2 3} {
   set half [expr {$index / 2}]
-  set y    [expr {$block_y + ($index % 2) * $macro_height}]
+  set y    [expr {$block_y + ($index % 2) * ($macro_height + $macro_stack_gap)}]
   place_macro -macro_name [[dict get $tiles 0,$index] getName] \
-    -location [list $column_x([expr {2 * $half}]) $y] -orientation MY -exact
+    -location [list $column_x([expr {2 * $half}]) $y] -orientation $group_orientation(0) -exact
   place_macro -macro_name [[dict get $tiles 1,$index] getName] \
-    -location [list $column_x([expr {2 * $half + 1}]) $y] -orientation R0 -exact
+    -location [list $column_x([expr {2 * $half + 1}]) $y] -orientation $group_orientation(1) -exact
 }
 
 foreach inst $macros {

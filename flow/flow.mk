@@ -71,9 +71,11 @@ layout-scan-stitch: $(LAYOUT_DIR)/scan_stitch.odb
 
 place: $(LAYOUT_DIR)/detail_place.odb
 
+# A grade's settings are read after the common ones, as in the layout stages.
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
-	  --platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) \
+	  $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) \
+	  --platform $(PLATFORM_DIR) --limits $(LIMITS_FILE)
 
 # The full-colour picture is reduced to 16 colours, which keeps it small.
 layout-picture: $(PLACED_DEF)

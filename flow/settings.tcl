@@ -49,6 +49,12 @@ set macro_row_halo_y   0.54
 set macro_track_step   0.144
 set macro_r0_offset    0.128
 set macro_back_gap     0.152
+
+# Group 0 is mirrored so that its pins face east and group 1 faces west, both
+# towards the lanes. The two macros of a column are stacked with this gap.
+set macro_orientations {MY R0}
+set macro_stack_gap    0.0
+
 set tap_distance       25
 set min_row_length     14.0
 

@@ -19,6 +19,7 @@ G900_PATCHES   := $(ECO_PATCH)
 G900_DIR      := $(BUILD)/g900
 G900_SRC      := $(G900_DIR)/src
 G900_CFG      := signoff/$(TOP)_$(G900_NAME).toml
+G900_LIMITS   := signoff/$(TOP)_$(G900_NAME).limits.toml
 G900_RTL       = $(addprefix $(G900_SRC)/,$(RTL_FILES))
 G900_SYNTH     = $(G900_DIR)/synth/$(TOP).v
 G900_LAYOUT    = $(G900_DIR)/layout
@@ -57,7 +58,7 @@ g900_make = $(MAKE) --no-print-directory BUILD=$(G900_DIR) RTL_FILES='$(G900_RTL
             SDC_FUNC=$(G900_SDC_FUNC) SDC_SOURCES='$(G900_SDC_FUNC) $(SDC_FUNC)' \
             LAYOUT_DIR=$(G900_LAYOUT) FINAL_DIR=$(G900_FINAL) \
             GRADE_SETTINGS=$(G900_SETTINGS) LAYOUT_SCRIPTS='$(LAYOUT_SCRIPTS) $(G900_SETTINGS)' \
-            SIGNOFF_CFG=$(G900_CFG) IN_GRADE=$(G900_NAME)
+            SIGNOFF_CFG=$(G900_CFG) LIMITS_FILE=$(G900_LIMITS) IN_GRADE=$(G900_NAME)
 
 .PHONY: g900-sources g900-synth g900-place g900-final g900-early g900-lec g900-check-floorplan
 

@@ -16,31 +16,48 @@ from pathlib import Path
 # Settings, LEF and DEF readers
 # ==============================================================================
 
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if not match:
-            continue
-        name, value = match.groups()
-        if value.startswith("{") and value.endswith("}"):
-            settings[name] = value[1:-1].split()
-            continue
-        try:
-            settings[name] = float(value)
-        except ValueError:
-            settings[name] = value
+# Settings that a grade may give, and their values when absent. The floorplan
+# rounds the macro block to the placement grid and the track steps, which moves
+# its centre by up to 0.64 um in x and half a row (1.08 um) in y. The band of
+# the utilization before scan reaches two points above the 54% target, because
+# placement repair adds buffers to the synthesized cells.
+OPTIONAL_SETTINGS = {
+    "macro_block_offset":     [0.0, 0.0],
+    "macro_block_tolerance":  [1.0, 1.1],
+    "start_utilization_band": [0.535, 0.560],
+}
+
+SPARE_PREFIX = "spare_"
+
+
+# Later files override earlier ones, as in the layout stages.
+def read_settings(paths):
+    settings = dict(OPTIONAL_SETTINGS)
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.startswith("{") and value.endswith("}"):
+                settings[name] = value[1:-1].split()
+                continue
+            try:
+                settings[name] = float(value)
+            except ValueError:
+                settings[name] = value
     return settings
 
 
-def read_box(settings, name):
+def read_numbers(settings, name, count):
     try:
-        box = [float(value) for value in settings[name]]
+        numbers = [float(value) for value in settings[name]]
     except (KeyError, TypeError, ValueError):
-        box = []
-    if len(box) != 4:
-        raise SystemExit(f"floorplan check: {name} in the settings is not a box of four numbers")
-    return box
+        numbers = []
+    if len(numbers) != count:
+        shape = "box of four numbers" if count == 4 else f"list of {count} numbers"
+        raise SystemExit(f"floorplan check: {name} in the settings is not a {shape}")
+    return numbers
 
 
 class Lef:
@@ -99,6 +116,15 @@ ORIENTATIONS = {
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
     "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x),
 }
+
+
+# Orientations of the settings by their DEF names, and the side that the
+# macro's pins face in each
+DEF_ORIENTATIONS = {
+    "R0": "N", "R90": "W", "R180": "S", "R270": "E",
+    "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW",
+}
+MACRO_PIN_SIDES = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
 
 class Def:
@@ -171,7 +197,7 @@ class Def:
 
 
 # ==============================================================================
-# Checks
+# Common checks
 # ==============================================================================
 
 class Report:
@@ -207,17 +233,22 @@ def check_outline(design, lef, settings, report):
 
     placed_area = 0.0
     starting_area = 0.0
-    for component in design.components.values():
+    spare_count = 0
+    spare_area = 0.0
+    for name, component in design.components.items():
         master = component["master"]
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         area = lef.sizes[master][0] * lef.sizes[master][1]
         placed_area += area
+        if name.startswith(SPARE_PREFIX):
+            spare_count += 1
+            spare_area += area
+            continue
         # Scan flops count at the size of the flop they replaced.
         swapped = re.sub(r"^SDFHx(\d+)_", r"DFFHQNx\1_", master)
         starting_area += lef.sizes[swapped][0] * lef.sizes[swapped][1] if swapped in lef.sizes else area
 
-    target = settings["target_utilization"]
     starting = starting_area / core_area
     placed = placed_area / core_area
     aspect = max(width, height) / min(width, height)
@@ -226,23 +257,23 @@ def check_outline(design, lef, settings, report):
     die_aspect = max(die_width, die_height) / min(die_width, die_height)
 
     print(f"core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um")
+    print(f"spare cells {spare_count}, {spare_area:.1f} um2, counted as placed but not before scan")
 
     # The outline is frozen, so the die and the rows' extent must equal the
     # settings' boxes to the database unit.
     def corners(box):
         return " ".join(f"{value:.3f}" for value in box)
 
-    frozen_die = read_box(settings, "die_area")
-    frozen_core = read_box(settings, "core_area")
+    frozen_die = read_numbers(settings, "die_area", 4)
+    frozen_core = read_numbers(settings, "core_area", 4)
     report.check(design.die_dbu == [round(value * design.dbu) for value in frozen_die],
                  f"die box {corners(design.die)} um, frozen outline {corners(frozen_die)} um")
     report.check([round(value * design.dbu) for value in core] == [round(value * design.dbu) for value in frozen_core],
                  f"core box of the rows {corners(core)} um, frozen outline {corners(frozen_core)} um")
 
-    # Placement repair adds buffers to the synthesized cells, so the starting
-    # figure may lie up to two points above the target.
-    report.check(target - 0.005 <= starting <= target + 0.02,
-                 f"utilization before scan {100 * starting:.2f}% against {100 * target:.0f}%")
+    low, high = read_numbers(settings, "start_utilization_band", 2)
+    report.check(low <= starting <= high,
+                 f"utilization before scan {100 * starting:.2f}% within {100 * low:.1f}% to {100 * high:.1f}%")
     report.check(placed <= settings["place_density"],
                  f"placed utilization {100 * placed:.2f}% within {100 * settings['place_density']:.0f}%")
     report.check(aspect <= settings["max_aspect_ratio"] and die_aspect <= settings["max_aspect_ratio"],
@@ -265,41 +296,10 @@ def check_macros(design, lef, settings, core, report):
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
         boxes[key] = box
         group, index = key
-        wanted = "FN" if group == 0 else "N"
-        report.check(component["orient"] == wanted,
-                     f"macro {group}.{index} orientation {component['orient']}, wanted {wanted} "
-                     f"(pins facing {'east' if group == 0 else 'west'})")
         on_grid = all(abs(v / lef.grid - round(v / lef.grid)) < 1e-6 for v in box[:2])
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         report.check(component["status"] == "FIXED" and on_grid and inside,
                      f"macro {group}.{index} fixed, on the manufacturing grid and inside the core")
-
-    centre_x = (boxes[(1, 0)][2] + boxes[(0, 2)][0]) / 2
-    for index in range(4):
-        west, east = boxes[(0, index)], boxes[(1, index)]
-        channel = east[0] - west[2]
-        report.check(channel >= settings["lane_channel_width"] - 0.1,
-                     f"tile {index}: lanes between macros in a {channel:.2f} um channel")
-        half_ok = (east[2] <= centre_x + 0.01) if index < 2 else (west[0] >= centre_x - 0.01)
-        report.check(half_ok, f"tile {index} in the {'west' if index < 2 else 'east'} half")
-
-    for group in (0, 1):
-        for pair in ((0, 1), (2, 3)):
-            lower, upper = boxes[(group, pair[0])], boxes[(group, pair[1])]
-            stacked = abs(lower[0] - upper[0]) < 1e-3 and abs(abs(upper[1] - lower[1]) - height) < 1e-3
-            report.check(stacked, f"macros {group}.{pair[0]} and {group}.{pair[1]} form one column "
-                                  f"{2 * height:.1f} um high")
-
-    gap = boxes[(0, 2)][0] - boxes[(1, 0)][2]
-    wanted = settings["macro_back_gap"]
-    report.check(abs(gap - wanted) < 1e-3, f"middle columns back to back (gap {gap:.3f} um, set {wanted:.3f} um)")
-
-    block = (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
-             max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values()))
-    offset_x = (block[0] + block[2]) / 2 - (core[0] + core[2]) / 2
-    offset_y = (block[1] + block[3]) / 2 - (core[1] + core[3]) / 2
-    report.check(abs(offset_x) < 1.0 and abs(offset_y) < 2.5,
-                 f"macro block at the centre (off by {offset_x:.2f}, {offset_y:.2f} um)")
     return boxes
 
 
@@ -381,6 +381,54 @@ def check_layers(settings, limits, report):
     top = limits["routing"]["top_layer"]
     report.check(settings["max_signal_layer"] == top,
                  f"flow routes signals up to {settings['max_signal_layer']}, the limit is {top}")
+
+
+# ==============================================================================
+# Macro arrangement of the settings
+# ==============================================================================
+
+def check_arrangement(design, settings, core, boxes, report):
+    tiles = macro_tiles(design, settings["macro_master"])
+    orientations = [DEF_ORIENTATIONS.get(value) for value in settings.get("macro_orientations", [])]
+    if len(orientations) != 2 or None in orientations:
+        raise SystemExit("floorplan check: macro_orientations in the settings is not one orientation for each group")
+    for (group, index), name in sorted(tiles.items()):
+        found = design.components[name]["orient"]
+        wanted = orientations[group]
+        facing = f" (pins facing {MACRO_PIN_SIDES[wanted]})" if wanted in MACRO_PIN_SIDES else ""
+        report.check(found == wanted, f"macro {group}.{index} orientation {found}, wanted {wanted}{facing}")
+
+    centre_x = (boxes[(1, 0)][2] + boxes[(0, 2)][0]) / 2
+    for index in range(4):
+        west, east = boxes[(0, index)], boxes[(1, index)]
+        channel = east[0] - west[2]
+        report.check(channel >= settings["lane_channel_width"] - 0.1,
+                     f"tile {index}: lanes between macros in a {channel:.2f} um channel")
+        half_ok = (east[2] <= centre_x + 0.01) if index < 2 else (west[0] >= centre_x - 0.01)
+        report.check(half_ok, f"tile {index} in the {'west' if index < 2 else 'east'} half")
+
+    wanted = settings["macro_stack_gap"]
+    for group in (0, 1):
+        for pair in ((0, 1), (2, 3)):
+            lower, upper = sorted((boxes[(group, pair[0])], boxes[(group, pair[1])]), key=lambda box: box[1])
+            gap = upper[1] - lower[3]
+            stacked = abs(lower[0] - upper[0]) < 1e-3 and abs(gap - wanted) < 1e-3
+            report.check(stacked, f"macros {group}.{pair[0]} and {group}.{pair[1]} stacked in one column "
+                                  f"(gap {gap:.3f} um, set {wanted:.3f} um)")
+
+    gap = boxes[(0, 2)][0] - boxes[(1, 0)][2]
+    wanted = settings["macro_back_gap"]
+    report.check(abs(gap - wanted) < 1e-3, f"middle columns back to back (gap {gap:.3f} um, set {wanted:.3f} um)")
+
+    block = (min(b[0] for b in boxes.values()), min(b[1] for b in boxes.values()),
+             max(b[2] for b in boxes.values()), max(b[3] for b in boxes.values()))
+    offset_x = (block[0] + block[2]) / 2 - (core[0] + core[2]) / 2
+    offset_y = (block[1] + block[3]) / 2 - (core[1] + core[3]) / 2
+    wanted_x, wanted_y = read_numbers(settings, "macro_block_offset", 2)
+    tolerance_x, tolerance_y = read_numbers(settings, "macro_block_tolerance", 2)
+    report.check(abs(offset_x - wanted_x) <= tolerance_x and abs(offset_y - wanted_y) <= tolerance_y,
+                 f"macro block {offset_x:.2f}, {offset_y:.2f} um from the core centre, "
+                 f"set {wanted_x:.2f}, {wanted_y:.2f} um within {tolerance_x:.2f}, {tolerance_y:.2f} um")
 
 
 # ==============================================================================
@@ -533,7 +581,7 @@ def check_chains(design, lef, settings, report):
 def main():
     parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", default="signoff/otter_cre.limits.toml")
     args = parser.parse_args()
@@ -553,6 +601,7 @@ def main():
     core = check_outline(design, lef, settings, report)
     boxes = check_macros(design, lef, settings, core, report)
     if boxes:
+        check_arrangement(design, settings, core, boxes, report)
         check_keepouts(design, lef, settings, boxes, report)
     check_pins(design, settings, core, limits, lef, report)
     check_chains(design, lef, settings, report)
