@@ -147,7 +147,8 @@ mutants:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J) --only coverage,mutants --out $(BUILD)/signoff/$(TOP).mutants
 
 # Each step runs on its own, so that one failure does not hide the others.
-CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift
+CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift \
+            g900-bench g900-place g900-lec g900-early g900-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

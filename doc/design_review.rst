@@ -125,3 +125,49 @@ plusarg) or the report that covers it.
        that had reached the core may have taken effect. A core reset answers with status 1, also for an
        access that arrives during it.
      - ``+test=ring_reset``, ``+test=core_reset``
+
+
+2 Speed grade
+=============
+
+The plan of release 1.2, a 900 MHz grade of release 1.1's function in release 1.0's outline and pins, was
+reviewed against the budgets and at the changes of mode and limits before any work on it. Its four
+findings (G1 to G4) were folded into the plan and are listed below with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The grade's sign-off runs the workload at the first clock of its design description. Taken over
+       from release 1.1, that is 1.25 ns, so the power check fails (the clock is more than 1% off the
+       constraints' 1,111 ps) and the IR check uses the macro power of 800 MHz.
+     - High
+     - The grade's copy of the sources gets its own design description with ``clk`` at 1.111 ns, and
+       its sign-off configuration includes the 900 MHz limits with 2.82 mW per macro.
+     - Sign-off power and IR items of the grade with the workload at 1.111 ns (runs r12 and r13)
+   * - G2
+     - The floorplan check fixed the 1.x macro arrangement as a common rule, so it would forbid any macro
+       move that the grade needs, or fail CI on the grade's placed design.
+     - High
+     - Common rules are only what the requirements fix. The arrangement and the utilization band are
+       read from each grade's settings.
+     - Floorplan check on the grade's placed design, seen to fail on the bad inputs of r06 (run r12)
+   * - G3
+     - About 12% more power raises the block's static drop and lowers the share of the 3% left to the
+       top, and the top's stream balance to the clock latency of 1.x does not carry over to the grade.
+     - High
+     - The integration notes give the grade's power, drop per rail and the top's share, and its clock
+       latency at SS and FF, to which the top rebalances the receive parser and transmit scheduler.
+     - Integration notes, sections 2.4 and 9, from the grade's sign-off run and clock reports (run r13)
+   * - G4
+     - Spare cells and the repair that 1,111 ps needs add area against a placed-utilization band of
+       53.5% to 56.0%.
+     - Low
+     - Spare cells are counted on a line of their own and left out of the starting figure.
+     - Floorplan check on the grade (runs r12 and r13)

@@ -287,20 +287,21 @@ Release  E5M2 result of a magnitude that rounds above 57,344, or of an FP32 infi
 ----------------
 
 Each stage is one cycle of ``clk``. The logic and wire of a stage get about 1,000 ps at the slow corner
-(SS, 0.63 V, 100 C), derived below from the kit's slow Liberty for LVT scan flops at a clock slew of
-20 ps and a load of about 4 fF. The cell figures are estimates.
+(SS, 0.63 V, 100 C) at 800 MHz and about 900 ps in the 900 MHz grade (release 1.2), derived below from
+the kit's slow Liberty for LVT scan flops at a clock slew of 20 ps and a load of about 4 fF. The OCV
+allowance is 5% of a clock and data path of about the period. The cell figures are estimates.
 
-==================================  ========
-Item                                ps
-==================================  ========
-Clock period                        1,250
-Setup uncertainty                   -40
-Clock to output                     -85
-Setup                               -15
-Scan multiplexer in the flop        -20
-OCV, 5% of clock and data paths     -60
-Left for logic and wire             1,030
-==================================  ========
+==================================  ========  ========
+Item                                800 MHz   900 MHz
+==================================  ========  ========
+Clock period                        1,250     1,111
+Setup uncertainty                   -40       -40
+Clock to output                     -85       -85
+Setup                               -15       -15
+Scan multiplexer in the flop        -20       -20
+OCV, 5% of clock and data paths     -60       -55
+Left for logic and wire             1,030     896
+==================================  ========  ========
 
 The critical path of each stage is listed below. The macro figures come from a typical-only model of
 ``fakeregfile_128x64`` (218 ps from clock to read data, 50 ps setup), so they are estimates.
@@ -325,22 +326,26 @@ The receive parser and the transmit scheduler exchange the streams with the bloc
 balanced to the same clock latency, so the insertion delay does not reduce the port budgets. What is left
 inside the block is the period less the outside budget and the 40 ps setup uncertainty. ``s_axis_tvalid``
 is the one input that is not registered first. It reaches the ready register through one gate, so that the
-ready falls in the cycle after an acceptance, and the 650 ps inside hold that gate and the flop's setup.
-The budgets and the rules that meet them are given below.
+ready falls in the cycle after an acceptance, and the inside share (650 ps at 800 MHz, 511 ps at 900 MHz)
+holds that gate and the flop's setup. The budgets and the rules that meet them are given below for both
+grades. The outside budgets are the same in ns in the 900 MHz grade, because the receive parser and the
+transmit scheduler keep their own delays, so only the inside share shrinks with the period.
 
-=================  ===========  ========  ===============================================================
-Port group         Outside      Inside    Rule inside
-=================  ===========  ========  ===============================================================
-Chunk input        560 ps       650 ps    tdata, tuser and tlast go straight to registers. The beat
-                                          registers load on the registered ready, so no pin drives an
-                                          enable
-``s_axis_tvalid``  560 ps       650 ps    Its own register, and one gate to the ready register
-``s_axis_tready``  560 ps       650 ps    Driven from a register
-Result output      500 ps       710 ps    All outputs come straight from registers
-``m_axis_tready``  500 ps       710 ps    Feeds only the control of the output buffer and register
-Ring               5.0 ns       4.96 ns   Registered at the pins (``ring_clk``, 10 ns)
-Scan in shift      5.0 ns       4.96 ns   Registered at the pins (10 ns shift clock)
-=================  ===========  ========  ===============================================================
+=================  ===========  =========  =========  ========================================================
+Port group         Outside      Inside,    Inside,    Rule inside
+                                800 MHz    900 MHz
+=================  ===========  =========  =========  ========================================================
+Chunk input        560 ps       650 ps     511 ps     tdata, tuser and tlast go straight to registers. The
+                                                      beat registers load on the registered ready, so no pin
+                                                      drives an enable
+``s_axis_tvalid``  560 ps       650 ps     511 ps     Its own register, and one gate to the ready register
+``s_axis_tready``  560 ps       650 ps     511 ps     Driven from a register
+Result output      500 ps       710 ps     571 ps     All outputs come straight from registers
+``m_axis_tready``  500 ps       710 ps     571 ps     Feeds only the control of the output buffer and
+                                                      register
+Ring               5.0 ns       4.96 ns    4.96 ns    Registered at the pins (``ring_clk``, 10 ns)
+Scan in shift      5.0 ns       4.96 ns    4.96 ns    Registered at the pins (10 ns shift clock)
+=================  ===========  =========  =========  ========================================================
 
 
 7 Clocks, resets and scan
