@@ -27,6 +27,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+if {[info exists spare_mix]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # ==============================================================================
 # Macro legality
 # ==============================================================================

@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/scan_swa
 $(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,scan_stitch)
 
-$(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/scan_stitch.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl flow/spare_cells.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/scan_stitch.odb $(SDC_FUNC)
 	$(call layout_stage,detail_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/detail_place.odb
