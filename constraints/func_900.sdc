@@ -1,7 +1,6 @@
 # ------------------------------------------------------------------------------
 # func_900.sdc : functional mode constraints of the 900 MHz grade
 # ------------------------------------------------------------------------------
-# Times in ps, capacitances in fF.
 
 # Only the core clock differs from the 800 MHz grade. The port delays stay in
 # ps, so the block's share of each stream path shrinks with the period.

@@ -497,6 +497,66 @@ of each, so that the 281 pins of an edge meet the rows of input and output regis
 the tracks at one point. The ring, reset, clock and scan pins are on the south edge.
 
 
+9.4 900 MHz grade
+-----------------
+
+Release 1.2 is laid out in the same die, core, rows and pins as release 1.0, so the top can take either
+grade in one place. Inside the core the grade may move the macro block away from the centre (the setting
+``macro_block_offset``, in x and y) and widen or narrow the lane channels (``lane_channel_width``). The
+tile order, the orientations that face each macro's pins to its lanes, the stacking of each column and
+the back-to-back middle columns stay, because they follow from the data flow of section 9.1. The
+floorplan check reads the grade's arrangement from its own settings (``grade/g900.tcl``) and holds both
+grades to the common rules of the specification: macros fixed, on the grid and inside the core,
+keep-outs, pin sides, signal layers, aspect ratio and the frozen outline.
+
+Nothing moved. The grade's first placement, with the 1.x floorplan and its netlist synthesized at
+1,111 ps, met the clock in every path family (run r12). Its worst path at placement was the exponent
+compare of a lane's adder (+73.6 ps), which lies inside one lane and does not depend on where the macros
+are, and the send path from a macro read to the output buffer had +107.7 ps. A macro or unit move would
+lengthen the paths that it does not shorten, so the 1.x arrangement stands.
+
+The grade's netlist fills 54.1% of the core at the start (4,323 um² of cells and 2,247 um² of macros
+against 12,135 um²), within one point of the 54% of the frozen outline and inside the floorplan check's
+band of 53.5% to 56.0%. Spare cells (section 9.5) add 27.6 um², 0.2 points, and are reported on a line of
+their own outside the starting figure. The 1.x flow ends at about 65% with the tree, hold buffers and
+fill gaps, and the grade is expected to end within a point of it, below the placer's target density of
+70%.
+
+9.5 Spare cells
+---------------
+
+The 900 MHz grade carries spare gates for later metal-only ECOs. Their count and mix follow the one
+functional ECO so far, release 1.1's patch of 129 cells. Rewritten in inverters, NAND, NOR and AOI/OAI
+gates, that patch takes 288 gates, of which 31% are inverters, 25% NAND2, 22% NOR2, 12% NAND3 and 10%
+AOI21 or OAI21. The spares are 18 clusters of the 16 gates given below, 288 gates in all, about 0.9% of
+the placed cells and 27.6 um².
+
+==================  =================  ====================================================
+Gate                Per cluster        Use
+==================  =================  ====================================================
+INVx2               4                  Inversion, and the constant 1 from the tie net
+NAND2x1             4                  Any two-input function with inverters
+NOR2x1              3
+NAND3x1             1                  Three-input terms
+AOI21x1, OAI21x1    1 each             AND-OR and OR-AND terms in one gate
+BUFx2               1                  Buffering and hold fixes
+XOR2x1              1                  Parity or a compare bit, 3 to 4 NAND gates otherwise
+TIELOx1             1                  Low tie for every spare input of the cluster
+==================  =================  ====================================================
+
+All spares are LVT, since a patch usually lands on a path with little slack, and none is a flop, so the
+clock tree and the scan chains are unchanged. Every spare input is tied to its cluster's low tie cell and
+every output is left open. The clusters are shared out over bins of a quarter of the core side in
+proportion to the placed logic, and cells of the send path and the lanes count three times, so that six
+clusters (96 gates) lie within 15 um of the output buffer. Logic lies at most 38 um from a cluster. The
+clusters are placed after legalization with every other cell locked, fixed, and marked do-not-touch, so
+repair never uses, resizes or removes them, before the clock tree is built.
+
+The spares leave the checks unchanged as follows. Equivalence and the netlist-against-RTL check see
+cells whose outputs reach nothing. The scan chains and the four-state simulation do not include them.
+The floorplan check reports them on a line of their own, and they count in the placed utilization.
+
+
 10 Power and threshold voltages
 ===============================
 
@@ -510,6 +570,22 @@ eight macros.
 
 Cells are LVT. SLVT cells are used only where a path needs them, and they are at most 32% of all cells,
 which is the NIC's leakage budget.
+
+
+10.1 Threshold voltages of the 900 MHz grade
+--------------------------------------------
+
+The grade keeps the rules above. Flops and clock gates are LVT, the only flavour with sequential cells,
+and the clock tree uses the same SLVT buffers as release 1.x. Synthesis maps the logic at 1,111 ps with
+LVT, RVT and SLVT cells and takes a faster flavour for a gate only where the path through it misses the
+clock by its estimate, so the worst paths get SLVT first. Layout repair (design repair after placement,
+timing repair after the tree and after global routing, and the ECO stage) resizes or swaps only cells of
+paths that miss, worst first. No step swaps a group of cells as a whole.
+
+The plan expected about 10% of the cells to be SLVT, a third of the 32% bound. Synthesis of the same RTL
+gives 6.1% SLVT at 1,111 ps (1,709 of 28,224 cells), against 3.4% at 1,250 ps, and the clock tree's
+buffers add about three points. Sign-off computes leakage at the typical corner at the grade's workload,
+and it is compared with release 1.1's 1.11 mW in the run record.
 
 
 11 Sizing parameter

@@ -26,9 +26,8 @@ read_db $final_dir/$design_name.odb
 
 # The models are timed without the port driving cell, which names the slow
 # library and would be counted into every arc.
-set source  [open $::env(FUNC_SDC)]
-set text    [read $source]
-close $source
+source [file join [file dirname [info script]] .. scripts sdc_text.tcl]
+set text [sdc_text $::env(FUNC_SDC)]
 set view_sdc $layout_dir/views_$view_corner.sdc
 set target  [open $view_sdc w]
 puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\M.*$} $text {}]
