@@ -247,12 +247,41 @@ set south_pins {}
 foreach pattern {ring_* scan_* rst_n} {
   lappend south_pins {*}[ports_matching $pattern]
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins \
-  -hor_layers $stream_pin_layers \
-  -ver_layers $south_pin_layers \
-  -exclude    top:* \
-  -exclude    left:* \
-  -exclude    right:*
+# The pin placer spreads the south pins by the netlist, so a netlist built for
+# another clock would move them. A grade that must drop into release 1.0's
+# place takes them from 1.0's floorplan DEF, named in PIN_REFERENCE.
+proc reference_pins {def_file names} {
+  set handle [open $def_file]
+  set text   [read $handle]
+  close $handle
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  set pins {}
+  set pattern {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline $pattern $text] {
+    dict set pins $name [list $layer \
+      [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+      [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]]
+  }
+  foreach name $names {
+    if {![dict exists $pins $name]} {
+      error "pin $name is not placed in $def_file"
+    }
+    lassign [dict get $pins $name] layer location size
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  }
+  puts "pins: [llength $names] south pins placed as in $def_file"
+}
+
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+  reference_pins $::env(PIN_REFERENCE) $south_pins
+} else {
+  set_io_pin_constraint -pin_names $south_pins -region bottom:*
+  place_pins \
+    -hor_layers $stream_pin_layers \
+    -ver_layers $south_pin_layers \
+    -exclude    top:* \
+    -exclude    left:* \
+    -exclude    right:*
+}
 
 save_stage floorplan

@@ -35,7 +35,11 @@ else \
 fi
 endef
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_NETLIST)
+# A grade takes its south pins from release 1.0's floorplan, named here.
+PIN_REFERENCE ?=
+export PIN_REFERENCE
+
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(PIN_REFERENCE)
 	@rm -f $(LAYOUT_DIR)/stage_times.txt
 	$(call layout_stage,floorplan)
 
@@ -55,6 +59,8 @@ $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl flow/spare_cells.tcl $(LAY
 	$(call layout_stage,detail_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/detail_place.odb
+
+$(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.odb
 
 # ==============================================================================
 # Targets

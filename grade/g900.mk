@@ -58,13 +58,18 @@ g900_make = $(MAKE) --no-print-directory BUILD=$(G900_DIR) RTL_FILES='$(G900_RTL
             SDC_FUNC=$(G900_SDC_FUNC) SDC_SOURCES='$(G900_SDC_FUNC) $(SDC_FUNC)' \
             LAYOUT_DIR=$(G900_LAYOUT) FINAL_DIR=$(G900_FINAL) \
             GRADE_SETTINGS=$(G900_SETTINGS) LAYOUT_SCRIPTS='$(LAYOUT_SCRIPTS) $(G900_SETTINGS)' \
-            SIGNOFF_CFG=$(G900_CFG) LIMITS_FILE=$(G900_LIMITS) IN_GRADE=$(G900_NAME)
+            SIGNOFF_CFG=$(G900_CFG) LIMITS_FILE=$(G900_LIMITS) IN_GRADE=$(G900_NAME) \
+            PIN_REFERENCE=$(G900_PIN_REFERENCE)
 
 .PHONY: g900-sources g900-synth g900-place g900-final g900-early g900-lec g900-check-floorplan
 
 g900-sources: $(G900_SRC)/design.json
 
-g900-synth: $(G900_SRC)/design.json
+# The south pins are placed as in release 1.0's floorplan, so that the grade's
+# abstract has release 1.0's pins.
+G900_PIN_REFERENCE = $(LAYOUT_DIR)/floorplan.def
+
+g900-synth: $(G900_SRC)/design.json $(G900_PIN_REFERENCE)
 	@$(g900_make) synth
 
 g900-place: g900-synth
