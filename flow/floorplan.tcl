@@ -254,10 +254,13 @@ proc reference_pins {def_file names} {
   set handle [open $def_file]
   set text   [read $handle]
   close $handle
-  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] ||
+      ![regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> section]} {
+    error "$def_file has no units or no PINS section"
+  }
   set pins {}
-  set pattern {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
-  foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline $pattern $text] {
+  set pattern {- (\S+) \+ NET \S+[^;]*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $section] {
     dict set pins $name [list $layer \
       [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
       [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]]
