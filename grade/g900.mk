@@ -138,3 +138,17 @@ endif
 
 g900-paths: g900-synth
 	@$(g900_make) path-families PATH_STAGE=$(PATH_STAGE)
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+G900_PICTURE ?= doc/g900_spares.png
+
+.PHONY: g900-picture
+
+g900-picture: scripts/floorplan_picture.py g900-final
+	@$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(G900_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
+	  --run r13 --mark spare_ --mark-label "RELEASE 1.2 SPARE CELLS" --out $(G900_PICTURE) \
+	  > $(G900_FINAL)/picture.txt 2>&1 || { tail -n 20 $(G900_FINAL)/picture.txt; exit 1; }
+	@tail -n 2 $(G900_FINAL)/picture.txt

@@ -44,8 +44,9 @@ PORT_RULES = [
     (r"ring_(in|out)_|ring_rst_n", "ring"),
 ]
 
-# Clock tree, taps and fill stay out of the units
+# Clock tree, spare cells, taps and fill stay out of the units
 CLOCK_NAMES = re.compile(r"clkbuf_|macro_clock_buffer")
+SPARE_NAMES = re.compile(r"spare_")
 TAP_MASTERS = re.compile(r"TAPCELL")
 FILL_MASTERS = re.compile(r"FILLER")
 
@@ -219,6 +220,8 @@ def attribute(design, masters):
             kinds[name] = ("other", "tap")
         elif CLOCK_NAMES.match(name):
             kinds[name] = ("other", "clock tree")
+        elif SPARE_NAMES.match(name):
+            kinds[name] = ("other", "spare")
         elif unit == "macro":
             kinds[name] = ("other", "macro tie")
         elif unit:
