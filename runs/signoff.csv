@@ -16,19 +16,19 @@ otter_cre,timed_endpoints,30654
 otter_cre,wire_length_um,213380
 otter_cre_900,bench_chunk_interval_cycles,4
 otter_cre_900,bench_input_stall_cycles,0
-otter_cre_900,cell_area_um2,5546.92
+otter_cre_900,cell_area_um2,5570.11
 otter_cre_900,core_area_um2,12135.2
 otter_cre_900,die_area_um2,13105.7
 otter_cre_900,excepted_endpoints,588
 otter_cre_900,exceptions,15
-otter_cre_900,hold_slack_ns,0.008969
+otter_cre_900,hold_slack_ns,0.00866
 otter_cre_900,max_delays_ns,11.111
 otter_cre_900,period_ns,1.111
-otter_cre_900,power_mw,67.1391
-otter_cre_900,setup_slack_ns,0.06875
+otter_cre_900,power_mw,67.2295
+otter_cre_900,setup_slack_ns,0.0401
 otter_cre_900,synth_cells,28224
 otter_cre_900,timed_endpoints,30654
-otter_cre_900,wire_length_um,216361
+otter_cre_900,wire_length_um,209905
 otter_cre_e5m2_sat,bench_chunk_interval_cycles,4
 otter_cre_e5m2_sat,bench_input_stall_cycles,0
 otter_cre_e5m2_sat,cell_area_um2,5543.05
