@@ -2,14 +2,16 @@
 Otter-CRE integration notes
 ===========================
 
-``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz and a
-register ring clock ``ring_clk`` at 100 MHz. It contains eight ``fakeregfile_128x64`` macros. At the top it
-is placed with the receive parser abutting its west edge and the transmit scheduler facing its east edge.
-Unless a figure names another run, it comes from run r10, the sign-off of release 1.0, the layout that the
-flow of commit 1d0d7ba builds from the RTL frozen at d7db934. That run gave SIGNOFF PASS in both modes at
-the SS, TT and FF corners (Otter-CRE README, Targets and results). The views and their checks were made
-from the same layout with sign-off's extraction. Release 1.1 is a functional ECO on that layout, signed off
-in run r11, and section 8 gives what it changes for the top.
+``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz (900
+MHz in release 1.2) and a register ring clock ``ring_clk`` at 100 MHz. It contains eight
+``fakeregfile_128x64`` macros. At the top it is placed with the receive parser abutting its west edge and
+the transmit scheduler facing its east edge. Unless a figure names another run, it comes from run r10, the
+sign-off of release 1.0, the layout that the flow of commit 1d0d7ba builds from the RTL frozen at d7db934.
+That run gave SIGNOFF PASS in both modes at the SS, TT and FF corners (Otter-CRE README, Targets and
+results). The views and their checks were made from the same layout with sign-off's extraction. Release
+1.1 is a functional ECO on that layout, signed off in run r11, and section 8 gives what it changes for the
+top. Release 1.2 is a 900 MHz grade of release 1.1's function in the same outline and pins, signed off in
+run r13, and section 9 gives its figures.
 
 
 1 Hand-off views
@@ -120,19 +122,21 @@ connect its grid to every one of the 20 straps.
 ------------------
 
 The block's own static drop was measured with every M9 pin held at an ideal supply in the sign-off's IR
-check, at the block's power of 59.86 mW in the same run (55.53 mW of it in the eight macros, which
-includes 2.5 mW assumed per macro). The drop at the top adds to the block's own, so the
-specification's limit of 3% per rail (21 mV of 0.7 V) is divided between the levels. The share left to the
-top, up to the block's M9 pins, is derived below.
+check, at the block's power in the same run. In release 1.x that is 59.86 mW (55.53 mW of it in the eight
+macros, which includes 2.5 mW assumed per macro, run r10). In the 900 MHz grade it is 67.23 mW (62.36 mW
+in the macros at 2.82 mW assumed each, run r13), about 12% more. The drop at the top adds to the block's
+own, so the specification's limit of 3% per rail (21 mV of 0.7 V) is divided between the levels. The
+share left to the top, up to the block's M9 pins, is derived below for each grade.
 
-=======  ==================  ==================
-Rail     Block (run r10)     Left to the top
-=======  ==================  ==================
-VDD      4.82 mV, 0.69%      16.2 mV, 2.31%
-VSS      5.24 mV, 0.75%      15.8 mV, 2.25%
-=======  ==================  ==================
+=======  ========================  ==================  ========================  ==================
+Rail     Block, 1.x (run r10)      Left to the top     Block, 1.2 (run r13)      Left to the top
+=======  ========================  ==================  ========================  ==================
+VDD      4.82 mV, 0.69%            16.2 mV, 2.31%      5.42 mV, 0.77%            15.6 mV, 2.23%
+VSS      5.24 mV, 0.75%            15.8 mV, 2.25%      5.89 mV, 0.84%            15.1 mV, 2.16%
+=======  ========================  ==================  ========================  ==================
 
-The macro power rests on a typical-only model, so both drops are estimates (section 7).
+A top that takes the 900 MHz grade must meet the smaller share. The macro power rests on a typical-only
+model, so every drop is an estimate (section 7).
 
 
 3 Clocking
@@ -314,15 +318,17 @@ the pin shapes.
 8 Releases
 ==========
 
-Two releases of the block are delivered. Both have the same outline, pins, supply pins, clock tree and
-constraints, and each has its own set of views.
+Three releases of the block are delivered. All have the same outline, pins and supply pins, and each has
+its own set of views. Releases 1.0 and 1.1 also share the clock tree and constraints, and release 1.2 is
+the 900 MHz grade of section 9.
 
-=======  ====================  ==============================  ==========================================
-Release  Views                 Signed off                      Function
-=======  ====================  ==============================  ==========================================
-1.0      ``build/final/``      run r10, commit 1d0d7ba layout  E5M2 results overflow to infinity
-1.1      ``build/eco/final/``  run r11, ECO of commit 04a2593  E5M2 results saturate to +-57,344
-=======  ====================  ==============================  ==========================================
+=======  =====================  ==============================  ==========================================
+Release  Views                  Signed off                      Function
+=======  =====================  ==============================  ==========================================
+1.0      ``build/final/``       run r10, commit 1d0d7ba layout  E5M2 results overflow to infinity
+1.1      ``build/eco/final/``   run r11, ECO of commit 04a2593  E5M2 results saturate to +-57,344
+1.2      ``build/g900/final/``  run r13, commit 5f63264         As 1.1, at 900 MHz
+=======  =====================  ==============================  ==========================================
 
 For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
 FP32 infinity, is 8'h7B or 8'hFB (+-57,344) instead of 8'h7C or 8'hFC, as the interface's result section
@@ -343,4 +349,52 @@ early 169.2 ps and late 200.2 ps, in place of ``g_lane[7].u_lane.u_add.a2_zero_s
 201.5 ps), so the port slacks under the constraints of ``otter_cre_func_SS.sdc`` and
 ``otter_cre_shift_SS.sdc`` move by up to 1.3 ps. At TT and FF they agree within 0.5 ps. These figures
 come from the router's extraction of both layouts in one build.
+
+
+9 Release 1.2, 900 MHz grade
+============================
+
+Release 1.2 is release 1.1's function laid out again with ``clk`` at 900 MHz (1,111 ps), signed off in
+run r13. Its abstract is byte for byte release 1.0's, so the top can take either grade in the same
+place, with the same pins, supply hook-up and routing blockages. The ring clock, the scan shift mode and
+every port delay in ns are the same as in release 1.x. The grade's constraints are
+``constraints/func_900.sdc``, which sets the period and reads ``constraints/func.sdc``, and its hand-off
+constraints in ``build/g900/final/`` state the 1,111 ps clock. The receive parser and the transmit
+scheduler keep their 560 ps and 500 ps, so the block's share of each stream path is 511 ps and 571 ps
+(specification section 6.2).
+
+Power and drop rise by about 12%, and the top's share of the drop limit shrinks as section 2.4 gives.
+The clock latency moves as well. Its figures from the clock reports of the grade's clean build (router
+extraction) are given below, and sign-off's own extraction gave a mean of 181.6 ps at SS and 113.4 ps at
+FF with 24.5 ps of skew.
+
+==========================  ============  ============  ===========
+Figure                      SS (ps)       FF (ps)       Limit (ps)
+==========================  ============  ============  ===========
+Mean at the registers       181.8         113.3
+Smallest insertion delay    171.1         107.1
+Largest insertion delay     195.9         123.1         350
+Skew                        24.8          16.0          80
+Mean at macro clock pins    185.2         116.7
+==========================  ============  ============  ===========
+
+The hand-off constraints count the port delays from the register nearest the mean arrival, as in section
+3. Those arrivals are listed below for the grade. The top rebalances the stream registers of the receive
+parser and the transmit scheduler to the grade's mean at every corner, because release 1.x's balance
+point (section 3) is about 3 ps later (2.7 to 2.9 ps from SS to FF in clean builds of both) and does not
+carry over.
+
+==========================  ========  ========  ========
+Figure                      SS (ps)   TT (ps)   FF (ps)
+==========================  ========  ========  ========
+Mean arrival, ``clk``       181.8     137.2     113.3
+Reference register, early   165.8     126.4     104.2
+Reference register, late    197.8     148.0     122.4
+Mean arrival, ``ring_clk``  103.6     78.1      64.1
+==========================  ========  ========  ========
+
+The grade carries 306 spare cells (specification section 9.5) for later metal-only ECOs, fixed and with
+their inputs tied low. They are in the netlist and the GDS, and the timing views do not see them. The
+worst setup slack of the grade is +40.1 ps at SS and its worst hold slack +8.7 ps at FF, both inside the
+block.
 

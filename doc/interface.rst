@@ -25,7 +25,7 @@ the clock given for it.
      - in
      - none
      - South
-     - Core clock, 800 MHz (100 MHz in scan shift)
+     - Core clock, 800 MHz, 900 MHz in release 1.2 (100 MHz in scan shift)
    * - ``ring_clk``
      - 1
      - in
@@ -258,6 +258,7 @@ Release  E5M2 result that overflows, or that comes from an FP32 infinity
 =======  ==============================================================================================
 1.0      An infinity of the sum's sign
 1.1      The largest finite E5M2 value of the sum's sign (saturation, as E4M3 results already had)
+1.2      As release 1.1
 =======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last

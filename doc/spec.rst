@@ -46,7 +46,8 @@ Ports, stream formats, ring frames and registers are specified in Otter-CRE inte
 The NIC reduces 400 Gb/s of BF16 traffic over four slices, so one slice must absorb 100 Gb/s. A BF16 chunk
 holds 32 x 16 = 512 bits. The eight lanes add one row of eight elements per cycle, so the four rows of a
 chunk take 4 cycles, which is 5 ns at 800 MHz. One slice therefore absorbs 512 bits / 5 ns = 102.4 Gb/s,
-2.4% above the need. An FP8 chunk of 256 bits takes the same 4 cycles.
+2.4% above the need. An FP8 chunk of 256 bits takes the same 4 cycles. The 900 MHz grade (release 1.2)
+absorbs 115.2 Gb/s in the same 4 cycles.
 
 The input beat is 256 bits wide. A BF16 chunk is two beats and an FP8 chunk is one, so at full rate the
 input carries a BF16 beat every 2 cycles or an FP8 beat every 4 cycles.
@@ -277,6 +278,7 @@ Release  E5M2 result of a magnitude that rounds above 57,344, or of an FP32 infi
 =======  ==========================================================================================
 1.0      Infinity of the same sign (8'h7C or 8'hFC), so every magnitude from 61,440 up overflows
 1.1      Saturation to 57,344 of the same sign (8'h7B or 8'hFB)
+1.2      As release 1.1 (the 900 MHz grade)
 =======  ==========================================================================================
 
 
@@ -359,7 +361,8 @@ The two clocks of the block are listed below. They are asynchronous to each othe
 ============  ==========  ========  ======================================================================
 Clock         Frequency   Period    Clocks
 ============  ==========  ========  ======================================================================
-``clk``       800 MHz     1.25 ns   All registers except those of ``cre_ring_node``
+``clk``       800 MHz     1.25 ns   All registers except those of ``cre_ring_node`` (900 MHz and
+                                    1.111 ns in release 1.2)
 ``ring_clk``  100 MHz     10 ns     ``cre_ring_node``
 ============  ==========  ========  ======================================================================
 
