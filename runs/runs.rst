@@ -5,7 +5,9 @@ Otter-CRE run log
 Each row below is one run of the flow that decided something. The record of each
 run is in the file named in its first column. Slack figures are at the SS corner
 in the func mode, with 40 ps setup uncertainty and 5% derates, unless the record
-says otherwise. Ideal clocks are used before the clock tree stage.
+says otherwise. Ideal clocks are used before the clock tree stage. Runs r12 and
+r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is at
+1,250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,21 @@ says otherwise. Ideal clocks are used before the clock tree stage.
      - 0
      - 0
      - 5,543
+   * - `r12 <r12_speed_grade_900.rst>`_
+     - e2865fa (first placement), bc41720 (trial sign-off), ff04320 (spares)
+     - 900 MHz grade: placement, routing, trial sign-off (PASS but record), spares sign-off (PASS)
+     - +73.6 (placed, ideal clocks), +59.8 and +68.8 (sign-off)
+     - 0
+     - +8.9, +9.0
+     - 0
+     - 0
+     - 5,511, 5,547
+   * - `r13 <r13_grade_signoff.rst>`_
+     - 5f63264
+     - release 1.2 sign-off (PASS with record and release bars), hand-off
+     - +40.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,570

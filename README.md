@@ -16,47 +16,54 @@ gates are assigned by their RTL names and the other cells through the nets they
 drive, so the colours of unnamed logic are inferred. The routed signal layers
 are shown in [doc/layout.png](doc/layout.png).
 
-The block has two releases, both signed off. Release 1.0 is the layout built
+The block has three releases, all signed off. Release 1.0 is the layout built
 by the flow of commit 1d0d7ba from the RTL frozen at d7db934; `signoff run
 signoff/otter_cre.toml` gave **SIGNOFF PASS** on it (run r10). Release 1.1
 saturates E5M2 results instead of rounding them to infinity, and was made as
 a functional ECO on release 1.0's final database, with the RTL and test change
 held as a patch in `eco/`; `signoff run signoff/otter_cre_e5m2_sat.toml` gave
 **SIGNOFF PASS** on it with the frozen-layout check and the ECO's goals, and
-`--release` passed (run r11). The figures below come from those runs unless the
-row names another, and every run is listed in [runs/runs.rst](runs/runs.rst).
+`--release` passed (run r11). Release 1.2 is a 900 MHz speed grade of release
+1.1's function, laid out again in release 1.0's outline and pins with spare
+cells for later metal-only ECOs; `signoff run signoff/otter_cre_900.toml` gave
+**SIGNOFF PASS** on it with `--record` and `--release` (runs r12 and r13). The
+figures below come from those runs unless the row names another, and every run
+is listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Source |
-|---|---|---|---|---|
-| Core clock, setup | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | sign-off |
-| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | sign-off |
-| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | sign-off |
-| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | bench |
-| Input stall cycles, sustained workload | 0 | 0 | 0 | bench |
-| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | clock report |
-| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | clock report |
-| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | sign-off |
-| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | sign-off goal |
-| Aspect ratio | at most 1.3 | 1.00 | 1.00 | layout target check |
-| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | floorplan, sign-off |
-| SLVT share | at most 32% of cells | 6.8% | 7.1% | layout target check |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | sign-off |
-| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | sign-off |
-| Power, sustained workload | no limit | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | sign-off |
-| DRC, LVS, routing | no error | 0 violations | 0 violations | sign-off |
-| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | `make handoff` |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged | | unchanged | sign-off `frozen` |
-| ECO: cells added / removed / moved | at most 270 / 630 / 0 | | 129 / 0 / 0 | sign-off goals |
-| ECO: cells resized, nets rerouted | at most 160, 400 | | 62, 383 | sign-off goals |
-| ECO: abstract and clock latency | abstract equal to 1.0's; clock reports within 0.7 ps, skew within 2.2 ps | | equal; within 0.1 ps | `make handoff` |
+| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Release 1.2 (r13) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | 1,250 ps (1.2: 1,111 ps) at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | +40.1 ps | sign-off |
+| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | +8.7 ps | sign-off |
+| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | +4,548 ps, +8.7 ps | sign-off |
+| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | 4.000 at 1.111 ns | bench |
+| Input stall cycles, sustained workload | 0 | 0 | 0 | 0 | bench |
+| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | 195.9 / 123.1 ps | clock report |
+| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | 24.8 / 16.0 ps | clock report |
+| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | 0.77%, 0.84% (2.82 mW per macro) | sign-off |
+| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | unchanged, abstract equal to 1.0's | sign-off goal |
+| Aspect ratio | at most 1.3 | 1.00 | 1.00 | 1.00 | layout target check |
+| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | 54.1% at the floorplan (spare cells 0.2% more), 65.1% final | floorplan, sign-off |
+| SLVT share | at most 32% of cells | 6.8% | 7.1% | 8.7% | layout target check |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | sign-off |
+| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | 28,224 synthesized, 36,174 placed with 306 spare cells | sign-off |
+| Power, sustained workload | no limit | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | 67.23 mW, leakage 1.121 mW (1.1: 1.114 mW) | sign-off |
+| DRC, LVS, routing | no error | 0 violations | 0 violations | 0 violations | sign-off |
+| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | the same checks passed, model within 0.56 ps | `make handoff` |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged | | unchanged | | sign-off `frozen` |
+| ECO: cells added / removed / moved | at most 270 / 630 / 0 | | 129 / 0 / 0 | | sign-off goals |
+| ECO: cells resized, nets rerouted | at most 160, 400 | | 62, 383 | | sign-off goals |
+| Abstract and clock latency against 1.0 | 1.1: abstract equal, clock reports within 0.7 ps, skew within 2.2 ps; 1.2: abstract equal | | equal; within 0.1 ps | equal | `make handoff` |
 
-The clock reports in the table read sign-off's extraction of each release's
-run. A clean build reads the router's extraction instead, which gives both
-releases 184.7 ps mean, 201.7 / 201.6 ps largest and 37.5 ps skew at SS.
+The clock reports of releases 1.0 and 1.1 in the table read sign-off's
+extraction of each release's run. A clean build reads the router's extraction
+instead, which gives both releases 184.7 ps mean, 201.7 / 201.6 ps largest and
+37.5 ps skew at SS. Release 1.2's figures come from the router's extraction of
+its clean build, and sign-off's own gave a mean of 181.6 ps and 24.5 ps of skew
+at SS.
 
 The block is flat, so sign-off's timing is also the flat timing across the
 hierarchy. The macro has a typical-only Liberty view and no layout, so every
@@ -65,9 +72,12 @@ DRC and LVS take it as its LEF pins. LVS traces the GDS's metal and vias to the
 cells' pins without extracting devices, since ASAP7 has no LVS deck. Sign-off's
 `rtl` check rests 6 of 22,658 compare points (`u_slot_table.open_slots`) on
 20,000 random cycles; the final netlist of each release is also proved equal to
-its RTL by the equivalence checker (`make lec-final`, `make eco-lec`). The five
-worst setup and hold paths of release 1.0 are in the record of run r10, and
-the ECO's paths before and after in the record of run r11.
+its RTL by the equivalence checker (`make lec-final`, `make eco-lec`, and for
+release 1.2 the synthesized, placed and final netlists in `make signoff`). The
+five worst setup and hold paths of release 1.0 are in the record of run r10,
+the ECO's paths before and after in the record of run r11, and release 1.2's
+first placed timing by path family and its closing paths in the records of
+runs r12 and r13.
 
 ## What is closed and what is open
 
@@ -82,7 +92,12 @@ timer agrees with sign-off on the same parasitics: hold is equal at every
 corner and mode, setup on register paths is within 5 ps, and the larger
 difference at the output ports is explained path by path (run r07). Release
 1.1 closes the same set on the ECO's layout, with the abstract equal to
-release 1.0's and the clock reports within 0.1 ps of it (run r11).
+release 1.0's and the clock reports within 0.1 ps of it (run r11). Release 1.2
+closes the same set at 900 MHz on a layout of its own, with the abstract equal
+to release 1.0's, spare cells placed and fixed before the clock tree, and the
+floorplan check reading each grade's macro arrangement from its own settings
+(runs r12 and r13). It met the clock with the 1.x floorplan and flow at its
+first placement, so no macro moved and no combinational rework was made.
 
 Open or known weak:
 
@@ -101,12 +116,21 @@ Open or known weak:
 - The release 1.0 layout has no spare cells, so the 1.1 ECO is an all-layer
   change: new cells went into free sites under the fill and every metal layer
   could change. The router redrew 30 neighbouring nets besides the 353 whose
-  pins changed (run r11).
+  pins changed (run r11). Release 1.2 carries 288 spare gates in 18 clusters,
+  enough for a patch of the 1.1 patch's size, but only six clusters lie near
+  the output buffer (specification section 9.5).
+- Release 1.1's ECO goals were set in counts that include fill (cells added at
+  most 270, removed at most 630), while sign-off counts logic cells only (129
+  added, 0 removed), so those two bounds could not catch a stray change of a
+  few cells. The released configuration is left as it is. Any later ECO sets
+  its goals in sign-off's counting, with the margin stated beside each bound.
+- Release 1.2's worst hold paths are scan connections at +8.7 ps against a
+  repair margin of 10 ps, as in release 1.x (run r13).
 - A bench takes twelve runs, and release 1.0's design description has twelve.
   The patched copy's description gives `e5m2_saturate` the place of the second
   random seed, which runs as an extra bench: coverage and mutants play it, but
   the `bench` check and the release bars of coverage and mutants do not
-  (run r11).
+  (run r11). Release 1.2's copy does the same.
 - Each sign-off run's DRC judges 36 of the die's 144 windows. Extra runs with
   other seeds, all without violation, brought the checked windows to 114 of
   144 on release 1.0 (12 seeds) and 125 of 144 on release 1.1 (24 seeds),
@@ -116,11 +140,13 @@ Open or known weak:
 
 ## Hand-off views
 
-`make handoff` builds the views below for both releases, release 1.0's into
-`build/final/` and release 1.1's into `build/eco/final/`, and fails when any of
-their checks fails. Release 1.1's abstract must equal release 1.0's, and its
-clock reports must agree with release 1.0's within 0.7 ps of insertion and
-2.2 ps of skew. The views read the router's extraction in a clean build, and
+`make handoff` builds the views below for the three releases, release 1.0's
+into `build/final/`, release 1.1's into `build/eco/final/` and release 1.2's
+into `build/g900/final/`, and fails when any of their checks fails. The
+abstracts of releases 1.1 and 1.2 must equal release 1.0's byte for byte.
+Release 1.1's clock reports must agree with release 1.0's within 0.7 ps of
+insertion and 2.2 ps of skew; release 1.2's clock latency moves with its
+own tree and is held to the limits alone. The views read the router's extraction in a clean build, and
 sign-off's with `VIEW_PARASITICS=build/signoff/otter_cre/parasitics` after a
 sign-off run.
 
@@ -134,8 +160,8 @@ sign-off run.
 | Constraints, func and shift at each corner | `otter_cre_<mode>_<corner>.sdc` | plain SDC, port slacks within 1 ps of `constraints/` |
 | Clock latency, SS / FF | `otter_cre_clock_<corner>.rpt` | insertion delay and skew limits |
 
-How the top uses them, and what changes for it in release 1.1, is described in
-[doc/integration.rst](doc/integration.rst).
+How the top uses them, and what changes for it in releases 1.1 and 1.2, is
+described in [doc/integration.rst](doc/integration.rst).
 
 ## Use
 
@@ -145,14 +171,16 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bench of both releases, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check, four-state check, scan shift |
+| `make ci` | the CI checks: bench of the three releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and of the 900 MHz grade, four-state check, scan shift |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
-| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO |
-| `make handoff` | the hand-off views and their checks of both releases |
-| `make eco-bench` | lock, design and testbench checks of the patched release 1.1 sources |
+| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO and for release 1.2 |
+| `make handoff` | the hand-off views and their checks of the three releases |
+| `make eco-bench`, `make g900-bench` | lock, design and testbench checks of the patched release 1.1 sources, and of the grade's copy at 1.111 ns |
 | `make eco-plan`, `make eco-layout` | the comparison that finds the changed registers, and the ECO on release 1.0's final database |
-| `make floorplan-picture`, `make eco-picture` | the picture above and [doc/eco_patch.png](doc/eco_patch.png), from the final DEFs |
+| `make g900-place`, `make g900-final`, `make g900-signoff` | the 900 MHz grade's placement, final layout, and sign-off with its own checks, in `build/g900/` |
+| `make g900-paths PATH_STAGE=stage` | worst setup and hold slack by path family of one of the grade's layout stages (`make path-families` for release 1.0) |
+| `make floorplan-picture`, `make eco-picture`, `make g900-picture` | the picture above, [doc/eco_patch.png](doc/eco_patch.png) and [doc/g900_spares.png](doc/g900_spares.png), from the final DEFs |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -176,8 +204,23 @@ every other cell in place, and routes the nets whose pins changed again.
 layout was built at commit 04a2593 and signed off at commit 9024947 (final DEF
 `f8e747795c2d...`, GDS `d45654e398e2...`); `--release` passed on it. Release
 1.1 is commit 5ae5de4, tagged `v1.1`. A clean rebuild of commit 26c03b3, which
-has the same build inputs, reproduced both releases byte for byte. The record of run r11 gives the plan, the paths before and after,
-and what was left unchecked.
+has the same build inputs, reproduced both releases byte for byte. The record
+of run r11 gives the plan, the paths before and after, and what was left
+unchecked.
+
+Release 1.2 is the 900 MHz speed grade of release 1.1's function, for the
+NIC's faster part, in release 1.0's outline and pins so that the top can take
+either grade in one place. make copies the sources into `build/g900/src`,
+applies release 1.1's patch, writes a design description with `clk` at
+1.111 ns, and builds the grade in `build/g900` with release 1.0's rules, the
+constraints of `constraints/func_900.sdc` and the settings of
+`grade/g900.tcl` (spare cells). Synthesis at 1,111 ps and the 1.x floorplan met
+the clock at the first placement, so no macro moved and no RTL rework was
+needed. The south pins are placed as in release 1.0's floorplan, and the
+grade's abstract equals release 1.0's byte for byte. Its layout was built and
+signed off at commit 5f63264 (final DEF `6fdbcd837122...`, GDS
+`dfd92d1ecac9...`); `--record` and `--release` passed on it (run r13).
+Releases 1.0 and 1.1 still rebuild byte for byte from the same checkout.
 
 ## Layout of the repository
 
@@ -193,5 +236,6 @@ and what was left unchecked.
 | `signoff/` | sign-off configuration and locked limits |
 | `tools/` | everything that names the team's tools |
 | `eco/` | release 1.1: the source patch, the ECO script and its make rules |
+| `grade/` | release 1.2: the 900 MHz grade's make rules and layout settings |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | run log and records |
