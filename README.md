@@ -6,7 +6,7 @@ into an FP32 partial held in eight 128x64 register-file macros, and sends the su
 rounded to the chunk's format, on a 256-bit AXI4-Stream output once every expected
 contribution has arrived. A daisy-chained register ring on its own clock holds the
 configuration and status. The block is hardened flat as `otter_cre` on ASAP7 at
-800 MHz.
+800 MHz, and at 900 MHz as a speed grade in the same outline and pins.
 
 <img src="doc/floorplan.png" width="320" alt="Final layout of run r10: standard cells coloured by unit, the eight macros labelled by group and index, pins on the die edge">
 
