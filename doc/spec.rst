@@ -555,9 +555,24 @@ clusters (96 gates) lie within 15 um of the output buffer. Logic lies at most 38
 clusters are placed after legalization with every other cell locked, fixed, and marked do-not-touch, so
 repair never uses, resizes or removes them, before the clock tree is built.
 
-The spares leave the checks unchanged as follows. Equivalence and the netlist-against-RTL check see
-cells whose outputs reach nothing. The scan chains and the four-state simulation do not include them.
-The floorplan check reports them on a line of their own, and they count in the placed utilization.
+The checks that the spares could disturb, and how each takes them, are listed below. None of them needs
+an exception.
+
+====================================  ==================================================================
+Check                                 Effect of the spares
+====================================  ==================================================================
+Sign-off size                         Bounds the synthesized cells, which have no spares. The placed
+                                      count includes them (306 cells)
+Sign-off structure, placement         Open outputs and tied inputs, fixed cells in legal sites. Passed
+Sign-off equivalence, netlist check   The spares drive nothing, so no compare point sees them. Passed
+Sign-off power and IR                 Their leakage (about 2 uW) is counted. Passed
+Own equivalence proofs                Placed and final netlists hold the spares; both proved equal
+Scan shift, four-state simulation     No spare is a flop, so chains and reset state are unchanged
+Floorplan check                       A line of their own, left out of the starting utilization and
+                                      counted in the placed utilization
+Layout target check                   Counted as LVT cells in the SLVT share
+Timing views                          Not seen, since no spare output reaches a port or a register
+====================================  ==================================================================
 
 
 10 Power and threshold voltages

@@ -8,11 +8,11 @@
 # ==============================================================================
 
 # The grade is release 1.1's function built again at 900 MHz in release 1.0's
-# outline and pins. Its layout settings stand in grade/g900.tcl, its functional
-# constraints in constraints/func_900.sdc.
+# outline and pins. Its layout settings stand in grade/g900.tcl, and its core
+# period in constraints/func_900.sdc, from which the design description takes it.
 G900_NAME      := 900
-G900_PERIOD_NS := 1.111
 G900_SDC_FUNC  := constraints/func_900.sdc
+G900_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' $(G900_SDC_FUNC))
 G900_SETTINGS  := grade/g900.tcl
 G900_PATCHES   := $(ECO_PATCH)
 
@@ -38,6 +38,7 @@ $(G900_DIR)/sources.sha256: FORCE
 # The copy takes every patch in order, then a design description at the
 # grade's clock and constraints.
 $(G900_SRC)/design.json: $(G900_DIR)/sources.sha256
+	@test -n "$(G900_PERIOD_NS)" || { echo "grade $(G900_NAME): $(G900_SDC_FUNC) sets no core_period" >&2; exit 1; }
 	@rm -rf $(G900_SRC)
 	@mkdir -p $(G900_SRC)
 	@cp --parents $(ECO_COPIED) $(G900_SRC)
