@@ -182,3 +182,79 @@ models agreed with the flat netlist within 0.56 ps at SS and 0.51 ps at FF.
 The own checks of ``make g900-signoff`` also passed on this layout: the equivalence checker proved the
 synthesized, placed and final netlists equal to the grade's RTL, the scan shift passed through the nine
 chains, and the four-state simulation passed on the synthesized and final netlists.
+
+Clean rebuild and CI
+====================
+
+A fresh clone of commit 5f63264 was built with ``make signoff SIGNOFF_J=8`` from the committed files
+alone in 45 min 3 s, on a machine that ran other jobs beside it. It signed off the three releases, each
+with its record compared, and ran every own check of each. The final DEF and GDS of releases 1.0 and 1.1
+equal those of r10 and r11 byte for byte, and release 1.2's equal those above.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otter_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otter_cre_e5m2_sat: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS otter_cre_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Final layouts of the clean rebuild (first 12 hex digits of the SHA-256)
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - GDS
+   * - 1.0
+     - ``789c855f48a4``
+     - ``b75bfe63821e``
+   * - 1.1
+     - ``f8e747795c2d``
+     - ``d45654e398e2``
+   * - 1.2
+     - ``6fdbcd837122``
+     - ``dfd92d1ecac9``
+
+CI (``.ci/run`` on a fresh clone of commit 0ddb7be, empty environment) gave 16 passed and 0 failed in
+9 min 41 s, with the grade's bench at 1.111 ns, synthesis and placement, equivalence of its synthesized
+and placed netlists, early sign-off and floorplan check among its steps.
+
+A second ``make signoff`` in the same clone, right after the first and after ``make -j6 handoff``
+(6 min 50 s, every check of the three releases passed, both abstracts equal to release 1.0's), rebuilt
+nothing. It ran only the three sign-off runs and the own checks, which read the existing layouts, and
+took 33 min 8 s. No stage line, synthesis, equivalence proof, GDS merge or view was run again:
+
+.. code-block:: text
+
+   signoff run signoff/otter_cre.toml -j 8
+   make[1]: Nothing to be done for 'xcheck-synth'.
+   signoff run signoff/otter_cre_e5m2_sat.toml -j 8
+   make[2]: Nothing to be done for 'gds'.
+   signoff run signoff/otter_cre_900.toml -j 8
+   SIGNOFF PASS otter_cre_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Before the fix of the timing-ECO stage's rule, every make call ran release 1.0's ECO stage again, because
+the database that it keeps is a copy that carries the routed database's date.
+
+DRC windows
+===========
+
+Each sign-off run's DRC judges 36 of the die's 144 windows, drawn by a seed. Besides the record and release
+runs (the default draw), ``signoff run signoff/otter_cre_900.toml --only drc --seed N`` ran with seeds 2 to
+11 on the same layout, each without a violation. ``scripts/drc_windows.py --die-um 114.48 --grid 12``
+counted the windows of the twelve runs.
+
+.. code-block:: text
+
+   union: 114 of 144 windows
+   not checked: 0,0 1,0 2,0 3,0 5,0 6,0 7,0 10,0 11,0 0,1 10,1 11,2 6,3 6,4 6,5 1,6 2,6 6,6 10,6 2,7
+                5,7 6,7 9,7 11,7 1,8 2,8 6,8 10,8 0,11 11,11
+
+The 30 unchecked windows lie mostly along the south edge (row 0) and over the middle macro column
+(column 6), as in releases 1.0 and 1.1. The draw rarely reaches them, and they are not checked.
+
+Not run
+=======
+
+Only the flow's timer was run on the layout before the south pins were fixed by reference, for its hand-off;
+its sign-off runs are in r12. No layout with a moved macro block was routed. The sign-off DRC was not run on
+the 30 windows above.

@@ -133,10 +133,10 @@ Open or known weak:
   (run r11). Release 1.2's copy does the same.
 - Each sign-off run's DRC judges 36 of the die's 144 windows. Extra runs with
   other seeds, all without violation, brought the checked windows to 114 of
-  144 on release 1.0 (12 seeds) and 125 of 144 on release 1.1 (24 seeds),
-  where 48 of the 52 windows that hold an ECO change were checked. The rest,
-  over the middle column of macros and along the south edge, are unchecked
-  (run r11).
+  144 on release 1.0 (12 seeds), 125 of 144 on release 1.1 (24 seeds), where
+  48 of the 52 windows that hold an ECO change were checked, and 114 of 144 on
+  release 1.2 (11 seeds). The rest, over the middle column of macros and along
+  the south edge, are unchecked (runs r11 and r13).
 
 ## Hand-off views
 
