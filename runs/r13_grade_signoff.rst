@@ -255,6 +255,5 @@ The 30 unchecked windows lie mostly along the south edge (row 0) and over the mi
 Not run
 =======
 
-Only the flow's timer was run on the layout before the south pins were fixed by reference, for its hand-off;
-its sign-off runs are in r12. No layout with a moved macro block was routed. The sign-off DRC was not run on
-the 30 windows above.
+The extra DRC draws were not run on r12's layouts, which were replaced by this one. No layout with a moved
+macro block was routed. The sign-off DRC was not run on the 30 windows above.
