@@ -214,6 +214,11 @@ equal those of r10 and r11 byte for byte, and release 1.2's equal those above.
      - ``6fdbcd837122``
      - ``dfd92d1ecac9``
 
+A fresh clone of commit f127ca9, which takes the grade's period for its design description from its
+constraints instead of a make variable of the same value and otherwise changes documents, built the final
+layouts of the three releases with ``make final gds eco-gds g900-gds`` in 3 min 15 s. All six files equal
+those in the table above.
+
 CI (``.ci/run`` on a fresh clone of commit 0ddb7be, empty environment) gave 16 passed and 0 failed in
 9 min 41 s, with the grade's bench at 1.111 ns, synthesis and placement, equivalence of its synthesized
 and placed netlists, early sign-off and floorplan check among its steps.

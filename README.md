@@ -219,8 +219,12 @@ the clock at the first placement, so no macro moved and no RTL rework was
 needed. The south pins are placed as in release 1.0's floorplan, and the
 grade's abstract equals release 1.0's byte for byte. Its layout was built and
 signed off at commit 5f63264 (final DEF `6fdbcd837122...`, GDS
-`dfd92d1ecac9...`); `--record` and `--release` passed on it (run r13).
-Releases 1.0 and 1.1 still rebuild byte for byte from the same checkout.
+`dfd92d1ecac9...`); `--record` and `--release` passed on it (run r13). A
+clean rebuild of commit 5f63264 with `make signoff` signed off the three
+releases and reproduced all three byte for byte, and a second `make signoff`
+rebuilt nothing. A fresh clone of commit f127ca9, whose later changes take the
+grade's period from its constraints and touch documents only, built the same
+six final DEF and GDS files.
 
 ## Layout of the repository
 
