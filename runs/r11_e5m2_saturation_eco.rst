@@ -174,12 +174,12 @@ the patched copy, ``e5m2_saturate`` among them, and coverage and mutants also
 played the second random seed as an extra bench (99.5% of lines, 99.3% of
 branches; 29 of 30 and 20 of 20 mutants, survivor 28 as in release 1.0).
 
-Equivalence: eqcheck proved the ECO's final netlist equal to the patched RTL
+Equivalence: the equivalence checker proved the ECO's final netlist equal to the patched RTL
 (11.9 s) and the patched synthesis equal to it (9.8 s), and release 1.0's final
 netlist equal to its RTL. Sign-off's ``equiv`` proved the final netlist against
 ``files.synth``, the patched synthesis. Sign-off's ``rtl`` check rests 6 of
 22,658 compare points (``u_slot_table.open_slots``) on 20,000 random cycles in
-both releases; the eqcheck proofs of the final netlists cover those points.
+both releases; the equivalence proofs of the final netlists cover those points.
 
 The project's own checks on the ECO's layout all passed: layout targets
 (aspect 1.000, starting utilization 54.0%, SLVT 7.1%), scan shift through the 9
@@ -261,7 +261,7 @@ Clean rebuild and CI
 A fresh clone of commit 26c03b3 rebuilt both releases: ``make signoff
 SIGNOFF_J=6`` took 39 min 22 s (beside extra DRC runs) and gave SIGNOFF PASS for
 ``otter_cre`` (29 checks, record compared) and for ``otter_cre_e5m2_sat``
-(30 checks with frozen, goals and record), with the eqcheck proofs, scan shift
+(30 checks with frozen, goals and record), with the equivalence proofs, scan shift
 and four-state checks of both final netlists. Its final DEFs and GDS equal those
 above byte for byte (``789c855f48a4``, ``b75bfe63821e``, ``f8e747795c2d``,
 ``d45654e398e2``). ``make -j6 handoff`` in the same clone passed every view
