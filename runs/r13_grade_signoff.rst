@@ -221,7 +221,8 @@ those in the table above.
 
 CI (``.ci/run`` on a fresh clone of commit 0ddb7be, empty environment) gave 16 passed and 0 failed in
 9 min 41 s, with the grade's bench at 1.111 ns, synthesis and placement, equivalence of its synthesized
-and placed netlists, early sign-off and floorplan check among its steps.
+and placed netlists, early sign-off and floorplan check among its steps. On commit fdd09ba it gave 16
+passed and 0 failed again, in 8 min 59 s.
 
 A second ``make signoff`` in the same clone, right after the first and after ``make -j6 handoff``
 (6 min 50 s, every check of the three releases passed, both abstracts equal to release 1.0's), rebuilt
