@@ -25,7 +25,7 @@ the clock given for it.
      - in
      - none
      - South
-     - Core clock, 800 MHz, 900 MHz in release 1.2 (100 MHz in scan shift)
+     - Core clock, 800 MHz, 900 MHz in release 1.2 (100 MHz in scan shift); release 1.3 serves both
    * - ``ring_clk``
      - 1
      - in
@@ -259,6 +259,7 @@ Release  E5M2 result that overflows, or that comes from an FP32 infinity
 1.0      An infinity of the sum's sign
 1.1      The largest finite E5M2 value of the sum's sign (saturation, as E4M3 results already had)
 1.2      As release 1.1
+1.3      As release 1.1
 =======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last
@@ -354,7 +355,7 @@ The registers are 16 bits wide at word addresses. They are listed below. Bits no
 ==============  ==================  ====================  ============  ===================================
 Address         Name                Access                Reset         Fields
 ==============  ==================  ====================  ============  ===================================
-0x0000          CONFIG              Read only             ``SLOTS``     [6:0] SLOTS
+0x0000          CONFIG              Read only             see below     [15:12] metal revision, [6:0] SLOTS
 0x0001          CONTROL             Read and write        0x0000        [0] enable
 0x0002          ABORT               Write only, reads 0   0x0000        [3:0] collective
 0x0003          STATUS              Read only             0x0000        [6:0] open slots, [8] table full
@@ -370,6 +371,19 @@ Address         Name                Access                Reset         Fields
 0x0103 + 4s     (reserved)          Read only             0x0000        Reads 0
 ==============  ==================  ====================  ============  ===================================
 
+CONFIG reads ``SLOTS`` in [6:0] and the metal revision of the part in [15:12]; it has no other reset
+value. The metal revision tells software which metal-only change a part carries, and changed in release
+1.3 as given below.
+
+=======  ===========================  ==============================================================
+Release  CONFIG[15:12], metal rev.    CONFIG read with ``SLOTS`` = 64
+=======  ===========================  ==============================================================
+1.0      4'h0                         0x0040
+1.1      4'h0                         0x0040
+1.2      4'h0                         0x0040
+1.3      4'h1                         0x1040
+=======  ===========================  ==============================================================
+
 Here c is 0 to 15 and s is 0 to ``SLOTS`` - 1. An access to a slot s of ``SLOTS`` or more, or to any other
 address, is answered with status 2 and data 0 and has no effect. A free slot reads 0 in SLOT_STATE,
 SLOT_OFFSET and SLOT_COUNT, and after a core reset all slots are free.
@@ -383,6 +397,7 @@ The meaning of each field is given below.
 Field                  Meaning
 =====================  =====================================================================================
 CONFIG.SLOTS           Depth of the slot table
+CONFIG.metal revision  Metal-only revision of the part: 0 up to release 1.2, 1 in release 1.3
 CONTROL.enable         ``s_axis_tready`` is 0 from the cycle after this bit is cleared
 ABORT.collective       Writing starts an abort of this collective (section 6.3)
 STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send,
@@ -417,8 +432,9 @@ the table is full.
 6.2 Counters
 ------------
 
-The four counters are 16 bits wide and wrap. A ring write of any value clears a counter. The events they
-count are given below.
+The four counters are 16 bits wide and, from release 1.3, saturate: a counter at 16'hFFFF stays at
+16'hFFFF when further events come, so a full count is never mistaken for a small one after a wrap. A ring
+write of any value clears a counter. The events they count are given below.
 
 ===================  ========================================================================================
 Counter              Event
@@ -432,7 +448,19 @@ FRAMING_ERRORS       A first beat whose tlast does not fit its format, or a BF16
 ===================  ========================================================================================
 
 Each first beat counts in exactly one of CHUNKS_ACCEPTED, CHUNKS_DROPPED and FRAMING_ERRORS. An event in
-the same ``clk`` cycle as a clearing write is counted after the clear and leaves the counter at 1.
+the same ``clk`` cycle as a clearing write is counted after the clear and leaves the counter at 1, also
+when the counter was at 16'hFFFF. A counter at 16'hFFFF reads 16'hFFFF until it is cleared; software that
+reads 16'hFFFF knows that at least 65,535 events came since the last clear. Nothing else about the
+counters changed. The counting at the top of the range changed in release 1.3, as given below.
+
+=======  ==========================================================================================
+Release  Event that finds a counter at 16'hFFFF
+=======  ==========================================================================================
+1.0      The counter wraps to 0
+1.1      As release 1.0
+1.2      As release 1.0 (the 900 MHz grade)
+1.3      The counter stays at 16'hFFFF (saturation); release 1.3 serves both grades
+=======  ==========================================================================================
 
 6.3 Abort
 ---------

@@ -548,7 +548,8 @@ TIELOx1             1                  Low tie for every spare input of the clus
 ==================  =================  ====================================================
 
 All spares are LVT, since a patch usually lands on a path with little slack, and none is a flop, so the
-clock tree and the scan chains are unchanged. Every spare input is tied to its cluster's low tie cell and
+clock tree and the scan chains are unchanged. A change that needs a new register therefore cannot be made
+as a metal-only ECO of release 1.2; it needs new base layers or must be built from existing registers. Every spare input is tied to its cluster's low tie cell and
 every output is left open. The clusters are shared out over bins of a quarter of the core side in
 proportion to the placed logic, and cells of the send path and the lanes count three times, so that six
 clusters (96 gates) lie within 15 um of the output buffer. Logic lies at most 38 um from a cluster. The
@@ -573,6 +574,64 @@ Floorplan check                       A line of their own, left out of the start
 Layout target check                   Counted as LVT cells in the SLVT share
 Timing views                          Not seen, since no spare output reaches a port or a register
 ====================================  ==================================================================
+
+
+9.6 Metal-only change of release 1.3
+------------------------------------
+
+Release 1.3 makes the event counters saturate at 16'hFFFF and puts the metal revision 4'h1 into
+CONFIG[15:12] (Otter-CRE interface, sections 5 and 6.2). It is a metal-only ECO of release 1.2's final
+layout: every cell, fill included, keeps its place and size, and the change is made only by connecting
+spare gates and existing nets and routing them. The same layout serves the 900 MHz and the 800 MHz part.
+
+A counter advances only on a pulse of its clock gate, whose enable is the event, the clearing write or
+the core reset. Saturation is therefore made at the enable, and the sixteen next-state functions stay as
+they are. A saturated counter with no clear and no reset pending must get no pulse, so the new enable is
+the old one with that case taken out:
+
+``enable_new = enable_old & ~(count_q == 16'hFFFF & rst_n & ~clear)``
+
+Each term already exists in release 1.2's netlist. The next state of bit 15 is formed from bit 15, the
+incrementer's carry into bit 15 (the AND of bits 0 to 14) and the net ``rst_n & ~clear``, which also
+forces the other bits to their cleared value. The patch takes these nets as they are and changes no event
+net, so the event wires, which come from the input and send units far from the counters, stay as drawn.
+CONFIG[12] is the one read-data bit that changes, and it is added at the response register's data input.
+
+The gate-level patch is given below for one counter; the other three are the same.
+
+===========  ======  ============================================  ==================================================
+Spare        Gate    Inputs                                        Function
+===========  ======  ============================================  ==================================================
+full         NOR2    bit 15 inverted (flop QN), carry inverted     ``count_q == 16'hFFFF``
+hold_n       NAND2   full, ``rst_n & ~clear``                      Low when a saturated counter must hold
+enable_n     NAND2   old enable, hold_n                            Inverted new enable
+enable       INV     enable_n                                      New enable, to the clock gate
+===========  ======  ============================================  ==================================================
+
+The clock gate keeps its enable wire, and the gate that drove it before now drives the first new NAND2.
+For CONFIG[12] the old data input of the response register, which is inverted before the register,
+feeds an inverter spare, and an OAI21 spare gives ``data_old | (select CONFIG & ~write)`` on the register's
+data input:
+
+===========  ======  ============================================  ==================================================
+Spare        Gate    Inputs                                        Function
+===========  ======  ============================================  ==================================================
+data_n       INV     old data input of ``response_data_q[12]``     Inverted old data
+data         OAI21   CONFIG select inverted (flop QN), write,      ``data_old | (select CONFIG & ~write)``
+                     data_n
+===========  ======  ============================================  ==================================================
+
+The patch takes 18 spare gates: eight NAND2, five inverters, four NOR2 and one OAI21. The ECO script
+takes each from the nearest cluster that still has a free spare of its type, measured from the cells that
+it connects. Clusters 6 and 7 lie within 12 um of the counters and hold eight NAND2, eight inverters, six
+NOR2 and two OAI21, so the whole patch is expected to come from them.
+
+Nets gain or lose pins only in the register unit, and no net is drawn again as a whole. A net that gains
+a pin keeps its wire and gets a new branch, a net that loses a pin keeps its wire up to the last branch
+that still serves, and the new nets are short. The new wire is planned on M1 to M3, with the vias V1 and
+V2, because every net that the patch touches already lies within about 15 um of the spares and reaches
+them on these layers. M4 to M9, V3 to V8 and the power grid stay as they are, and sign-off's frozen check
+holds them.
 
 
 10 Power and threshold voltages
