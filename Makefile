@@ -96,6 +96,7 @@ include tools/tools.mk
 include tools/sim.mk
 include eco/eco.mk
 include grade/g900.mk
+include eco/counters.mk
 
 # ==============================================================================
 # Stamp rules
