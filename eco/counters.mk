@@ -109,7 +109,7 @@ $(CTR_COMPARE_GATES)/registers.txt: $(G900_SYNTH) $(CTR_SYNTH) $(LEC_DIR)/refere
 # Metal-only ECO on the release 1.2 layout
 # ==============================================================================
 
-CTR_INPUTS = $(CTR_SCRIPT) $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(CTR_START) $(CTR_COMPARE)/registers.txt \
+CTR_INPUTS = $(CTR_SCRIPT) eco/wire_changes.py $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(CTR_START) $(CTR_COMPARE)/registers.txt \
              $(CTR_COMPARE_GATES)/registers.txt
 
 $(CTR_ODB) $(CTR_DEF) $(CTR_NETLIST) &: $(CTR_INPUTS)
@@ -121,10 +121,28 @@ $(CTR_ODB) $(CTR_DEF) $(CTR_NETLIST) &: $(CTR_INPUTS)
 	   $(PNR) -no_init -exit $(CTR_SCRIPT) > $(CTR_LAYOUT)/eco.log 2>&1; then \
 	  echo "eco $(CTR_NAME): $$(( $$(date +%s) - start )) s"; \
 	  grep '^eco:' $(CTR_LAYOUT)/eco.log; \
+	  python3 eco/wire_changes.py --start $(G900_DEF) --final $(CTR_DEF) --out $(CTR_LAYOUT)/eco_wires.rpt; \
 	else \
 	  tail -n 30 $(CTR_LAYOUT)/eco.log; rm -f $(CTR_ODB) $(CTR_DEF) $(CTR_NETLIST); \
 	  echo "eco $(CTR_NAME): failed, see $(CTR_LAYOUT)/eco.log"; exit 1; \
 	fi
+
+# Slack of the patch's endpoints on the start and the final database, each
+# with the router's extraction
+CTR_TIMING = $(CTR_DIR)/timing
+
+$(CTR_TIMING)/%_timing.rpt: eco/counters_timing.tcl $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(G900_SDC_FUNC) $(CTR_START) $(CTR_ODB)
+	@mkdir -p $(CTR_TIMING)
+	@LAYOUT_DIR=$(CTR_TIMING) FUNC_SDC=$(G900_SDC_FUNC) GRADE_SETTINGS=$(G900_SETTINGS) \
+	  TIMING_ODB=$(if $(filter start,$*),$(CTR_START),$(CTR_ODB)) TIMING_NAME=$* \
+	  $(PNR) -no_init -exit eco/counters_timing.tcl > $(CTR_TIMING)/$*.log 2>&1 \
+	  || { tail -n 20 $(CTR_TIMING)/$*.log; exit 1; }
+	@echo "timing $*: $@"
+	@grep -E 'WNS|^endpoint' $@
+
+.PHONY: counters-timing
+
+counters-timing: $(CTR_TIMING)/start_timing.rpt $(CTR_TIMING)/final_timing.rpt
 
 $(CTR_GDS): flow/gds.py $(CTR_DEF) FORCE
 	@$(counters_make) gds

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set eco_prefix ctr_eco
 
 # New wires stay on the lowest routing layers, next to the counters
-set eco_layers M2-M3
+set eco_layers M2-M4
 set eco_report $layout_dir/eco_patch.rpt
 file delete $eco_report
 proc note {text} {
@@ -57,7 +57,7 @@ note "comparison: response_data_q\[12\] by its data, counters [lsort -unique $ga
 
 set counters {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_regs\.g_counter\[([0-9]+)\]\.u_counter_gate\.u_icg$} [$inst getName] -> counter]} {
+  if {[regexp {^u_regs\.g_counter\[([0-9]+)\]\.u_counter_gate\.u_icg$} [string map {\\ {}} [$inst getName]] -> counter]} {
     lappend counters $counter
   }
 }
@@ -200,6 +200,34 @@ proc counter_bit {counter bit} {
 
 set reset_qn [register_qn {regs_reset_n_q$_DFF_P_}]
 
+# The highest routing layer of a net's wire
+proc top_wire_layer {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+      set top [$layer getRoutingLevel]
+    }
+  }
+  return $top
+}
+
+proc single_load {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+
 foreach counter $counters {
   set icg [find_inst [format {u_regs.g_counter[%d].u_counter_gate.u_icg} $counter]]
   set enable [pin_net $icg ENA]
@@ -208,19 +236,22 @@ foreach counter $counters {
     lappend bits [register_qn [counter_bit $counter $bit]]
   }
   set top_bit_n [lindex $bits 15]
+  set select_qn [register_qn [format {u_regs.select_q[%d]$_DFFE_PP_} [expr {4 + $counter}]]]
+  set in_reset [dict create [$reset_qn getName] 1]
+  set idle     [dict create [$reset_qn getName] 0 [$select_qn getName] 1]
+  set selected [dict create [$reset_qn getName] 0 [$select_qn getName] 0]
+  set ones {}
+  for {set bit 0} {$bit < 15} {incr bit} {
+    dict set ones [[lindex $bits $bit] getName] 0
+  }
 
-  # The next state of bit 15 takes bit 15 in both polarities, the carry into
-  # bit 15 in both polarities, and the net that is high unless the counter is
-  # reset or cleared.
+  # The next state of bit 15 takes bit 15 and the carry into it, each in both
+  # polarities, and the term that is high unless the counter is reset or
+  # cleared (keep). Each is told by its values.
   set next_driver [[driver [pin_net [find_inst [counter_bit $counter 15]] D]] getInst]
-  set carry_n ""
-  set keep ""
+  set found [dict create top_bit_n $top_bit_n]
   foreach net [input_nets $next_driver] {
     if {$net eq $top_bit_n} continue
-    set ones {}
-    for {set bit 0} {$bit < 15} {incr bit} {
-      dict set ones [[lindex $bits $bit] getName] 0
-    }
     set all_ones [net_value $net $ones]
     set cleared {}
     for {set bit 0} {$bit < 15} {incr bit} {
@@ -228,22 +259,60 @@ foreach counter $counters {
       dict set trial [[lindex $bits $bit] getName] 1
       lappend cleared [net_value $net $trial]
     }
-    set reset_value [net_value $net [dict create [$reset_qn getName] 1]]
-    set select_qn [register_qn [format {u_regs.select_q[%d]$_DFFE_PP_} [expr {4 + $counter}]]]
-    set idle_value [net_value $net [dict create [$reset_qn getName] 0 [$select_qn getName] 1]]
     if {$all_ones eq "0" && [lsort -unique $cleared] eq "1"} {
-      set carry_n $net
-    } elseif {$reset_value eq "0" && $idle_value eq "1"} {
-      set keep $net
+      dict set found carry_n $net
+    } elseif {$all_ones eq "1" && [lsort -unique $cleared] eq "0"} {
+      dict set found carry $net
+    } elseif {[net_value $net $in_reset] eq "0" && [net_value $net $idle] eq "1" &&
+              [net_value $net $selected] ne "1"} {
+      dict set found keep $net
+    } elseif {[net_value $net [dict create [$top_bit_n getName] 0]] eq "1" &&
+              [net_value $net [dict create [$top_bit_n getName] 1]] eq "0"} {
+      dict set found top_bit $net
     }
   }
-  if {$carry_n eq "" || $keep eq ""} {
-    error "counter $counter: the inverted carry into bit 15 or the reset and clear term is not an input of [$next_driver getName]"
+  foreach role {carry_n carry keep top_bit} {
+    if {![dict exists $found $role]} {
+      error "counter $counter: no input of [$next_driver getName] carries $role"
+    }
   }
-  dict set counter_nets $counter [dict create icg $icg enable $enable top_bit_n $top_bit_n \
-                                    carry_n $carry_n keep $keep]
-  note [format "counter %d: enable %s, bit 15 inverted %s, carry inverted %s, reset and clear term %s" \
-          $counter [$enable getName] [$top_bit_n getName] [$carry_n getName] [$keep getName]]
+
+  # Where keep comes from an inverter, its input is the reset or clear term
+  # (release). Where it comes from a two-input gate on the reset register, the
+  # gate's other input is the clear term.
+  set keep_driver [[driver [dict get $found keep]] getInst]
+  foreach net [input_nets $keep_driver] {
+    if {$net eq $reset_qn} {
+      dict set found reset $net
+    } elseif {[net_value $net $in_reset] eq "1" && [net_value $net $idle] eq "0" &&
+              [net_value $net $selected] ne "0"} {
+      dict set found release $net
+    } elseif {[net_value $net $idle] eq "0" && [net_value $net $selected] ne "0"} {
+      dict set found clear $net
+    }
+  }
+  if {[dict exists $found reset] && ![dict exists $found clear]} {
+    dict unset found reset
+  }
+
+  # A NAND2 enable driver on keep and a net of its own, the inverted event
+  set enable_driver [[driver $enable] getInst]
+  if {[regexp {^NAND2} [[$enable_driver getMaster] getName]]} {
+    foreach net [input_nets $enable_driver] {
+      if {$net ne [dict get $found keep] && [single_load $net]} {
+        dict set found event_n $net
+      }
+    }
+  }
+  dict set found enable $enable
+  dict set found icg $icg
+  dict set counter_nets $counter $found
+  set listed {}
+  dict for {role net} $found {
+    if {$role eq "icg"} continue
+    lappend listed "$role [$net getName] (M[top_wire_layer $net])"
+  }
+  note "counter $counter: [join $listed {, }]"
 }
 
 # ==============================================================================
@@ -302,35 +371,62 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The nearest free spare of a type, measured from the middle of the cells
-# that it will connect
-proc nearest_spare {master near} {
+# A group of spares comes from the nearest cluster that still has a free
+# spare of every type it needs, measured from the middle of the cells that the
+# group connects, so that the group's new nets stay inside one cluster.
+proc centre_of {insts} {
   set x 0
   set y 0
-  foreach inst $near {
+  foreach inst $insts {
     lassign [inst_centre $inst] cx cy
-    incr x $cx
-    incr y $cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
   }
-  set x [expr {$x / [llength $near]}]
-  set y [expr {$y / [llength $near]}]
-  set best ""
-  set best_distance 0
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc free_spares {} {
+  set clusters {}
   foreach inst [$::block getInsts] {
-    if {![string match ${::spare_prefix}* [$inst getName]]} continue
-    if {[[$inst getMaster] getName] ne $master} continue
-    if {[$inst getName] in $::used_spares || ![spare_free $inst]} continue
-    lassign [inst_centre $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set name [$inst getName]
+    if {![regexp "^${::spare_prefix}(\\d+)_" $name -> cluster]} continue
+    if {[[$inst getMaster] getName] eq $::spare_tie_cell} continue
+    if {$name in $::used_spares || ![spare_free $inst]} continue
+    dict lappend clusters $cluster $inst
+  }
+  return $clusters
+}
+
+proc take_spares {masters near} {
+  lassign [centre_of $near] x y
+  set best ""
+  dict for {cluster insts} [free_spares] {
+    set picked {}
+    foreach master $masters {
+      set found ""
+      foreach inst $insts {
+        if {[[$inst getMaster] getName] eq $master && $inst ni $picked} {
+          set found $inst
+          break
+        }
+      }
+      if {$found eq ""} break
+      lappend picked $found
+    }
+    if {[llength $picked] != [llength $masters]} continue
+    lassign [centre_of $insts] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $inst
+      set best $picked
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no free spare $master is left"
+    error "no cluster has free spares $masters"
   }
-  lappend ::used_spares [$best getName]
+  foreach inst $best {
+    lappend ::used_spares [$inst getName]
+  }
   return [list $best [expr {$best_distance / 1000.0}]]
 }
 
@@ -352,7 +448,7 @@ proc open_spare {inst} {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net isDoNotTouch]} {
       $net setDoNotTouch 0
       lappend ::opened_ties $net
@@ -370,18 +466,24 @@ proc new_net {name} {
   return $net
 }
 
-# use_spare MASTER ROLE NEAR {PIN NET ...}
+# use_spares NEAR {ROLE MASTER {PIN NET ...} ...}
 set spare_uses {}
-proc use_spare {master role near connections} {
-  lassign [nearest_spare $master $near] inst distance
-  open_spare $inst
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
+proc use_spares {near gates} {
+  set masters {}
+  foreach {role master connections} $gates {
+    lappend masters $master
   }
-  set cluster [lindex [split [$inst getName] _] 1]
-  lappend ::spare_uses [list $role [$inst getName] $cluster $distance]
-  note [format "%-22s %-18s %-22s %5.1f um from its cells" $role [$inst getName] $master $distance]
-  return $inst
+  lassign [take_spares $masters $near] insts distance
+  foreach {role master connections} $gates inst $insts {
+    open_spare $inst
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    set cluster [lindex [split [$inst getName] _] 1]
+    lappend ::spare_uses [list $role [$inst getName] $cluster]
+    note [format "%-22s %-18s %s" $role [$inst getName] $master]
+  }
+  note [format "cluster %s, %.1f um from the middle of its cells" $cluster $distance]
 }
 
 # A driver moves to a new net, and the net keeps its wire and its loads.
@@ -406,6 +508,7 @@ set new_nets {}
 proc net_terminals {} {
   set found {}
   foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set terminals {}
     foreach iterm [$net getITerms] {
       lappend terminals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -419,27 +522,102 @@ set terminals_before [net_terminals]
 global_route -start_incremental
 
 # A saturated counter with no reset or clear pending gets no clock pulse:
-# enable = old enable & ~(full & keep), with full = ~(bit 15 inverted | carry inverted).
+#   enable = old enable & ~(full & keep), full = bit 15 & carry into bit 15.
+# Each counter takes the first form below whose existing nets all lie on the
+# ECO's layers, so that no wire above them has to change.
+#   event:   keep NAND (inverted event | full), at the old enable gate's input
+#   keep:    the enable gated by NAND2(full, keep)
+#   clear:   the same with keep made again from the reset and clear terms
+#   release: the enable gated by NOR2(NAND2(bit 15, carry), release)
+set eco_top_level [[[ord::get_db_tech] findLayer [lindex [split $eco_layers -] 1]] getRoutingLevel]
+proc on_eco_layers {nets} {
+  foreach net $nets {
+    if {[top_wire_layer $net] > $::eco_top_level} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set forms {
+  event   {event_n top_bit_n carry_n}
+  keep    {enable top_bit_n carry_n keep}
+  clear   {enable top_bit_n carry_n reset clear}
+  release {enable top_bit carry release}
+}
+
 foreach counter $counters {
-  dict with counter_nets $counter {}
+  set found [dict get $counter_nets $counter]
+  set form ""
+  foreach {name roles} $forms {
+    set nets {}
+    foreach role $roles {
+      if {![dict exists $found $role]} {
+        set nets ""
+        break
+      }
+      lappend nets [dict get $found $role]
+    }
+    if {$nets ne "" && [on_eco_layers $nets]} {
+      set form $name
+      break
+    }
+  }
+  if {$form eq ""} {
+    error "counter $counter: no form keeps to $eco_layers"
+  }
+  dict with found {}
   set tag c$counter
-  lassign [move_driver $enable ${tag}_enable_old] enable_old old_driver
-  set full     [new_net ${tag}_full]
-  set hold_n   [new_net ${tag}_hold_n]
-  set enable_n [new_net ${tag}_enable_n]
-  set near [list $icg $old_driver [find_inst [counter_bit $counter 15]]]
-  use_spare $nor2  "counter $counter full"     $near [list A $top_bit_n B $carry_n Y $full]
-  use_spare $nand2 "counter $counter hold_n"   $near [list A $full B $keep Y $hold_n]
-  use_spare $nand2 "counter $counter enable_n" $near [list A $enable_old B $hold_n Y $enable_n]
-  use_spare $inv   "counter $counter enable"   $near [list A $enable_n Y $enable]
+  set near [list $icg [find_inst [counter_bit $counter 15]]]
+  note "counter $counter: form $form"
+
+  switch $form {
+    event {
+      lassign [move_driver $event_n ${tag}_event_n_old] event_old old_driver
+      set full   [new_net ${tag}_full]
+      set either [new_net ${tag}_either_n]
+      use_spares [concat $near $old_driver] [list \
+        "counter $counter full"     $nor2 [list A $top_bit_n B $carry_n Y $full] \
+        "counter $counter either_n" $nor2 [list A $event_old B $full Y $either] \
+        "counter $counter event_n"  $inv  [list A $either Y $event_n]]
+    }
+    keep - clear {
+      lassign [move_driver $enable ${tag}_enable_old] enable_old old_driver
+      set full     [new_net ${tag}_full]
+      set hold_n   [new_net ${tag}_hold_n]
+      set enable_n [new_net ${tag}_enable_n]
+      set gates [list "counter $counter full" $nor2 [list A $top_bit_n B $carry_n Y $full]]
+      if {$form eq "clear"} {
+        set keep [new_net ${tag}_keep]
+        lappend gates "counter $counter keep" $nor2 [list A $reset B $clear Y $keep]
+      }
+      lappend gates \
+        "counter $counter hold_n"   $nand2 [list A $full B $keep Y $hold_n] \
+        "counter $counter enable_n" $nand2 [list A $enable_old B $hold_n Y $enable_n] \
+        "counter $counter enable"   $inv   [list A $enable_n Y $enable]
+      use_spares [concat $near $old_driver] $gates
+    }
+    release {
+      lassign [move_driver $enable ${tag}_enable_old] enable_old old_driver
+      set full_n       [new_net ${tag}_full_n]
+      set hold         [new_net ${tag}_hold]
+      set enable_old_n [new_net ${tag}_enable_old_n]
+      use_spares [concat $near $old_driver] [list \
+        "counter $counter full_n"       $nand2 [list A $top_bit B $carry Y $full_n] \
+        "counter $counter hold"         $nor2  [list A $full_n B $release Y $hold] \
+        "counter $counter enable_old_n" $inv   [list A $enable_old Y $enable_old_n] \
+        "counter $counter enable"       $nor2  [list A $enable_old_n B $hold Y $enable]]
+    }
+  }
 }
 
 # CONFIG[12] = old data | (select CONFIG & ~write)
 lassign [move_driver $data config_data_old] data_old old_driver
 set data_n [new_net config_data_n]
-set near [list $response $old_driver]
-use_spare $inv   "CONFIG\[12\] data_n" $near [list A $data_old Y $data_n]
-use_spare $oai21 "CONFIG\[12\] data"   $near [list A1 $config_select_n A2 $write B $data_n Y $data]
+set near [list $response $old_driver [[driver $config_select_n] getInst] [[driver $write] getInst]]
+use_spares $near [list \
+  "CONFIG\[12\] data_n" $inv   [list A $data_old Y $data_n] \
+  "CONFIG\[12\] data"   $oai21 [list A1 $config_select_n A2 $write B $data_n Y $data]]
 
 # Every spare left keeps its mark.
 set spares_left 0
@@ -458,8 +636,14 @@ dict for {name terminals} [net_terminals] {
     lappend changed $name
   }
 }
-foreach net $new_nets {
-  set_net_routing -layers $eco_layers [get_nets [$net getName]]
+# Every net with other pins keeps to the ECO's layers. The forms above take
+# only nets whose wire already lies on them, so no old wire is drawn again.
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[top_wire_layer $net] > $eco_top_level} {
+    error "$name has wire above [lindex [split $eco_layers -] 1]"
+  }
+  set_net_routing -layers $eco_layers [get_nets [string map {\\ {}} $name]]
 }
 global_route -end_incremental -congestion_report_file $layout_dir/eco_congestion.rpt
 note "[llength $changed] nets with other pins, [llength $new_nets] of them new"
