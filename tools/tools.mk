@@ -136,7 +136,7 @@ tools-check:
 
 # Registers are paired by name, so a difference names each register whose
 # next state differs; only that answer (exit 1) is taken.
-# $(call compare_netlists,golden,candidate,hints,out folder[,extra job line])
+# $(call compare_netlists,golden,candidate,hints,out folder[,clock gate list])
 define compare_netlists
 @mkdir -p $(4)
 @cp $(1) $(4)/golden.v
@@ -151,10 +151,9 @@ define compare_netlists
   -e 's|@THREADS@|$(LEC_THREADS)|g' \
   -e 's|@BUDGET@|$(LEC_BUDGET)|g' \
   tools/compare.yaml.in > $(4)/job.yaml
-$(if $(5),@echo '$(5)' >> $(4)/job.yaml)
 @echo "comparison: $(4)/eqcheck.log"
 @cd $(LEC_ROOT) && $(EQUIVALENCE) --config $(call in_build,$(4))/job.yaml > $(call in_build,$(4))/eqcheck.out 2>&1; \
   status=$$?; tail -n 1 $(call in_build,$(4))/eqcheck.out; \
   if [ $$status -ne 1 ]; then echo "comparison: exit $$status, where only a difference (1) is an answer" >&2; exit 1; fi
-@python3 tools/compare_registers.py --report $(4)/report.json --log $(4)/eqcheck.log --out $@
+@python3 tools/compare_registers.py --report $(4)/report.json --log $(4)/eqcheck.log --out $@ $(if $(5),--gates $(5))
 endef
