@@ -126,8 +126,8 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO) and 1.2 (900 MHz grade)"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the three releases"
+	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade) and 1.3 (metal ECO, both parts)"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the four releases"
 	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
@@ -149,7 +149,7 @@ mutants:
 
 # Each step runs on its own, so that one failure does not hide the others.
 CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift \
-            g900-bench g900-place g900-lec g900-early g900-check-floorplan
+            g900-bench g900-place g900-lec g900-early g900-check-floorplan counters-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -169,11 +169,12 @@ release-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
 	$(MAKE) --no-print-directory lec-final scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
 
-# Release 1.0, then release 1.1 (the ECO on its layout) and release 1.2 (the
-# 900 MHz grade)
+# Release 1.0, then release 1.1 (the ECO on its layout), release 1.2 (the
+# 900 MHz grade) and release 1.3 (the metal-only ECO on release 1.2's layout)
 signoff: release-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g900-signoff
+	$(MAKE) --no-print-directory counters-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

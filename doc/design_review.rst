@@ -171,3 +171,55 @@ findings (G1 to G4) were folded into the plan and are listed below with the run 
      - Low
      - Spare cells are counted on a line of their own and left out of the starting figure.
      - Floorplan check on the grade (runs r12 and r13)
+
+
+3 Metal-only counter change
+===========================
+
+The plan of release 1.3, saturating event counters and a metal revision in CONFIG as a metal-only ECO of
+release 1.2, was reviewed once by reading, in ordinary operation, at limits and mode changes, and against
+the budgets. Its four findings (M1 to M4) were folded into the plan and are listed below with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Tests that count every counter to 16'hFFFF take about 655,000 cycles and cannot fit the bench's
+       time at gate level.
+     - High
+     - The final netlist's simulated rate was measured first (about 3,200 to 3,700 cycles per second,
+       so about three minutes a run). The CONFIG read and the clearing checks stay in the twelve runs,
+       the full count runs at RTL as an extra bench that coverage and mutants play, and the proof of the
+       final netlist against the patched RTL covers the gates.
+     - The measured rate, the twelve runs and the extra bench, the final netlist's proof (runs r14 and
+       r15)
+   * - M2
+     - Rerouting whole event nets from the east and west edges would cross the macro columns on M5 to
+       M7, so a plan of few layers fails the frozen ``layers`` check and lands in DRC windows that were
+       never drawn.
+     - High
+     - The patch changes no event net except one local inverter output, every net keeps its wire and
+       gets a branch, and each counter takes a gate form whose nets lie on M1 to M4 alone.
+     - The ECO run's count of rerouted nets and changed layers, sign-off's frozen check, and the DRC
+       windows of the changed wires (runs r14 and r15)
+   * - M3
+     - For the 800 MHz top, release 1.3 carries release 1.2's clock tree and latency, so a top balanced
+       to release 1.x loses margin at the streams.
+     - High
+     - The integration notes tell an 800 MHz top that used release 1.0 or 1.1 to rebalance to release
+       1.2's latency, and the hand-off gives constraint views at 1,250 ps as well as at 1,111 ps.
+     - Integration notes and the constraint views at 1,250 ps with their check (run r15)
+   * - M4
+     - The spares and tie nets are marked do-not-touch, so the first rewiring stops.
+     - Low
+     - The script clears the mark on the spares that it uses and on their tie nets, and sets it again on
+       every spare left and on the tie nets once they are routed.
+     - The ECO run's log, which shows the database refusing the first rewiring while the mark is set
+       (run r14)

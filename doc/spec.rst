@@ -586,52 +586,54 @@ spare gates and existing nets and routing them. The same layout serves the 900 M
 
 A counter advances only on a pulse of its clock gate, whose enable is the event, the clearing write or
 the core reset. Saturation is therefore made at the enable, and the sixteen next-state functions stay as
-they are. A saturated counter with no clear and no reset pending must get no pulse, so the new enable is
-the old one with that case taken out:
+they are. A full counter with no clear and no reset pending must get no pulse:
 
-``enable_new = enable_old & ~(count_q == 16'hFFFF & rst_n & ~clear)``
+``enable_new = enable_old & ~(full & keep)``, with ``full = (count_q == 16'hFFFF)`` and
+``keep = rst_n & ~clear``
 
-Each term already exists in release 1.2's netlist. The next state of bit 15 is formed from bit 15, the
-incrementer's carry into bit 15 (the AND of bits 0 to 14) and the net ``rst_n & ~clear``, which also
-forces the other bits to their cleared value. The patch takes these nets as they are and changes no event
-net, so the event wires, which come from the input and send units far from the counters, stay as drawn.
-CONFIG[12] is the one read-data bit that changes, and it is added at the response register's data input.
+Each term already exists in release 1.2's netlist. The next state of bit 15 is formed from bit 15 and the
+incrementer's carry into it (the AND of bits 0 to 14), each in both polarities, and from keep, which also
+forces the other bits to their cleared value. The patch takes these nets as they are and leaves the
+event nets, which come from the input unit on the west side and the send path on the east side, as they
+are drawn. The four counters were synthesized into four different gate structures, and the nets that
+hold keep and the enable reach up to M5 in some of them. Each counter therefore takes the first of the
+forms below whose existing nets all lie on M1 to M4, so that no wire above M4 has to change.
 
-The gate-level patch is given below for one counter; the other three are the same.
+===========  ==========================================================  ======  ==================
+Form         Gates (spares)                                              Spares  Counter
+===========  ==========================================================  ======  ==================
+event        ``keep NAND (event_n | full)``: the enable gate's own       3       RESULTS_SENT
+             inverted-event input, a net of one load, is driven anew
+             by NOR2(event_n, full) and an inverter
+keep         NOR2 gives full from the inverted bit 15 and carry, NAND2   4       CHUNKS_ACCEPTED
+             gives ``~(full & keep)``, NAND2 and an inverter gate the
+             old enable with it
+clear        As keep, with keep made again by a NOR2 from the reset      5       CHUNKS_DROPPED
+             register and the clear term
+release      NAND2 gives ``~full`` from the true bit 15 and carry, NOR2  4       FRAMING_ERRORS
+             with the release term (reset or clear) gives ``full &
+             keep``, an inverter and a NOR2 gate the old enable with it
+===========  ==========================================================  ======  ==================
 
-===========  ======  ============================================  ==================================================
-Spare        Gate    Inputs                                        Function
-===========  ======  ============================================  ==================================================
-full         NOR2    bit 15 inverted (flop QN), carry inverted     ``count_q == 16'hFFFF``
-hold_n       NAND2   full, ``rst_n & ~clear``                      Low when a saturated counter must hold
-enable_n     NAND2   old enable, hold_n                            Inverted new enable
-enable       INV     enable_n                                      New enable, to the clock gate
-===========  ======  ============================================  ==================================================
+Where the form changes the enable, the clock gate keeps its enable wire and the gate that drove it now
+drives a new net into the spares. For CONFIG[12] the old data input of the response register, which is
+inverted before the register, feeds an inverter spare, and an OAI21 spare gives
+``data_old | (select CONFIG & ~write)`` on the register's data input from the CONFIG select flop's QN and
+the true write flag.
 
-The clock gate keeps its enable wire, and the gate that drove it before now drives the first new NAND2.
-For CONFIG[12] the old data input of the response register, which is inverted before the register,
-feeds an inverter spare, and an OAI21 spare gives ``data_old | (select CONFIG & ~write)`` on the register's
-data input:
-
-===========  ======  ============================================  ==================================================
-Spare        Gate    Inputs                                        Function
-===========  ======  ============================================  ==================================================
-data_n       INV     old data input of ``response_data_q[12]``     Inverted old data
-data         OAI21   CONFIG select inverted (flop QN), write,      ``data_old | (select CONFIG & ~write)``
-                     data_n
-===========  ======  ============================================  ==================================================
-
-The patch takes 18 spare gates: eight NAND2, five inverters, four NOR2 and one OAI21. The ECO script
-takes each from the nearest cluster that still has a free spare of its type, measured from the cells that
-it connects. Clusters 6 and 7 lie within 12 um of the counters and hold eight NAND2, eight inverters, six
-NOR2 and two OAI21, so the whole patch is expected to come from them.
+The patch takes 18 spare gates: seven NOR2, five NAND2, five inverters and one OAI21. The ECO script takes
+the spares of each counter, and those of CONFIG[12], from the nearest cluster that still has a free spare
+of every type that the group needs, measured from the middle of the cells that it connects, so that a
+group's new nets stay in one cluster. Clusters 5, 6 and 7 lie 12 to 21 um from the counters.
 
 Nets gain or lose pins only in the register unit, and no net is drawn again as a whole. A net that gains
-a pin keeps its wire and gets a new branch, a net that loses a pin keeps its wire up to the last branch
-that still serves, and the new nets are short. The new wire is planned on M1 to M3, with the vias V1 and
-V2, because every net that the patch touches already lies within about 15 um of the spares and reaches
-them on these layers. M4 to M9, V3 to V8 and the power grid stay as they are, and sign-off's frozen check
-holds them.
+a pin keeps its wire and gets a new branch, a net whose driver changes keeps its wire to its loads, and
+the new nets are short. Every net with other pins is routed on M2 to M4 and reaches its pins on M1, so the
+change may touch M1 to M4 and the vias V1 to V3. M5 to M9, V4 to V8 and the power grid stay as they are,
+and sign-off's frozen check holds them. M4 is needed, because the reset register's output and the keep
+term of the first counter, which every form of that counter uses, already run on M4.
+
+After the change 270 spare gates are left. No spare is a flop (section 9.5).
 
 
 10 Power and threshold voltages

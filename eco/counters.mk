@@ -92,32 +92,25 @@ counters-lec-synth: $(CTR_SYNTH)
 
 CTR_COMPARE = $(CTR_DIR)/compare
 
-$(CTR_COMPARE)/registers.txt: $(G900_SYNTH) $(CTR_SYNTH) $(LEC_DIR)/reference.v \
-                              tools/compare.yaml.in tools/compare_registers.py
-	$(call compare_netlists,$(CTR_SYNTH),$(G900_SYNTH),$(CTR_DIR)/synth/stages,$(CTR_COMPARE))
-
-# The counters change only their clock gates' enables, which the comparison
-# above does not judge. A second one takes the gates as enables of their
-# registers.
-CTR_COMPARE_GATES = $(CTR_DIR)/compare_gates
-
-$(CTR_COMPARE_GATES)/registers.txt: $(G900_SYNTH) $(CTR_SYNTH) $(LEC_DIR)/reference.v \
-                                    tools/compare.yaml.in tools/compare_registers.py
-	$(call compare_netlists,$(CTR_SYNTH),$(G900_SYNTH),$(CTR_DIR)/synth/stages,$(CTR_COMPARE_GATES),clock_gates: as_enables)
+# The counters change their clock gates' enables, which the comparison names
+# as points of the gates; they are listed apart from the registers.
+$(CTR_COMPARE)/registers.txt $(CTR_COMPARE)/gates.txt &: $(G900_SYNTH) $(CTR_SYNTH) $(LEC_DIR)/reference.v \
+                                                      tools/compare.yaml.in tools/compare_registers.py
+	$(call compare_netlists,$(CTR_SYNTH),$(G900_SYNTH),$(CTR_DIR)/synth/stages,$(CTR_COMPARE),$(CTR_COMPARE)/gates.txt)
 
 # ==============================================================================
 # Metal-only ECO on the release 1.2 layout
 # ==============================================================================
 
-CTR_INPUTS = $(CTR_SCRIPT) eco/wire_changes.py $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(CTR_START) $(CTR_COMPARE)/registers.txt \
-             $(CTR_COMPARE_GATES)/registers.txt
+CTR_INPUTS = $(CTR_SCRIPT) eco/wire_changes.py $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(CTR_START) \
+             $(CTR_COMPARE)/registers.txt $(CTR_COMPARE)/gates.txt
 
 $(CTR_ODB) $(CTR_DEF) $(CTR_NETLIST) &: $(CTR_INPUTS)
 	@mkdir -p $(CTR_LAYOUT) $(CTR_FINAL)
 	@rm -f $(CTR_ODB) $(CTR_DEF) $(CTR_NETLIST)
 	@start=$$(date +%s); \
 	if LAYOUT_DIR=$(CTR_LAYOUT) ECO_START=$(CTR_START) ECO_REGISTERS=$(CTR_COMPARE)/registers.txt \
-	   ECO_GATED=$(CTR_COMPARE_GATES)/registers.txt ECO_FINAL=$(CTR_FINAL) GRADE_SETTINGS=$(G900_SETTINGS) \
+	   ECO_GATES=$(CTR_COMPARE)/gates.txt ECO_FINAL=$(CTR_FINAL) GRADE_SETTINGS=$(G900_SETTINGS) \
 	   $(PNR) -no_init -exit $(CTR_SCRIPT) > $(CTR_LAYOUT)/eco.log 2>&1; then \
 	  echo "eco $(CTR_NAME): $$(( $$(date +%s) - start )) s"; \
 	  grep '^eco:' $(CTR_LAYOUT)/eco.log; \
@@ -150,7 +143,7 @@ $(CTR_GDS): flow/gds.py $(CTR_DEF) FORCE
 .PHONY: counters-plan counters-layout counters-gds counters-lec counters-checks \
         counters-bench counters-signoff
 
-counters-plan:   $(CTR_COMPARE)/registers.txt $(CTR_COMPARE_GATES)/registers.txt
+counters-plan:   $(CTR_COMPARE)/registers.txt $(CTR_COMPARE)/gates.txt
 counters-layout: $(CTR_DEF)
 counters-gds:    $(CTR_GDS)
 
@@ -172,3 +165,9 @@ counters-bench: $(CTR_SRC)/design.json
 counters-signoff: counters-lec $(CTR_DEF) $(CTR_GDS) $(CTR_SRC_800)/design.json counters-checks
 	signoff run $(CTR_CFG) -j $(SIGNOFF_J)
 	signoff run $(CTR_CFG_800) -j $(SIGNOFF_J)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+include eco/counters_handoff.mk

@@ -137,18 +137,19 @@
  # =============================================================================
 --- a/rtl/cre_regs.sv
 +++ b/rtl/cre_regs.sv
-@@ -53,6 +53,10 @@
+@@ -53,6 +53,11 @@
  
    localparam logic [6:0] SLOT_COUNT = 7'(SLOTS);
  
 +  // Metal revision of the part, read in CONFIG[15:12]: 0 up to release 1.2,
-+  // 1 from release 1.3, which is a metal-only change of release 1.2.
++  // 1 from release 1.3, which is a metal-only change of release 1.2. It is
++  // added to the read data after the register mux, as the metal patch does.
 +  localparam logic [3:0] METAL_REVISION = 4'h1;
 +
    typedef enum logic [2:0] {
      IDLE,
      LOOKUP,
-@@ -263,6 +267,8 @@
+@@ -263,6 +268,8 @@
    // ===========================================================================
  
    // An event in the cycle of a clearing write is counted after the clear.
@@ -157,7 +158,7 @@
    logic [COUNTERS-1:0] counter_event;
    logic [COUNTERS-1:0] counter_clear;
    logic [15:0]         counter_value [COUNTERS];
-@@ -271,13 +277,15 @@
+@@ -271,13 +278,15 @@
  
    for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
      logic        counter_clk;
@@ -174,15 +175,16 @@
        .scan_en   (scan_en),
        .gated_clk (counter_clk)
      );
-@@ -339,7 +347,7 @@
-   always_comb begin
-     read_data = 16'd0;
-     if (select_q[SELECT_CONFIG]) begin
--      read_data = {9'd0, SLOT_COUNT};
-+      read_data = {METAL_REVISION, 5'd0, SLOT_COUNT};
+@@ -358,6 +367,9 @@
+     if (select_q[SELECT_SLOT]) begin
+       read_data = slot_word;
      end
-     if (select_q[SELECT_CONTROL]) begin
-       read_data = {15'd0, enable_q};
++    if (select_q[SELECT_CONFIG]) begin
++      read_data[15:12] = read_data[15:12] | METAL_REVISION;
++    end
+   end
+ 
+   // Writes echo their data, and an unmapped address answers with data 0.
 --- a/tb/otter_cre_tb.sv
 +++ b/tb/otter_cre_tb.sv
 @@ -21,6 +21,9 @@

@@ -33,41 +33,28 @@ proc read_list {file} {
   return $names
 }
 
-# The register comparison names the registers whose data input changes. The
-# comparison with clock gates taken as enables names the registers of a
-# counter whose clock gate changes; the checker stops at its first witness,
-# which holds one counter. The four counters are one generate block, so every
-# counter's gate takes the same patch, and the final netlist's proof against
-# the patched RTL compares each gate's enable.
+# The comparison of the two synthesized netlists names the registers whose
+# data input changes and the clock gates whose enable changes. The patch
+# covers response_data_q[12] and the counters' clock gates.
 set data_registers [read_list $::env(ECO_REGISTERS)]
 if {$data_registers ne [list {u_regs.response_data_q[12]$_DFF_P_}]} {
-  error "the data comparison names [llength $data_registers] registers, and the patch covers response_data_q\[12\] alone"
+  error "the comparison names [llength $data_registers] registers, and the patch covers response_data_q\[12\] alone"
 }
-set gated_counters {}
-foreach name [read_list $::env(ECO_GATED)] {
-  if {![regexp {^u_regs\.g_counter\[([0-9]+)\]\.count_q\[([0-9]+)\]\$_DFF_P_$} $name -> counter bit]} {
-    error "$name is not a counter register, and the patch does not cover it"
-  }
-  lappend gated_counters $counter
-}
-if {![llength $gated_counters]} {
-  error "the enable comparison names no counter register"
-}
-note "comparison: response_data_q\[12\] by its data, counters [lsort -unique $gated_counters] by their clock gate"
-
 set counters {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_regs\.g_counter\[([0-9]+)\]\.u_counter_gate\.u_icg$} [string map {\\ {}} [$inst getName]] -> counter]} {
-    lappend counters $counter
+foreach name [read_list $::env(ECO_GATES)] {
+  if {![regexp {^u_regs\.g_counter\[([0-9]+)\]\.u_counter_gate\.u_icg$} $name -> counter]} {
+    error "$name is not a counter's clock gate, and the patch does not cover it"
   }
+  if {[$block findInst $name] eq "NULL"} {
+    error "$name is not in the start database"
+  }
+  lappend counters $counter
+}
+if {![llength $counters]} {
+  error "the comparison names no counter clock gate"
 }
 set counters [lsort -integer $counters]
-foreach counter $gated_counters {
-  if {$counter ni $counters} {
-    error "counter $counter has no clock gate in the start database"
-  }
-}
-note "counter clock gates in the start database: $counters"
+note "comparison: response_data_q\[12\] by its data, the clock gates of counters $counters by their enable"
 
 # ==============================================================================
 # Netlist queries

@@ -59,11 +59,138 @@ The patch takes 18 spares: eight NAND2, four NOR2, five inverters and one OAI21.
 12 um from the counters' clock gates, hold all of them, and the script takes the nearest free spare of
 each type from the middle of the cells that it connects.
 
-The new wire is planned on M1 to M3 with V1 and V2. New nets are routed on M2 and M3; nets that gain a
-pin keep their wire and get a branch. M4 to M9, V3 to V9 and the power grid must stay as they are, which
-the ``[frozen]`` table's ``layers`` holds.
+The new wire was planned on M1 to M3 with V1 and V2. New nets are routed on M2 and M3; nets that gain a
+pin keep their wire and get a branch. M4 to M9, V3 to V9 and the power grid were to stay as they are,
+held by the ``[frozen]`` table's ``layers``.
 
-The planned nets with other pins are 39: per counter the four new nets, the enable net, the inverted bit
+The planned nets with other pins were 39: per counter the four new nets, the enable net, the inverted bit
 15, the inverted carry and the reset and clear term (32), for CONFIG[12] two new nets, the data net, the
-CONFIG select and the write flag (5), and the tie nets of clusters 6 and 7 (2). Sign-off's goals allow 39
-plus 21 nets that the router may shift nearby, 60 in all, and no cell added, removed, moved or resized.
+CONFIG select and the write flag (5), and the tie nets of clusters 6 and 7 (2).
+
+ECO runs
+========
+
+Each run is ``make counters-layout`` on release 1.2's final database (commit cad1384 and the edits named
+below), with 8 router threads and seed 1. ``eco/wire_changes.py`` compares the start and final DEFs path
+by path and gives each changed net with the layers of its changed wires and vias.
+
+.. list-table:: ECO runs (nets: with other pins / with changed wiring)
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - Run
+     - Change and cause
+     - Nets
+     - Result
+   * - 1
+     - The plan as written. Each spare is the nearest free one of its type, and only new nets keep to M2
+       and M3.
+     - 44 / 42
+     - Spares from clusters 0, 1, 5, 6 and 7, so one counter's gates lay in three clusters. Branches of
+       existing nets ran on M4 to M7 (M1 to M7 and V1 to V6 changed).
+   * - 2
+     - A group of spares comes from the nearest cluster that holds all of its types. Every net with
+       other pins keeps to M2 and M3.
+     - 39 / 41
+     - The layer rule made the router draw again the M4 and M5 wire of the nets that had it (the reset
+       and clear terms lost up to 56 paths), and moved two neighbours. M1 to M6 changed.
+   * - 3
+     - Nets with wire above M3 route freely.
+     - 39 / 40
+     - Ten nets are free, and their branches ran up to M6.
+   * - 4
+     - The ECO's layers widened to M2 to M4, because the reset register's output and the first counter's
+       keep term, which no form can do without, run on M4.
+     - 39 / 39
+     - Only the five nets with wire above M4 changed M5 and M6: the keep terms of counters 1 to 3, the
+       first counter's enable and counter 3's inverted bit 15.
+   * - 5
+     - Each counter takes the first of four gate forms (specification, section 9.6) whose nets lie on M1
+       to M4.
+     - 40 / 40
+     - M1 to M4 and V1 to V3 changed, no neighbour moved. The spares' supply pins had been disconnected
+       with their tie inputs, which the DEF showed as explicit supply connections.
+   * - 6
+     - The spares' supply pins stay connected.
+     - 40 / 40
+     - Components, pins and special nets equal to the start DEF's. M1 to M4 and V1 to V3 changed, no
+       neighbour moved. This is the layout signed off (record r15).
+
+The plan is revised by runs 4 and 5: the layers are M1 to M4 with V1 to V3, and the nets with other pins
+are 40, 18 of them new. The ``[frozen]`` table holds M5 to M9, V4 to V9 and the grid, and the goals allow
+the 40 planned nets plus 10.
+
+Run 6
+=====
+
+The script's log shows the nets that it found and the form that each counter takes:
+
+.. code-block:: text
+
+   eco: comparison: response_data_q[12] by its data, counters 1 by their clock gate
+   eco: counter 0: top_bit_n _01888_ (M4), carry _14701_ (M3), carry_n _14702_ (M3), top_bit _14704_ (M2),
+        keep net2494 (M4), enable _11040_ (M4)
+   eco: counter 1: ... keep _11035_ (M5), ... event_n net70 (M2), enable _11036_ (M5)
+   eco: counter 2: top_bit_n _01856_ (M4), keep _14531_ (M5), ... reset _06940_ (M4), clear _11030_ (M3)
+   eco: counter 3: top_bit_n _01840_ (M6), keep _14482_ (M5), ... release _11025_ (M4), enable _11026_ (M3)
+   eco: counter 0: form keep
+   eco: spare_06_nor2_0: rewiring refused while marked do-not-touch (ODB-0370)
+   eco: counter 1: form event
+   eco: counter 2: form clear
+   eco: counter 3: form release
+   eco: 18 spares used, 270 left
+   eco: 40 nets with other pins, 18 of them new
+   eco: 0 DRC violations, 0 antenna violations after routing
+
+The line on ``spare_06_nor2_0`` is the database refusing to disconnect a spare's input while the mark is
+set (finding M4); the script then clears the mark on the spares that it uses and their tie nets.
+
+.. code-block:: text
+
+   nets with changed wiring: 40, 40 of them with changed pins
+   changed elements by layer: M1 110, M2 515, M3 560, M4 261, V1 110, V2 186, V3 173
+
+Timing of the new paths
+-----------------------
+
+The slack of the patch's endpoints is given below, from ``make counters-timing`` with the router's
+extraction of release 1.2's final database and of run 6's, in the 900 MHz constraints. The design's worst
+slack is the same in both: +30.4 ps setup at SS and +8.9 ps hold at FF, on paths that the patch does not
+touch.
+
+.. list-table:: Slack of the patch's endpoints, release 1.2 and run 6 (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup SS, 1.2
+     - Setup SS, 1.3
+     - Hold FF, 1.2
+     - Hold FF, 1.3
+   * - Counter 0 clock gate enable (keep form)
+     - +540.2
+     - +237.0
+     - +90.8
+     - +96.5
+   * - Counter 1 clock gate enable (event form)
+     - +514.1
+     - +220.3
+     - +129.1
+     - +102.5
+   * - Counter 2 clock gate enable (clear form)
+     - +595.9
+     - +167.6
+     - +107.4
+     - +121.2
+   * - Counter 3 clock gate enable (release form)
+     - +434.0
+     - +193.0
+     - +117.6
+     - +118.8
+   * - ``response_data_q[12]`` data
+     - +912.7
+     - +844.7
+     - +46.2
+     - +44.5
+
+Every new path meets 1,111 ps with over 160 ps to spare, so no spare was exchanged and no route was
+changed for timing.

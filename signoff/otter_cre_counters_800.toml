@@ -19,12 +19,13 @@ gds   = "build/counters/final/otter_cre.gds"
 # ==============================================================================
 
 # A metal-only change of release 1.2: every cell, fill included, in its place
-# and size. The patch's nets keep to M2 to M4 and reach pins on M1, so only
-# M1 to M4 and the vias between them may change.
+# and size. The patch's nets keep to M2 to M4 and reach pins on M1, so M1 to
+# M4 and the vias V1 to V3 may change. Every layer above them, with the power
+# grid's straps, is held.
 [frozen]
 start  = "build/g900/final/otter_cre.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "metal-only ECO on release 1.2's final layout"
 
 # Goals in sign-off's counting, each with its margin. A metal-only change
