@@ -3,7 +3,7 @@ Otter-CRE integration notes
 ===========================
 
 ``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz (900
-MHz in release 1.2) and a register ring clock ``ring_clk`` at 100 MHz. It contains eight
+MHz in release 1.2, either in release 1.3) and a register ring clock ``ring_clk`` at 100 MHz. It contains eight
 ``fakeregfile_128x64`` macros. At the top it is placed with the receive parser abutting its west edge and
 the transmit scheduler facing its east edge. Unless a figure names another run, it comes from run r10, the
 sign-off of release 1.0, the layout that the flow of commit 1d0d7ba builds from the RTL frozen at d7db934.
@@ -11,7 +11,8 @@ That run gave SIGNOFF PASS in both modes at the SS, TT and FF corners (Otter-CRE
 results). The views and their checks were made from the same layout with sign-off's extraction. Release
 1.1 is a functional ECO on that layout, signed off in run r11, and section 8 gives what it changes for the
 top. Release 1.2 is a 900 MHz grade of release 1.1's function in the same outline and pins, signed off in
-run r13, and section 9 gives its figures.
+run r13, and section 9 gives its figures. Release 1.3 is a metal-only change of release 1.2 for both parts,
+signed off in run r15, and section 10 gives what it changes.
 
 
 1 Hand-off views
@@ -318,17 +319,20 @@ the pin shapes.
 8 Releases
 ==========
 
-Three releases of the block are delivered. All have the same outline, pins and supply pins, and each has
-its own set of views. Releases 1.0 and 1.1 also share the clock tree and constraints, and release 1.2 is
-the 900 MHz grade of section 9.
+Four releases of the block are delivered. All have the same outline, pins and supply pins, and each has
+its own set of views. Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
+900 MHz grade of section 9, and release 1.3 is a metal-only change of release 1.2 that serves both the
+800 MHz and the 900 MHz part (section 10).
 
-=======  =====================  ==============================  ==========================================
-Release  Views                  Signed off                      Function
-=======  =====================  ==============================  ==========================================
-1.0      ``build/final/``       run r10, commit 1d0d7ba layout  E5M2 results overflow to infinity
-1.1      ``build/eco/final/``   run r11, ECO of commit 04a2593  E5M2 results saturate to +-57,344
-1.2      ``build/g900/final/``  run r13, commit 5f63264         As 1.1, at 900 MHz
-=======  =====================  ==============================  ==========================================
+=======  =========================  ==============================  ==========================================
+Release  Views                      Signed off                      Function
+=======  =========================  ==============================  ==========================================
+1.0      ``build/final/``           run r10, commit 1d0d7ba layout  E5M2 results overflow to infinity
+1.1      ``build/eco/final/``       run r11, ECO of commit 04a2593  E5M2 results saturate to +-57,344
+1.2      ``build/g900/final/``      run r13, commit 5f63264         As 1.1, at 900 MHz
+1.3      ``build/counters/final/``  run r15                         As 1.2, counters saturate, CONFIG[15:12]
+                                                                    reads metal revision 1
+=======  =========================  ==============================  ==========================================
 
 For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
 FP32 infinity, is 8'h7B or 8'hFB (+-57,344) instead of 8'h7C or 8'hFC, as the interface's result section
@@ -397,4 +401,34 @@ The grade carries 306 spare cells (specification section 9.5) for later metal-on
 their inputs tied low. They are in the netlist and the GDS, and the timing views do not see them. The
 worst setup slack of the grade is +40.1 ps at SS and its worst hold slack +8.7 ps at FF, both inside the
 block.
+
+
+10 Release 1.3, saturating counters
+===================================
+
+Release 1.3 is release 1.2's layout with a metal-only change: the four event counters stop at 16'hFFFF,
+and CONFIG[15:12] reads the metal revision, 4'h1 (0 in releases 1.0 to 1.2). Every cell, the clock tree
+and the pins are release 1.2's, and only M1 to M4 and the vias V1 to V3 changed, on 40 nets near the
+register unit. The abstract is byte for byte release 1.0's.
+
+For a 900 MHz top nothing physical changes from release 1.2. Its clock reports agree with release 1.2's
+within 0.1 ps at SS and FF, and its timing models with release 1.2's within 1 ps on every arc, so a top
+balanced to section 9 stays balanced. The hand-off constraints state the arrival of the register nearest
+the mean clock arrival, and another register is nearest in release 1.3, so the stated reference arrivals
+move by up to 0.9 ps against release 1.2's (at SS 166.7 ps early and 196.9 ps late, in place of 165.8 ps
+and 197.8 ps). Port slacks under the two sets of files differ by that much.
+
+An 800 MHz top takes the same layout, signed off at 1,250 ps with release 1.0's limits. For it, release
+1.3 is physically release 1.2, with release 1.2's clock tree and latency, not release 1.0's or 1.1's. A top
+that used release 1.0 or 1.1 rebalances the receive parser and the transmit scheduler to release 1.2's
+mean arrival (section 9; about 3 ps earlier than release 1.x's at every corner) and takes release 1.3's
+views. Its functional constraints are ``otter_cre_func_800_<corner>.sdc``, written from
+``constraints/func.sdc`` at 1,250 ps; the Liberty, parasitics, abstract, netlist and shift constraints
+serve both parts.
+
+Software sees two changes. A counter at 16'hFFFF stays there until it is cleared, so a read of 16'hFFFF
+means at least 65,535 events since the last clear, and a clearing write still leaves 1 when an event falls
+in its cycle. CONFIG reads 0x1040 with ``SLOTS`` = 64 in place of 0x0040, and a driver that tests CONFIG
+for the slot count masks bits [6:0]. Nothing else at the ports or in the registers changed
+(Otter-CRE interface, sections 5 and 6.2).
 

@@ -171,3 +171,17 @@ counters-signoff: counters-lec $(CTR_DEF) $(CTR_GDS) $(CTR_SRC_800)/design.json 
 # ==============================================================================
 
 include eco/counters_handoff.mk
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+CTR_PICTURE ?= doc/counters_patch.png
+
+.PHONY: counters-picture
+
+counters-picture: scripts/floorplan_picture.py $(CTR_DEF)
+	@$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(CTR_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
+	  --run r15 --mark-list $(CTR_LAYOUT)/eco_spares.txt --mark-label "RELEASE 1.3 SPARES IN USE" \
+	  --out $(CTR_PICTURE) > $(CTR_FINAL)/picture.txt 2>&1 || { tail -n 20 $(CTR_FINAL)/picture.txt; exit 1; }
+	@tail -n 2 $(CTR_FINAL)/picture.txt

@@ -616,6 +616,9 @@ foreach inst [$block getInsts] {
   incr spares_left
 }
 note "[llength $used_spares] spares used, $spares_left left"
+set channel [open $layout_dir/eco_spares.txt w]
+puts $channel [join [lsort $used_spares] \n]
+close $channel
 
 set changed {}
 dict for {name terminals} [net_terminals] {

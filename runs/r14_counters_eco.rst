@@ -16,14 +16,24 @@ Plan
 Changed logic
 -------------
 
-The register comparison of the two synthesized netlists, as in release 1.1's plan, names one register,
-``u_regs.response_data_q[12]``. It does not judge clock gates, and the counters change only their clock
-gates' enables, so a second comparison takes each gate as the enable of its registers. It names the 16
-registers of counter 1 and the NAND2 that drives its gate's enable. The checker stops at its first witness,
-in which only counter 1 is full, so it names one counter. The four counters come from one generate block,
-and the script patches all four alike. The proof of the final netlist against the patched RTL compares
-each clock gate's input, and it was seen to fail on release 1.2's synthesized netlist at
-``u_regs.g_counter[1].u_counter_gate.u_icg``.
+The register comparison of the two synthesized netlists, as in release 1.1's plan, first named one
+register, ``u_regs.response_data_q[12]``. The counters change only their clock gates' enables, which that
+comparison did not judge there, so a second comparison took each gate as the enable of its registers. It
+named the 16 registers of counter 1, since the checker stops at its first witness, in which only counter 1
+is full. The script then patched all four counters alike, because they come from one generate block.
+
+The first sign-off run of the ECO (record r15) failed its ``equiv`` check at ``response_data_q[12]``, and
+the proof of the final netlist against the RTL ended undecided after 30 minutes. The RTL then read the
+metal revision inside the read mux, whose later selects override CONFIG, while the patch adds the revision
+to the old data whenever CONFIG is selected. The two agree wherever one register is selected, which is
+every state that the select register reaches, and differ only where CONFIG and another register are
+selected together. The RTL now adds the revision to the read data after the mux, as the patch does
+(``read_data[15:12] | METAL_REVISION`` when CONFIG is selected), so that the function is the same in every
+register state. With that RTL the comparison names ``response_data_q[12]`` and the four counters' clock
+gates directly, the second comparison was dropped, and ``tools/compare_registers.py`` lists the gates
+apart from the registers. The final netlist is proved equal to the patched RTL in 10 s and, register by
+register with clock gates as enables, to its synthesis. The proof against the RTL was seen to fail on
+release 1.2's synthesized netlist at ``u_regs.g_counter[1].u_counter_gate.u_icg``.
 
 Gate-level patch
 ----------------
@@ -194,3 +204,25 @@ touch.
 
 Every new path meets 1,111 ps with over 160 ps to spare, so no spare was exchanged and no route was
 changed for timing.
+
+Spares used and left
+--------------------
+
+Run 6 takes 18 of the 288 spare gates, from three clusters, and 270 are left. No spare is a flop, so a
+later change that needs a register cannot be made metal-only on this layout (specification, section 9.5).
+The clusters that the patch used are given below, with the middle of each cluster in um; the other 15
+clusters keep all 16 gates (4 INVx2, 1 BUFx2, 4 NAND2, 3 NOR2, 1 NAND3, 1 AOI21, 1 OAI21, 1 XOR2) and
+their tie cell.
+
+=======  ==============  ============================================  ====================================
+Cluster  Middle (um)     Used                                          Left
+=======  ==============  ============================================  ====================================
+5        (12.5, 44.4)    counter 2: 2 NOR2, 2 NAND2, 1 INV             11: 3 INV, 1 BUF, 2 NAND2, 1 NOR2,
+                                                                       1 NAND3, 1 AOI21, 1 OAI21, 1 XOR2
+6        (39.0, 36.6)    counter 0: 1 NOR2, 2 NAND2, 1 INV; counter    7: 1 INV, 1 BUF, 2 NAND2, 1 NAND3,
+                         1: 2 NOR2, 1 INV; CONFIG[12]: 1 INV, 1 OAI21  1 AOI21, 1 XOR2
+7        (39.5, 50.4)    counter 3: 1 NAND2, 2 NOR2, 1 INV             12: 3 INV, 1 BUF, 3 NAND2, 1 NOR2,
+                                                                       1 NAND3, 1 AOI21, 1 OAI21, 1 XOR2
+=======  ==============  ============================================  ====================================
+
+Cluster 6 has no NOR2 left, and the register unit's other near clusters (1, 11, 12) are whole.

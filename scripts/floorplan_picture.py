@@ -549,6 +549,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that made the layout, named in the title")
     parser.add_argument("--out", required=True)
     parser.add_argument("--mark", help="prefix of the instances to mark, such as an ECO's cells")
+    parser.add_argument("--mark-list", help="file that names the instances to mark, one a line")
     parser.add_argument("--mark-label", default="MARKED CELLS", help="legend entry of the marked cells")
     args = parser.parse_args()
 
@@ -576,6 +577,12 @@ def main():
         marked = sorted(name for name in design["components"] if name.replace("\\", "").startswith(args.mark))
         if not marked:
             fail(f"no instance starts with {args.mark}")
+        print(f"{len(marked)} instances marked")
+    if args.mark_list:
+        wanted = set(open(args.mark_list).read().split())
+        marked = sorted(name for name in design["components"] if name.replace("\\", "") in wanted)
+        if len(marked) != len(wanted):
+            fail(f"{len(wanted) - len(marked)} instances of {args.mark_list} are not in the design")
         print(f"{len(marked)} instances marked")
     canvas = draw(design, masters, kinds, f"OTTER_CRE FINAL LAYOUT, RUN {args.run.upper()}", marked, args.mark_label)
     write_png(args.out, canvas, {
