@@ -29,6 +29,36 @@ otter_cre_900,setup_slack_ns,0.0401
 otter_cre_900,synth_cells,28224
 otter_cre_900,timed_endpoints,30654
 otter_cre_900,wire_length_um,209905
+otter_cre_counters_800,bench_chunk_interval_cycles,4
+otter_cre_counters_800,bench_input_stall_cycles,0
+otter_cre_counters_800,cell_area_um2,5570.11
+otter_cre_counters_800,core_area_um2,12135.2
+otter_cre_counters_800,die_area_um2,13105.7
+otter_cre_counters_800,excepted_endpoints,588
+otter_cre_counters_800,exceptions,15
+otter_cre_counters_800,hold_slack_ns,0.00866
+otter_cre_counters_800,max_delays_ns,11.25
+otter_cre_counters_800,period_ns,1.25
+otter_cre_counters_800,power_mw,60.0541
+otter_cre_counters_800,setup_slack_ns,0.179099
+otter_cre_counters_800,synth_cells,28214
+otter_cre_counters_800,timed_endpoints,30654
+otter_cre_counters_800,wire_length_um,210555
+otter_cre_counters_900,bench_chunk_interval_cycles,4
+otter_cre_counters_900,bench_input_stall_cycles,0
+otter_cre_counters_900,cell_area_um2,5570.11
+otter_cre_counters_900,core_area_um2,12135.2
+otter_cre_counters_900,die_area_um2,13105.7
+otter_cre_counters_900,excepted_endpoints,588
+otter_cre_counters_900,exceptions,15
+otter_cre_counters_900,hold_slack_ns,0.00866
+otter_cre_counters_900,max_delays_ns,11.111
+otter_cre_counters_900,period_ns,1.111
+otter_cre_counters_900,power_mw,67.2306
+otter_cre_counters_900,setup_slack_ns,0.040099
+otter_cre_counters_900,synth_cells,28214
+otter_cre_counters_900,timed_endpoints,30654
+otter_cre_counters_900,wire_length_um,210555
 otter_cre_e5m2_sat,bench_chunk_interval_cycles,4
 otter_cre_e5m2_sat,bench_input_stall_cycles,0
 otter_cre_e5m2_sat,cell_area_um2,5543.05
