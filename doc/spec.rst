@@ -628,10 +628,10 @@ group's new nets stay in one cluster. Clusters 5, 6 and 7 lie 12 to 21 um from t
 
 Nets gain or lose pins only in the register unit, and no net is drawn again as a whole. A net that gains
 a pin keeps its wire and gets a new branch, a net whose driver changes keeps its wire to its loads, and
-the new nets are short. Every net with other pins is routed on M2 to M4 and reaches its pins on M1, so the
-change may touch M1 to M4 and the vias V1 to V3. M5 to M9, V4 to V8 and the power grid stay as they are,
-and sign-off's frozen check holds them. M4 is needed, because the reset register's output and the keep
-term of the first counter, which every form of that counter uses, already run on M4.
+the new nets are short. Every net with other pins is routed on M2 to M4 and reaches its pins on M1, so
+the change may touch M1 to M4 and the vias V1 to V3. M5 to M9, V4 to V9 and the power grid's straps on
+them stay as they are, and sign-off's frozen check holds them. M4 is needed, because the reset register's
+output and the keep term of the first counter, which every form of that counter uses, already run on M4.
 
 After the change 270 spare gates are left. No spare is a flop (section 9.5).
 

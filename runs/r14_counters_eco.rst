@@ -71,7 +71,7 @@ each type from the middle of the cells that it connects.
 
 The new wire was planned on M1 to M3 with V1 and V2. New nets are routed on M2 and M3; nets that gain a
 pin keep their wire and get a branch. M4 to M9, V3 to V9 and the power grid were to stay as they are,
-held by the ``[frozen]`` table's ``layers``.
+held by the ``[frozen]`` table's ``layers``, which lists the layers that must not change.
 
 The planned nets with other pins were 39: per counter the four new nets, the enable net, the inverted bit
 15, the inverted carry and the reset and clear term (32), for CONFIG[12] two new nets, the data net, the
@@ -225,4 +225,5 @@ Cluster  Middle (um)     Used                                          Left
                                                                        1 NAND3, 1 AOI21, 1 OAI21, 1 XOR2
 =======  ==============  ============================================  ====================================
 
-Cluster 6 has no NOR2 left, and the register unit's other near clusters (1, 11, 12) are whole.
+Cluster 6 has no NOR2 left. The next clusters from the register unit, 1 (about 15 um south) and 11
+(about 25 um north), are whole.

@@ -7,7 +7,8 @@ run is in the file named in its first column. Slack figures are at the SS corner
 in the func mode, with 40 ps setup uncertainty and 5% derates, unless the record
 says otherwise. Ideal clocks are used before the clock tree stage. Runs r12 and
 r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is at
-1,250 ps.
+1,250 ps. Runs r14 and r15 are of release 1.3, whose one layout is timed at
+1,111 ps, and r15 also gives its 800 MHz figures.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,24 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
    * - `r13 <r13_grade_signoff.rst>`_
      - 5f63264
      - release 1.2 sign-off (PASS with record and release bars), hand-off
+     - +40.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,570
+   * - `r14 <r14_counters_eco.rst>`_
+     - cad1384 to 7a49eb6
+     - release 1.3 metal-only ECO, six runs (router's extraction)
+     - +30.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,570
+   * - `r15 <r15_counters_signoff.rst>`_
+     - e38ed4f
+     - release 1.3 sign-off of both parts (PASS with record and release bars), hand-off
      - +40.1
      - 0
      - +8.7

@@ -1,0 +1,128 @@
+======================================================
+r15 Release 1.3, sign-off of both parts on one layout
+======================================================
+
+Release 1.3 is run r14's layout (run 6): release 1.2's final database with 18 spare gates connected and
+40 nets routed on M1 to M4. This record gives its sign-off as the 900 MHz part
+(``signoff/otter_cre_counters_900.toml``, release 1.2's limits and constraints) and as the 800 MHz part
+(``signoff/otter_cre_counters_800.toml``, release 1.0's limits and ``constraints/func.sdc``), the own
+checks, the hand-off views, the DRC windows of the changed wires and the clean rebuild.
+
+First sign-off run
+==================
+
+The first full run of the 900 MHz configuration, on the RTL that read the metal revision inside the read
+mux, failed two checks:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 14 items passed
+           fail layer/M1: 39 changes: _01683_ (VIA12 new at 41.229 36.297), ...
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 1 of 7064 registers' next states differ from the synthesised netlist:
+                u_regs.response_data_q[12]
+
+The ``[frozen]`` table's ``layers`` listed the layers that the change may touch, while sign-off holds the
+listed layers unchanged; it now lists V4 to V9 and M5 to M9. The ``equiv`` failure and the undecided proof
+against the RTL had one cause, given in record r14: the RTL and the patch differed where CONFIG and
+another register are selected together. The RTL now adds the revision after the read mux, and the layout
+did not change (final DEF and GDS byte for byte as before).
+
+Sign-off
+========
+
+Both configurations ran at commit e38ed4f on the layout built at commit 7a49eb6 (final DEF
+``2e913f35f94b...``, GDS ``43fc33d06393...``), each with ``-j 4``.
+
+.. code-block:: text
+
+   signoff run signoff/otter_cre_counters_900.toml -j 4 --record
+   SIGNOFF PASS otter_cre_counters_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff run signoff/otter_cre_counters_800.toml -j 4 --record
+   SIGNOFF PASS otter_cre_counters_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        8 of 8 items passed
+           cells_added 0 (at most 0), cells_removed 0 (at most 0), cells_moved 0 (at most 0),
+           cells_resized 0 (at most 0), nets_rerouted 40 (at most 50)
+   PASS  mutants      2 of 2 items passed
+           all: 96.667 % (at least 85), 29 of 30 caught; control: 100 %, 20 of 20 caught
+           survivor 28 (all): cre_send.sv:294, u_send.round_valid_q stuck at 1 (as in every release)
+
+The frozen check held ports, pins, pin order, outline, clock tree, placement and base layers (every cell,
+fill included, in its place and size), and each of the layers V4 to V9 and M5 to M9, with 0 changes.
+
+.. list-table:: Figures of the two parts (sign-off, run r15)
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz part
+     - 800 MHz part
+     - Release 1.2 (r13)
+   * - Period
+     - 1,111 ps
+     - 1,250 ps
+     - 1,111 ps
+   * - Worst setup slack, func SS
+     - +40.1 ps
+     - +179.1 ps
+     - +40.1 ps
+   * - Worst hold slack, FF
+     - +8.7 ps
+     - +8.7 ps
+     - +8.7 ps
+   * - Scan shift, setup SS / hold FF
+     - +4,547.7 / +8.7 ps
+     - +4,547.7 / +8.7 ps
+     - +4,548 / +8.7 ps
+   * - Power, sustained workload
+     - 67.23 mW
+     - 60.05 mW
+     - 67.23 mW (67.2295)
+   * - Leakage
+     - 1.121 mW
+     - 1.121 mW
+     - 1.121 mW
+   * - IR drop, VDD / VSS
+     - 0.77% / 0.84%
+     - 0.69% / 0.75%
+     - 0.77% / 0.84%
+   * - Coverage, lines / branches
+     - 99.5% / 99.3%
+     - 99.5% / 99.3%
+     - 99.5% / 99.3%
+   * - Chunk interval, stall cycles
+     - 4, 0
+     - 4, 0
+     - 4, 0
+   * - Wire length
+     - 210,555 um
+     - 210,555 um
+     - 209,905 um
+
+The patch adds 650 um of wire (0.3%). Its paths do not reach the worst paths of either part, which are release 1.2's: the lane adder's
+exponent compare for setup and scan connections for hold. The extra bench runs ``+test=random +seed=2``
+(the E5M2 run holds seed 2's place in the twelve) and ``+test=saturate``, the full count of every counter,
+at RTL in coverage and mutants. The ``bench`` check and the gate-level runs play the twelve runs, which
+read CONFIG as 0x1040 and check the clearing of each counter.
+
+Own checks
+==========
+
+``make counters-signoff`` runs before the two sign-off runs:
+
+.. code-block:: text
+
+   equivalence: build/counters/lec/synth   EQUIVALENT (exit 0), mode replace
+   equivalence: build/counters/lec/final   EQUIVALENT (exit 0), mode replace, 10 s
+   aspect ratio 1.000, starting utilization 54.2%, SLVT share 8.7% (3110 of 35628): 3 passed
+   clock SS: insertion mean 181.8 min 171.1 max 195.9 ps, skew 24.8 ps
+   clock FF: insertion mean 113.3 min 107.1 max 123.1 ps, skew 16.0 ps
+   scan shift: 9 chains of 7064 flops passed in 1 s
+   xcheck: 597 core cycles and 75 ring cycles checked, 49 beats in 28 chunks, 35 of 35 result beats
+
+The scan chains are release 1.2's, which the ECO does not touch.

@@ -16,7 +16,7 @@ gates are assigned by their RTL names and the other cells through the nets they
 drive, so the colours of unnamed logic are inferred. The routed signal layers
 are shown in [doc/layout.png](doc/layout.png).
 
-The block has three releases, all signed off. Release 1.0 is the layout built
+The block has four releases, all signed off. Release 1.0 is the layout built
 by the flow of commit 1d0d7ba from the RTL frozen at d7db934; `signoff run
 signoff/otter_cre.toml` gave **SIGNOFF PASS** on it (run r10). Release 1.1
 saturates E5M2 results instead of rounding them to infinity, and was made as
@@ -26,44 +26,50 @@ held as a patch in `eco/`; `signoff run signoff/otter_cre_e5m2_sat.toml` gave
 `--release` passed (run r11). Release 1.2 is a 900 MHz speed grade of release
 1.1's function, laid out again in release 1.0's outline and pins with spare
 cells for later metal-only ECOs; `signoff run signoff/otter_cre_900.toml` gave
-**SIGNOFF PASS** on it with `--record` and `--release` (runs r12 and r13). The
-figures below come from those runs unless the row names another, and every run
-is listed in [runs/runs.rst](runs/runs.rst).
+**SIGNOFF PASS** on it with `--record` and `--release` (runs r12 and r13). Release 1.3 makes the
+event counters saturate at 16'hFFFF and reads a metal revision in CONFIG[15:12],
+as a metal-only ECO of release 1.2's final layout that serves both the 900 MHz
+and the 800 MHz part; `signoff/otter_cre_counters_900.toml` and
+`signoff/otter_cre_counters_800.toml` gave **SIGNOFF PASS** on it with
+`--record` and `--release` (run r15). The figures below come from those runs
+unless the row names another, and every run is listed in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Release 1.2 (r13) | Source |
-|---|---|---|---|---|---|
-| Core clock, setup | 1,250 ps (1.2: 1,111 ps) at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | +40.1 ps | sign-off |
-| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | +8.7 ps | sign-off |
-| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | +4,548 ps, +8.7 ps | sign-off |
-| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | 4.000 at 1.111 ns | bench |
-| Input stall cycles, sustained workload | 0 | 0 | 0 | 0 | bench |
-| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | 195.9 / 123.1 ps | clock report |
-| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | 24.8 / 16.0 ps | clock report |
-| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | 0.77%, 0.84% (2.82 mW per macro) | sign-off |
-| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | unchanged, abstract equal to 1.0's | sign-off goal |
-| Aspect ratio | at most 1.3 | 1.00 | 1.00 | 1.00 | layout target check |
-| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | 54.1% at the floorplan (spare cells 0.2% more), 65.1% final | floorplan, sign-off |
-| SLVT share | at most 32% of cells | 6.8% | 7.1% | 8.7% | layout target check |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | sign-off |
-| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | 28,224 synthesized, 36,174 placed with 306 spare cells | sign-off |
-| Power, sustained workload | no limit | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | 67.23 mW, leakage 1.121 mW (1.1: 1.114 mW) | sign-off |
-| DRC, LVS, routing | no error | 0 violations | 0 violations | 0 violations | sign-off |
-| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | the same checks passed, model within 0.56 ps | `make handoff` |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged | | unchanged | | sign-off `frozen` |
-| ECO: cells added / removed / moved | at most 270 / 630 / 0 | | 129 / 0 / 0 | | sign-off goals |
-| ECO: cells resized, nets rerouted | at most 160, 400 | | 62, 383 | | sign-off goals |
-| Abstract and clock latency against 1.0 | 1.1: abstract equal, clock reports within 0.7 ps, skew within 2.2 ps; 1.2: abstract equal | | equal; within 0.1 ps | equal | `make handoff` |
+| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Release 1.2 (r13) | Release 1.3 (r15), 900 / 800 MHz part | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 1,250 ps (1.2: 1,111 ps) at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | +40.1 ps | +40.1 ps / +179.1 ps | sign-off |
+| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | +8.7 ps | +8.7 ps / +8.7 ps | sign-off |
+| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | +4,548 ps, +8.7 ps | +4,548 ps, +8.7 ps | sign-off |
+| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | 4.000 at 1.111 ns | 4.000 at 1.111 / 1.25 ns | bench |
+| Input stall cycles, sustained workload | 0 | 0 | 0 | 0 | 0 | bench |
+| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | 195.9 / 123.1 ps | 195.9 / 123.1 ps, release 1.2's tree | clock report |
+| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | 24.8 / 16.0 ps | 24.8 / 16.0 ps | clock report |
+| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | 0.77%, 0.84% (2.82 mW per macro) | 0.77%, 0.84% / 0.69%, 0.75% | sign-off |
+| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | unchanged, abstract equal to 1.0's | unchanged, abstract equal to 1.0's | sign-off goal |
+| Aspect ratio | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | layout target check |
+| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | 54.1% at the floorplan (spare cells 0.2% more), 65.1% final | release 1.2's cells, 65.1% final | floorplan, sign-off |
+| SLVT share | at most 32% of cells | 6.8% | 7.1% | 8.7% | 8.7% | layout target check |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | M2 to M7; the ECO changed M1 to M4 and V1 to V3 only | sign-off |
+| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | 28,224 synthesized, 36,174 placed with 306 spare cells | 28,214 synthesized, 36,174 placed, 18 spares in use | sign-off |
+| Power, sustained workload | no limit | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | 67.23 mW, leakage 1.121 mW (1.1: 1.114 mW) | 67.23 mW / 60.05 mW, leakage 1.121 mW | sign-off |
+| DRC, LVS, routing | no error | 0 violations | 0 violations | 0 violations | 0 violations | sign-off |
+| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | the same checks passed, model within 0.56 ps | the same checks passed, with 800 MHz constraints | `make handoff` |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged; 1.3 also base layers, and V4 to M9 | | unchanged | | unchanged | sign-off `frozen` |
+| ECO: cells added / removed / moved | at most 270 / 630 / 0; 1.3: 0 / 0 / 0 | | 129 / 0 / 0 | | 0 / 0 / 0 | sign-off goals |
+| ECO: cells resized, nets rerouted | at most 160, 400; 1.3: 0, 50 (40 planned) | | 62, 383 | | 0, 40 | sign-off goals |
+| Abstract and clock latency against 1.0 | 1.1: abstract equal, clock reports within 0.7 ps, skew within 2.2 ps; 1.2: abstract equal; 1.3: abstract equal, clock reports within 0.1 ps of 1.2's, timing models within 1 ps of 1.2's | | equal; within 0.1 ps | equal | equal; clock within 0.1 ps, models within 0.35 ps | `make handoff` |
 
 The clock reports of releases 1.0 and 1.1 in the table read sign-off's
 extraction of each release's run. A clean build reads the router's extraction
 instead, which gives both releases 184.7 ps mean, 201.7 / 201.6 ps largest and
 37.5 ps skew at SS. Release 1.2's figures come from the router's extraction of
 its clean build, and sign-off's own gave a mean of 181.6 ps and 24.5 ps of skew
-at SS.
+at SS. Release 1.3 keeps release 1.2's clock tree, and its clock reports equal
+release 1.2's with the same extraction.
 
 The block is flat, so sign-off's timing is also the flat timing across the
 hierarchy. The macro has a typical-only Liberty view and no layout, so every
@@ -77,7 +83,8 @@ release 1.2 the synthesized, placed and final netlists in `make signoff`). The
 five worst setup and hold paths of release 1.0 are in the record of run r10,
 the ECO's paths before and after in the record of run r11, and release 1.2's
 first placed timing by path family and its closing paths in the records of
-runs r12 and r13.
+runs r12 and r13, and release 1.3's new paths before and after the ECO in the
+record of run r14.
 
 ## What is closed and what is open
 
@@ -98,6 +105,11 @@ to release 1.0's, spare cells placed and fixed before the clock tree, and the
 floorplan check reading each grade's macro arrangement from its own settings
 (runs r12 and r13). It met the clock with the 1.x floorplan and flow at its
 first placement, so no macro moved and no combinational rework was made.
+Release 1.3 closes the same set on release 1.2's layout as a metal-only change,
+for both parts, with the frozen check holding every cell, fill included, and
+the layers V4 to M9, the abstract equal to release 1.0's, the clock reports
+equal to release 1.2's and the timing models within 0.35 ps of them, and the
+final netlist proved equal to the patched RTL (runs r14 and r15).
 
 Open or known weak:
 
@@ -136,17 +148,48 @@ Open or known weak:
   144 on release 1.0 (12 seeds), 125 of 144 on release 1.1 (24 seeds), where
   48 of the 52 windows that hold an ECO change were checked, and 114 of 144 on
   release 1.2 (11 seeds). The rest, over the middle column of macros and along
-  the south edge, are unchecked (runs r11 and r13).
+  the south edge, are unchecked (runs r11 and r13). For release 1.3 see the
+  record of run r15, which lists the windows that hold a changed wire and the
+  seeds that drew them.
+- No spare cell is a flop, so a change that needs a register cannot be made
+  metal-only on releases 1.2 or 1.3. Release 1.3 used 18 of the 288 spares,
+  from clusters 5, 6 and 7 near the register unit; 270 are left, and cluster 6
+  has no NOR2 left (run r14).
+- The full count of every counter to 16'hFFFF takes about 683,000 cycles. At
+  the final netlist's simulated rate of about 3,200 to 3,700 cycles a second
+  (measured on release 1.2's final netlist, which has the same cells) that is
+  about three minutes a run, so it runs at RTL as an extra bench
+  (`+test=saturate`) that coverage and mutants play, but the `bench` check and
+  the gate-level runs do not. The twelve runs keep the CONFIG read (4'h1 in
+  [15:12]) and the clearing checks, and the gates are covered by the proof of
+  the final netlist against the patched RTL (runs r14 and r15).
+- The exact cycle check of an event in the cycle of a clearing write is made
+  for RESULTS_SENT in the twelve runs. For the other three counters the
+  full-count test finds the write's cycle by sliding an event across it at a
+  low count and requires the same result from 16'hFFFF.
+- The netlist comparison stops at its first witness, so a change that needs
+  several witnesses to show can be listed in part. For release 1.3 it named
+  the changed register and the four counters' clock gates; the final
+  netlist's proof against the patched RTL is the evidence that nothing was
+  missed.
+- The reference model does not count a dropped BF16 chunk whose second beat
+  lacks tlast in FRAMING_ERRORS, which the interface and the bench's own
+  scoreboard do. No vector reaches that case, and the model is left as it is.
 
 ## Hand-off views
 
-`make handoff` builds the views below for the three releases, release 1.0's
-into `build/final/`, release 1.1's into `build/eco/final/` and release 1.2's
-into `build/g900/final/`, and fails when any of their checks fails. The
-abstracts of releases 1.1 and 1.2 must equal release 1.0's byte for byte.
-Release 1.1's clock reports must agree with release 1.0's within 0.7 ps of
-insertion and 2.2 ps of skew; release 1.2's clock latency moves with its
-own tree and is held to the limits alone. The views read the router's extraction in a clean build, and
+`make handoff` builds the views below for the four releases, release 1.0's
+into `build/final/`, release 1.1's into `build/eco/final/`, release 1.2's
+into `build/g900/final/` and release 1.3's into `build/counters/final/`, and
+fails when any of their checks fails. The abstracts of releases 1.1, 1.2 and
+1.3 must equal release 1.0's byte for byte. Release 1.1's clock reports must
+agree with release 1.0's within 0.7 ps of insertion and 2.2 ps of skew;
+release 1.2's clock latency moves with its own tree and is held to the limits
+alone. Release 1.3's clock reports must agree with release 1.2's within 0.1 ps
+of insertion and 0.3 ps of skew, and its timing models with release 1.2's
+within 1 ps on every table of every arc. Release 1.3 serves both parts from
+one layout: its functional constraints for the 800 MHz part have file names of
+their own, and its other views, shift constraints included, serve both. The views read the router's extraction in a clean build, and
 sign-off's with `VIEW_PARASITICS=build/signoff/otter_cre/parasitics` after a
 sign-off run.
 
@@ -158,9 +201,10 @@ sign-off run.
 | Timing model, SS / TT / FF | `otter_cre_<corner>.lib` | port timing within 2 ps or 2% of the flat netlist at SS and FF |
 | Parasitics, SS / TT / FF | `otter_cre_<corner>.spef` | every loaded net annotated |
 | Constraints, func and shift at each corner | `otter_cre_<mode>_<corner>.sdc` | plain SDC, port slacks within 1 ps of `constraints/` |
+| Constraints of release 1.3's 800 MHz part, func at each corner | `otter_cre_func_800_<corner>.sdc` | plain SDC, port slacks within 1 ps of `constraints/func.sdc` |
 | Clock latency, SS / FF | `otter_cre_clock_<corner>.rpt` | insertion delay and skew limits |
 
-How the top uses them, and what changes for it in releases 1.1 and 1.2, is
+How the top uses them, and what changes for it in releases 1.1, 1.2 and 1.3, is
 described in [doc/integration.rst](doc/integration.rst).
 
 ## Use
@@ -171,16 +215,17 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bench of the three releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and of the 900 MHz grade, four-state check, scan shift |
+| `make ci` | the CI checks: bench of the four releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and of the 900 MHz grade, four-state check, scan shift |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
-| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO and for release 1.2 |
-| `make handoff` | the hand-off views and their checks of the three releases |
+| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO, for release 1.2, and for release 1.3 as both parts |
+| `make handoff` | the hand-off views and their checks of the four releases |
 | `make eco-bench`, `make g900-bench` | lock, design and testbench checks of the patched release 1.1 sources, and of the grade's copy at 1.111 ns |
 | `make eco-plan`, `make eco-layout` | the comparison that finds the changed registers, and the ECO on release 1.0's final database |
 | `make g900-place`, `make g900-final`, `make g900-signoff` | the 900 MHz grade's placement, final layout, and sign-off with its own checks, in `build/g900/` |
+| `make counters-bench`, `make counters-plan`, `make counters-layout`, `make counters-timing`, `make counters-signoff` | release 1.3: bench of its copy at 1.111 ns, the comparison that finds the changed register and clock gates, the metal-only ECO on release 1.2's final database, the new paths' slack before and after, and sign-off of both parts with the own checks |
 | `make g900-paths PATH_STAGE=stage` | worst setup and hold slack by path family of one of the grade's layout stages (`make path-families` for release 1.0) |
-| `make floorplan-picture`, `make eco-picture`, `make g900-picture` | the picture above, [doc/eco_patch.png](doc/eco_patch.png) and [doc/g900_spares.png](doc/g900_spares.png), from the final DEFs |
+| `make floorplan-picture`, `make eco-picture`, `make g900-picture`, `make counters-picture` | the picture above, [doc/eco_patch.png](doc/eco_patch.png), [doc/g900_spares.png](doc/g900_spares.png) and [doc/counters_patch.png](doc/counters_patch.png), from the final DEFs |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -226,6 +271,25 @@ rebuilt nothing. A fresh clone of commit f127ca9, whose later changes take the
 grade's period from its constraints and touch documents only, built the same
 six final DEF and GDS files.
 
+Release 1.3 makes each event counter stop at 16'hFFFF until it is cleared,
+and CONFIG[15:12] reads the metal revision, 4'h1 (0 in releases 1.0 to 1.2).
+make copies the sources into `build/counters/src` (and `src_800`), applies
+release 1.1's patch and `eco/counters_saturate.patch`, which holds the RTL,
+model and testbench change, synthesizes the copy at 1,111 ps, and compares it
+with release 1.2's synthesized netlist, which names `response_data_q[12]` and
+the four counters' clock gates. `eco/counters_saturate.tcl` then connects 18
+spare gates on release 1.2's final database: it finds the nets by query and by
+their evaluated values, takes for each counter the first gate form whose nets
+lie on M1 to M4, takes the spares of each group from the nearest cluster that
+holds them, and routes only the new branches, so that every cell, fill
+included, stays in place and only M1 to M4 and V1 to V3 change on 40 nets.
+[doc/counters_patch.png](doc/counters_patch.png) shows where the spares in use
+are. The one layout is signed off as the 900 MHz part with release 1.2's
+limits and constraints and as the 800 MHz part with release 1.0's. Its layout
+was built at commit 7a49eb6 and signed off at commit e38ed4f (final DEF
+`2e913f35f94b...`, GDS `43fc33d06393...`); `--record` and `--release` passed
+for both parts (run r15).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -239,7 +303,7 @@ six final DEF and GDS files.
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `tools/` | everything that names the team's tools |
-| `eco/` | release 1.1: the source patch, the ECO script and its make rules |
+| `eco/` | releases 1.1 and 1.3: the source patches, the ECO scripts and their make rules |
 | `grade/` | release 1.2: the 900 MHz grade's make rules and layout settings |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | run log and records |
