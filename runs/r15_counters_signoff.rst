@@ -126,3 +126,54 @@ Own checks
    xcheck: 597 core cycles and 75 ring cycles checked, 49 beats in 28 chunks, 35 of 35 result beats
 
 The scan chains are release 1.2's, which the ECO does not touch.
+
+Release bars
+============
+
+.. code-block:: text
+
+   signoff run signoff/otter_cre_counters_900.toml -j 4 --release
+   SIGNOFF PASS otter_cre_counters_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+DRC windows
+===========
+
+Each DRC run judges 36 of the die's 144 windows of 9.54 um, drawn by ``--seed`` and weighted by the signal
+wire that a window holds. ``signoff run signoff/otter_cre_counters_900.toml --only drc --seed N`` ran for
+the default draw and seeds 2 to 10 on the signed-off GDS, each with 0 violations. Sixteen windows hold a
+changed wire (columns 0 to 4, rows 2 to 6), and ``scripts/drc_windows.py`` (with the mapping given below)
+counts every one of them drawn at least once:
+
+.. code-block:: text
+
+   union: 116 of 144 windows
+   not checked: 0,0 1,0 2,0 3,0 5,0 6,0 7,0 10,0 11,0 0,1 10,1 11,2 6,3 6,4 6,5 1,6 2,6 6,6 10,6 2,7
+                5,7 9,7 11,7 1,8 2,8 10,8 0,11 11,11
+   changed: 16 windows hold a change, 16 of them checked
+
+The four windows on the macro column of group 0 (column 2, rows 2 to 5) were the last to be drawn, at
+seeds 6, 8 and 10, which is why ten seeds ran.
+
+Each seed drew the same 36 windows on release 1.3 as on release 1.2, since
+the change barely moves the wire weights, and in every drawn window release 1.3 has no marker of a rule
+that sign-off leaves aside that release 1.2 lacks; it has four fewer M4.S.5 markers where M4 was routed
+again.
+
+Release 1.2's 30 windows that r13 left unchecked were drawn with seeds 12 to 23 on its signed-off GDS, each
+with 0 violations. The runs showed that ``scripts/drc_windows.py`` had placed some windows over the middle
+macro column one column east: it took the place where the centres of each layer's extent fell, and where a
+macro fills most of a window the cells beside it hold most of the shapes. It now takes the one place whose
+window, grown by the 0.6 um that a window file keeps around it, the most shapes touch, and fails if two
+places tie. With it, r13's runs had drawn windows 6,7 and 6,8 as well, so r13's list of 30 was two too
+long, and the 23 runs of release 1.2 (default draw and seeds 2 to 23) cover 126 of 144 windows:
+
+.. code-block:: text
+
+   union: 126 of 144 windows
+   not checked: 1,0 2,0 6,0 7,0 10,0 11,0 10,1 6,4 6,5 1,6 2,6 6,6 2,7 5,7 9,7 10,8 0,11 11,11
+
+The 18 windows left hold little signal wire, so the draw seldom reaches them. Seven lie over a macro,
+which covers 78 to 91% of each window and blocks M1 to M4 (6,4 6,5 6,6 2,6 2,7 5,7 9,7). The other eleven
+lie along the south edge and in two corners, with 0 to 30 logic cells each, mostly fill and taps. None
+holds a change of release 1.3, and they are not checked. Release 1.3's own runs drew the same windows as
+release 1.2's first ten, so its unchecked windows are the first ten runs' 28.

@@ -20,13 +20,14 @@ import re
 import sys
 
 import klayout.db as db
+import numpy as np
 
 
 # ==============================================================================
 # Windows of the runs
 # ==============================================================================
 
-def window_places(drc_folder, die_um, grid):
+def window_places(drc_folder, die_um, grid, margin_um):
     places = set()
     step = die_um / grid
     files = sorted(pathlib.Path(drc_folder).glob("window*.gds"))
@@ -36,20 +37,30 @@ def window_places(drc_folder, die_um, grid):
         layout = db.Layout()
         layout.read(str(path))
         top = layout.top_cell()
-        # Some layers, such as the outline and the straps, keep more than the
-        # window, so only extents under two windows wide and high count. The
-        # place that most of them centre on is taken.
-        votes = {}
+        boxes = []
         for layer in layout.layer_indexes():
-            extent = db.Region(top.begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
-            if extent.empty() or extent.width() > 2 * step or extent.height() > 2 * step:
-                continue
-            center = extent.center()
-            place = (int(center.x // step), int(center.y // step))
-            votes[place] = votes.get(place, 0) + 1
-        if not votes:
-            sys.exit(f"drc_windows.py: {path} gives no window")
-        places.add(max(votes, key=votes.get))
+            for found in top.begin_shapes_rec(layer).each():
+                box = found.shape().dbbox().transformed(found.dtrans())
+                boxes.append((box.left, box.bottom, box.right, box.top))
+        if not boxes:
+            sys.exit(f"drc_windows.py: {path} holds no shape")
+        boxes = np.array(boxes)
+        # A window file keeps every shape that touches its window grown by the
+        # margin, so its place is the one whose grown window the most shapes
+        # touch. The centres of the extents mislead where a macro fills most
+        # of the window and the cells beside it hold most of the shapes.
+        counts = {}
+        for column in range(grid):
+            for line in range(grid):
+                left, bottom = column * step - margin_um, line * step - margin_um
+                right, top_edge = left + step + 2 * margin_um, bottom + step + 2 * margin_um
+                counts[(column, line)] = int(np.sum((boxes[:, 0] <= right) & (boxes[:, 2] >= left) &
+                                                    (boxes[:, 1] <= top_edge) & (boxes[:, 3] >= bottom)))
+        best = max(counts.values())
+        chosen = [place for place, count in counts.items() if count == best]
+        if len(chosen) != 1:
+            sys.exit(f"drc_windows.py: {path} fits {len(chosen)} places equally")
+        places.add(chosen[0])
     return places
 
 
@@ -120,6 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die-um", type=float, required=True, help="die width, which equals its height")
     parser.add_argument("--grid", type=int, required=True, help="windows along each side")
+    parser.add_argument("--margin-um", type=float, default=0.6, help="margin by which each window file is grown")
     parser.add_argument("--changed", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
                         help="DEFs before and after a change, whose windows are counted")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
@@ -127,7 +139,7 @@ def main():
 
     union = set()
     for folder in args.folders:
-        places = window_places(folder, args.die_um, args.grid)
+        places = window_places(folder, args.die_um, args.grid, args.margin_um)
         union |= places
         print(f"{folder}: {len(places)} windows")
     print(f"union: {len(union)} of {args.grid * args.grid} windows")

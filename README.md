@@ -145,12 +145,15 @@ Open or known weak:
   (run r11). Release 1.2's copy does the same.
 - Each sign-off run's DRC judges 36 of the die's 144 windows. Extra runs with
   other seeds, all without violation, brought the checked windows to 114 of
-  144 on release 1.0 (12 seeds), 125 of 144 on release 1.1 (24 seeds), where
-  48 of the 52 windows that hold an ECO change were checked, and 114 of 144 on
-  release 1.2 (11 seeds). The rest, over the middle column of macros and along
-  the south edge, are unchecked (runs r11 and r13). For release 1.3 see the
-  record of run r15, which lists the windows that hold a changed wire and the
-  seeds that drew them.
+  144 on release 1.0 (12 seeds) and 125 of 144 on release 1.1 (24 seeds),
+  where 48 of the 52 windows that hold an ECO change were checked (runs r11
+  and r13). On release 1.2, 23 runs cover 126 of 144, and on release 1.3, 10
+  runs cover 116 of 144 with all 16 windows that hold a changed wire (run
+  r15). The rest lie over macros or along the south edge and in two corners,
+  hold little signal wire, are seldom drawn and are unchecked. The window
+  count of releases 1.0 and 1.1 was made before `scripts/drc_windows.py`
+  placed windows over a macro correctly (run r15), so those two figures may be
+  off by a window or two.
 - No spare cell is a flop, so a change that needs a register cannot be made
   metal-only on releases 1.2 or 1.3. Release 1.3 used 18 of the 288 spares,
   from clusters 5, 6 and 7 near the register unit; 270 are left, and cluster 6
