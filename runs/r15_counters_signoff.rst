@@ -134,6 +134,10 @@ Release bars
 
    signoff run signoff/otter_cre_counters_900.toml -j 4 --release
    SIGNOFF PASS otter_cre_counters_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/otter_cre_counters_800.toml -j 4 --release
+   SIGNOFF PASS otter_cre_counters_800: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both ran at commit e38ed4f, after the record runs, on the same files.
 
 DRC windows
 ===========
