@@ -155,6 +155,11 @@ The script's log shows the nets that it found and the form that each counter tak
 The line on ``spare_06_nor2_0`` is the database refusing to disconnect a spare's input while the mark is
 set (finding M4); the script then clears the mark on the spares that it uses and their tie nets.
 
+The router kept the wire of every net that gained a pin or changed its driver and drew only the new
+branches, in about one second. The three tie nets of the used clusters are the exception: the incremental
+session removed their wires whole, as its log says (excerpt in ``tools/README.rst``, section 6), and the
+detailed router drew them again inside their clusters on M1 to M3.
+
 .. code-block:: text
 
    nets with changed wiring: 40, 40 of them with changed pins

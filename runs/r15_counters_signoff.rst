@@ -115,10 +115,11 @@ Own checks
 
 ``make counters-signoff`` runs before the two sign-off runs:
 
+The synthesized and the final netlist were each proved equal to the patched RTL, the final one in 10 s,
+and the checks below passed.
+
 .. code-block:: text
 
-   equivalence: build/counters/lec/synth   EQUIVALENT (exit 0), mode replace
-   equivalence: build/counters/lec/final   EQUIVALENT (exit 0), mode replace, 10 s
    aspect ratio 1.000, starting utilization 54.2%, SLVT share 8.7% (3110 of 35628): 3 passed
    clock SS: insertion mean 181.8 min 171.1 max 195.9 ps, skew 24.8 ps
    clock FF: insertion mean 113.3 min 107.1 max 123.1 ps, skew 16.0 ps
