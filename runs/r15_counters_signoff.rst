@@ -182,3 +182,47 @@ which covers 78 to 91% of each window and blocks M1 to M4 (6,4 6,5 6,6 2,6 2,7 5
 lie along the south edge and in two corners, with 0 to 30 logic cells each, mostly fill and taps. None
 holds a change of release 1.3, and they are not checked. Release 1.3's own runs drew the same windows as
 release 1.2's first ten, so its unchecked windows are the first ten runs' 28.
+
+Hand-off views
+==============
+
+``make -j6 handoff`` in the clean clone below built the views of all four releases and passed every check
+in 579 s. Release 1.3's views read the router's extraction, as release 1.2's do in a clean build.
+
+.. code-block:: text
+
+   abstract: release 1.3 equals release 1.0
+   clock SS against release 1.2: 30 figures, insertion within 0.0 ps (limit 0.1), skew within 0.0 ps (limit 0.3)
+   clock FF against release 1.2: 30 figures, insertion within 0.0 ps (limit 0.1), skew within 0.0 ps (limit 0.3)
+   liberty SS against release 1.2: 1239 arcs, 3706 tables (1 on another grid), largest difference 0.350 ps (limit 1.0)
+   liberty TT against release 1.2: 1239 arcs, 3706 tables (0 on another grid), largest difference 0.240 ps (limit 1.0)
+   liberty FF against release 1.2: 1239 arcs, 3706 tables (0 on another grid), largest difference 0.180 ps (limit 1.0)
+   hand-off constraints func_800 SS: within 1 ps   (also TT and FF; func and shift at 1,111 ps likewise)
+   timing model SS: within 2 ps or 2%              (also FF)
+
+The skew bound of 0.3 ps is what the router's and sign-off's extractions of release 1.2's one layout
+differ by (24.8 against 24.5 ps at SS, 16.0 against 15.8 ps at FF). The largest Liberty difference is at
+``scan_out[8]``, whose SS table has one more load index in release 1.3. ``scripts/compare_liberty.py`` was
+seen to fail on a copy of the SS view with one value of ``m_axis_tdata[255]`` moved by 2 ps. The
+reference register of the hand-off constraints changed (at SS 166.7 / 196.9 ps early and late, against
+165.8 / 197.8 ps in release 1.2), so port slacks under the two sets of files differ by up to 0.9 ps. The
+Liberty views and the timing-model check use the 900 MHz constraints; no model check ran at 1,250 ps.
+
+Clean rebuild and CI
+====================
+
+A fresh clone of commit e38ed4f ran ``make signoff SIGNOFF_J=8`` in 4,283 s (71 min): every own check and
+all five sign-off runs passed with the record compared (``otter_cre`` 29, ``otter_cre_e5m2_sat`` 30,
+``otter_cre_900`` 29, ``otter_cre_counters_900`` 30, ``otter_cre_counters_800`` 30 passed). It built
+the final DEF and GDS of all four releases byte for byte as signed off:
+
+.. code-block:: text
+
+   789c855f48a4...  build/final/otter_cre.def        b75bfe63821e...  build/final/otter_cre.gds
+   f8e747795c2d...  build/eco/final/otter_cre.def    d45654e398e2...  build/eco/final/otter_cre.gds
+   6fdbcd837122...  build/g900/final/otter_cre.def   dfd92d1ecac9...  build/g900/final/otter_cre.gds
+   2e913f35f94b...  build/counters/final/otter_cre.def  43fc33d06393...  build/counters/final/otter_cre.gds
+
+``.ci/run`` on a fresh clone of commit fe273d7 with an empty environment passed 17 steps with none failed
+in 741 s, on a machine that ran the clean rebuild beside it. Its new step, ``counters-bench``, runs release
+1.3's twelve bench runs on its copy at 1.111 ns.

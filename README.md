@@ -291,7 +291,10 @@ are. The one layout is signed off as the 900 MHz part with release 1.2's
 limits and constraints and as the 800 MHz part with release 1.0's. Its layout
 was built at commit 7a49eb6 and signed off at commit e38ed4f (final DEF
 `2e913f35f94b...`, GDS `43fc33d06393...`); `--record` and `--release` passed
-for both parts (run r15).
+for both parts (run r15). A fresh clone of commit e38ed4f ran `make signoff`
+in 71 minutes, signed off all four releases with every own check, and built
+the final DEF and GDS of all four byte for byte as signed off; `make handoff`
+then passed for all four releases (run r15).
 
 ## Layout of the repository
 
