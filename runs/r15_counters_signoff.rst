@@ -223,6 +223,10 @@ the final DEF and GDS of all four releases byte for byte as signed off:
    6fdbcd837122...  build/g900/final/otter_cre.def   dfd92d1ecac9...  build/g900/final/otter_cre.gds
    2e913f35f94b...  build/counters/final/otter_cre.def  43fc33d06393...  build/counters/final/otter_cre.gds
 
+A second ``make signoff SIGNOFF_J=8`` in the same clone, after ``make handoff``, took 3,329 s. It rebuilt
+nothing: no stage, synthesis, proof, ECO, GDS or view ran again, only the five sign-off runs, all passed
+again, and the own checks that make always runs (layout targets, floorplan check).
+
 ``.ci/run`` on a fresh clone of commit fe273d7 with an empty environment passed 17 steps with none failed
 in 741 s, on a machine that ran the clean rebuild beside it. Its new step, ``counters-bench``, runs release
 1.3's twelve bench runs on its copy at 1.111 ns.

@@ -294,7 +294,8 @@ was built at commit 7a49eb6 and signed off at commit e38ed4f (final DEF
 for both parts (run r15). A fresh clone of commit e38ed4f ran `make signoff`
 in 71 minutes, signed off all four releases with every own check, and built
 the final DEF and GDS of all four byte for byte as signed off; `make handoff`
-then passed for all four releases (run r15).
+then passed for all four releases, and a second `make signoff` rebuilt
+nothing and signed off all four again (run r15).
 
 ## Layout of the repository
 
