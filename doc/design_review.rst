@@ -223,3 +223,69 @@ run that covers each.
        every spare left and on the tie nets once they are routed.
      - The ECO run's log, which shows the database refusing the first rewiring while the mark is set
        (run r14)
+
+
+4 Power and area recovery
+=========================
+
+The plan of release 1.4, a new layout of release 1.3's function with clock gates on the macros' ``rclk``
+and ``wclk`` and fewer hold buffers, signed off for both parts, was reviewed once by reading, in ordinary
+operation, at limits and mode changes, and against the budgets. Its five findings (P1 to P5) were folded
+into the plan and are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A gate enable registered one cycle early from row issue's schedule, with the two beats of a BF16
+       chunk apart (``s_axis_tvalid`` low between them). The first row of the late second beat is
+       announced only by its acceptance, one cycle before the read, so the early enable is low, ``rclk``
+       gets no edge while ``ren_in`` is 1, and the macro returns the previous word. The send path's read
+       of the other group rests on the same decision. The locked bench has no run with a gap between
+       beats.
+     - High
+     - An early enable must be a superset of the access, open whenever a beat can be accepted or a send
+       is queued, and ``ren_in`` and ``wen_in`` still decide the access. Assertions in the wrapper
+       require the gate to be enabled in every cycle with a read or write enable.
+     - Wrapper assertions in every run, the bound check ``tb/macro_clock_check.sv``, and the bench run
+       that holds ``s_axis_tvalid`` low between the beats of BF16 chunks
+   * - P2
+     - The gates hung on the register tree's leaves, as the macro pins were. Each macro pin is then one
+       gate delay after the lane flops, which takes that delay from the SRAM read path at SS (218 ps
+       from clock to read data, then the operand multiplexer) and adds hold demand at FF on the 640 timed
+       macro inputs, whose Liberty hold checks are 50 ps.
+     - Medium
+     - Each gate is hung one gate delay ahead of the leaves, on the ungated tree net whose arrival plus
+       the gate's delay comes nearest the registers' mean arrival.
+     - Macro-pin latency against the lane flops at SS and FF in the clock report (runs r17 and r18)
+   * - P3
+     - With ideal clocks before the tree, the gate's clock pin and the macro pin both arrive at zero. An
+       enable with less slack than the gate's delay passes placement and fails only after the tree, when
+       the fix is an RTL change.
+     - Medium
+     - Before the tree the gates' clock pins get an ideal latency earlier by the gate's delay, and the
+       enable is judged again at the first trial tree.
+     - Enable slack at placement and at the first trial tree (run r16)
+   * - P4
+     - The hold repair margin taken down to the 1.3 ps agreement of runs r07, r10 and r13 gives away
+       about 8.7 ps at FF. That agreement was measured on a design repaired to 10 ps everywhere, and the
+       repair after the tree (4,174 of 4,718 buffers) works on estimated wires, so hold at sign-off would
+       end near zero with no room for a later metal-only release.
+     - Medium
+     - Both repair margins stay at 10 ps. The count is brought down through the kit's hold delay cells
+       and the stitching order after the tree.
+     - Hold buffers by class and cause before and after (runs r16 and r17), sign-off hold at SS and FF
+   * - P5
+     - Fewer hold buffers shrink the count that the SLVT share divides. At 33,872 cells the 32% bound
+       allows 10,839 SLVT cells, 29.96% of release 1.2's count, so a release 1.2 share above that would
+       fail in release 1.4 with the same cells.
+     - Low
+     - None needed. Release 1.2's share is 8.7% (3,110 of 35,628 cells in the layout target check),
+       which becomes about 9.3% at the hold buffer target.
+     - SLVT share in the layout target check

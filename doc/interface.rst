@@ -25,7 +25,8 @@ the clock given for it.
      - in
      - none
      - South
-     - Core clock, 800 MHz, 900 MHz in release 1.2 (100 MHz in scan shift); release 1.3 serves both
+     - Core clock, 800 MHz, 900 MHz in release 1.2 (100 MHz in scan shift); releases 1.3 and 1.4 serve
+       both
    * - ``ring_clk``
      - 1
      - in
@@ -150,6 +151,10 @@ the clock given for it.
 The block has one parameter, ``SLOTS``, the depth of the slot table (64 by default, 32 to 64 allowed). It
 can be read back in CONFIG.
 
+Release 1.4 is a new layout of release 1.3's function, with clock gates on the macro clocks inside the
+block. It changes nothing at the ports or in the registers, and what this document states for release 1.3
+holds for release 1.4 as well.
+
 
 2 Chunk input stream
 ====================
@@ -260,6 +265,7 @@ Release  E5M2 result that overflows, or that comes from an FP32 infinity
 1.1      The largest finite E5M2 value of the sum's sign (saturation, as E4M3 results already had)
 1.2      As release 1.1
 1.3      As release 1.1
+1.4      As release 1.1
 =======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last
@@ -382,7 +388,11 @@ Release  CONFIG[15:12], metal rev.    CONFIG read with ``SLOTS`` = 64
 1.1      4'h0                         0x0040
 1.2      4'h0                         0x0040
 1.3      4'h1                         0x1040
+1.4      4'h1                         0x1040
 =======  ===========================  ==============================================================
+
+Release 1.4 is a new layout, but its RTL is release 1.3's with the clock gates added, so it carries
+release 1.3's change and reads the same revision as release 1.3.
 
 Here c is 0 to 15 and s is 0 to ``SLOTS`` - 1. An access to a slot s of ``SLOTS`` or more, or to any other
 address, is answered with status 2 and data 0 and has no effect. A free slot reads 0 in SLOT_STATE,
@@ -397,7 +407,7 @@ The meaning of each field is given below.
 Field                  Meaning
 =====================  =====================================================================================
 CONFIG.SLOTS           Depth of the slot table
-CONFIG.metal revision  Metal-only revision of the part: 0 up to release 1.2, 1 in release 1.3
+CONFIG.metal revision  Metal-only revision of the part: 0 up to release 1.2, 1 in releases 1.3 and 1.4
 CONTROL.enable         ``s_axis_tready`` is 0 from the cycle after this bit is cleared
 ABORT.collective       Writing starts an abort of this collective (section 6.3)
 STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send,
@@ -460,6 +470,7 @@ Release  Event that finds a counter at 16'hFFFF
 1.1      As release 1.0
 1.2      As release 1.0 (the 900 MHz grade)
 1.3      The counter stays at 16'hFFFF (saturation); release 1.3 serves both grades
+1.4      As release 1.3; release 1.4 serves both grades
 =======  ==========================================================================================
 
 6.3 Abort

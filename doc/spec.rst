@@ -406,7 +406,8 @@ stitched by location after global placement into nine chains. Chains 0 to 7 are 
 latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread. ``scan_en`` drives all scan enables
 and the SE pins of all clock gates. The memory wrapper holds the macro's read and write enables low while
 ``scan_en`` is 1, because the shifted address and enable registers would otherwise read and write one
-address at the same edge about once in 512 cycles.
+address at the same edge about once in 512 cycles. Release 1.4 ties the SE pins of its sixteen macro clock
+gates low and stitches the chains again after the clock tree (section 9.7).
 
 
 8 Clock plan
@@ -417,7 +418,9 @@ and the sixteen macro clock pins (``rclk`` and ``wclk`` of eight macros) are the
 so that they are balanced with the lane flops. Clock gates cover each lane stage, each slot entry and the
 stream registers, and the tree builder balances their branches. The limits are 350 ps of insertion delay
 and 80 ps of skew at both SS and FF, measured on the routed, extracted database. The insertion and skew
-budgets within those limits are set from the first trial tree.
+budgets within those limits are set from the first trial tree. In release 1.4 each macro clock pin is
+driven by a clock gate of its own, which is hung on the tree one gate delay ahead of the lane flops
+(section 9.7.3).
 
 
 9 Floorplan
@@ -636,6 +639,207 @@ output and the keep term of the first counter, which every form of that counter 
 After the change 270 spare gates are left. No spare is a flop (section 9.5).
 
 
+9.7 Release 1.4: macro clock gating and hold recovery
+-----------------------------------------------------
+
+Release 1.4 is a new layout of release 1.3's function, which is release 1.0's RTL with the E5M2 and
+counter patches. It is laid out at the 900 MHz grade's constraints in release 1.0's outline and pins, with
+release 1.2's floorplan and spare plan, and one layout is signed off for both the 900 MHz and the 800 MHz
+part. It makes two changes that release 1.2's reports called for. Clock gates on the macro clock pins
+lower the power, and the hold repair is made with fewer buffers. What is seen at the ports and in the
+registers is release 1.3's. The review of the plan is given in Otter-CRE design review, section 4.
+
+The RTL change is a third patch, ``eco/macro_clock_gates.patch``, applied after the two released patches.
+It changes the memory wrapper only. The new layout settings are in ``grade/power.tcl``, which is read after
+the settings of ``grade/g900.tcl``. Each new setting is switched on by release 1.4's settings alone, so
+releases 1.0 to 1.3 rebuild byte for byte.
+
+9.7.1 Macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``cre_sram_1r1w`` wrapper holds two ``cre_clock_gate`` instances, one for each clock pin of its
+macro, and both take the core clock. The gates of one wrapper are listed below.
+
+=========  ================  ===============  ===================================  ============
+Macro pin  Gate instance     Gated clock      Enable                               Test enable
+=========  ================  ===============  ===================================  ============
+``rclk``   ``u_read_gate``   ``read_clk``     ``read_gate_en``, which is           Tied to 0
+                                              ``macro_read_en``
+``wclk``   ``u_write_gate``  ``write_clk``    ``write_gate_en``, which is          Tied to 0
+                                              ``macro_write_en``
+=========  ================  ===============  ===================================  ============
+
+``macro_read_en`` is ``read_en & ~scan_en`` and ``macro_write_en`` is ``write_en & ~scan_en``, the signals
+that already drive the macro's ``ren_in`` and ``wen_in``. Those two pins keep their connections and still
+decide the access, so a gate passes an edge in every cycle in which its port is used and stops it in the
+others, where the macro would not have used it. A macro that is not read keeps its read data, and a macro
+that is not written keeps its words. The block therefore behaves as release 1.3 at every port and register.
+
+The test enable of the sixteen gates is tied low, while every other clock gate of the block takes
+``scan_en`` (section 7.3). The macros are not accessed in scan shift, because their enables are held low
+while ``scan_en`` is 1, so their clocks stop during shift.
+
+Two assertions in the wrapper require the gate to be enabled in every cycle in which the macro's enable
+is high (``macro_read_en |-> read_gate_en``, and the same for the write port). They are active in every
+bench run. With the enables above they hold by construction, and they guard the earlier enable of
+section 9.7.2 if it is ever needed. A check bound to the wrappers from a testbench file of its own,
+``tb/macro_clock_check.sv``, covers the macro clocks without changing a locked line of the testbench.
+
+9.7.2 Enable timing at the gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write enable is a register of row issue, masked with ``scan_en`` by one gate, so its path is short.
+The read enable is combinational from row issue's registers and the send path's choice of group, because a
+group is read either by the issued row or by a send in the cycle that row issue leaves it free (section
+4.2). The gate samples its enable before the rising edge at its own clock pin, so the enable must meet the
+gate's setup there. The tree reaches that pin one gate delay earlier than the macro pin (section 9.7.3),
+so the read enable has one gate delay less at the gate than at ``ren_in``, where the macro's 50 ps setup
+still applies.
+
+Before the tree the clocks are ideal, and the gate's clock pin and the macro pin both arrive at zero. An
+enable with less slack than the gate delay would then pass placement and fail only after the tree, when
+the fix is an RTL change (P3). In every stage before the tree the gates' clock pins are therefore given an
+ideal clock latency earlier by the gate delay, so that the enable paths are judged as they will be after
+it. This earlier latency is a setting of release 1.4, the gate's delay into its macro pin at SS. The kit's
+slow Liberty gives the gate cell that ``cre_clock_gate`` instantiates (ICGx1) about 140 ps into the pin's
+25 fF, and the x4 gate about 55 ps, so the layout sizes the sixteen gates up to ICGx4 when it places them,
+and the setting is 60 ps. The enable slack is recorded at placement and again at the first trial tree.
+
+If the read enable misses at the first trial tree, the gate takes an enable built one cycle earlier from
+registers. That enable must be a superset of the access, open whenever a beat can be accepted or a send is
+queued, while ``ren_in`` and ``wen_in`` still decide the access. A narrower one fails when the two beats of
+a BF16 chunk come with a gap between them (P1). The first row of a second beat accepted after a gap is
+announced only by the acceptance itself, in the cycle before its read. An enable taken from row issue's
+schedule is then low, so ``rclk`` gets no edge while ``ren_in`` is 1 and the macro returns the previous
+word. The send path's read of the other group rests on the same decision. The wrapper's assertions fail in
+that case, and a bench run holds ``s_axis_tvalid`` low between the beats of BF16 chunks so that it occurs.
+
+9.7.3 Clock tree with gated macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of releases 1.0 to 1.3 takes the macro clock pins off the clock net before the tree, builds the
+tree for the registers, and then hangs one clock buffer per macro on the ungated tree net whose arrival
+plus the buffer's delay comes nearest the registers' mean arrival (section 8). Release 1.4 treats the
+sixteen gates in the same way. Each gate drives one macro pin in place of the macro's buffer, which drove
+both.
+
+The gates are placed beside their macro's clock pins, found by query, before global placement. Before the
+tree their clock pins are taken off the clock net, and the tree is built for the registers. Each gate's
+clock pin is then hung on the ungated tree net, within reach of the gate, whose arrival plus the gate's
+delay comes nearest the registers' mean arrival, and a second pass corrects the choice with the delay of
+the gate as placed. The macro pin thus arrives with the lane flops, and the gate's clock pin one gate delay
+ahead of them.
+
+A macro pin hung one gate delay after the lane flops would take that delay from the SRAM read path at SS
+(218 ps from clock to read data, then the operand multiplexer), and it would add hold demand at FF on the
+640 timed macro inputs (address, enable and write data of both ports of the eight macros), whose Liberty
+hold checks are 50 ps (P2). The clock report therefore gives the macro pins' latency against the lane
+flops at SS and FF, and its insertion delay and skew include the macro pins.
+
+9.7.4 Hold recovery
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2, and release 1.3 with it, holds 4,718 hold buffers, 4,174 added after the tree and 544 after
+routing, which is 13% of its 36,174 placed cells. Its worst hold paths are scan connections, from one
+flop's QN to the next flop's SI. Three causes are suspected, and each is measured before any change. They
+are listed below with what release 1.4 does about each.
+
+==========================  ======================================  ======================================
+Suspected cause             Effect                                  Release 1.4
+==========================  ======================================  ======================================
+Repair margin               Hold is repaired to 10 ps above the     None. Both repair margins stay at
+                            10 ps uncertainty, while the flow's     10 ps
+                            and sign-off's hold figures agree
+                            within about 1.3 ps (runs r07, r10
+                            and r13)
+Delay cells excluded        The weak-drive dont-use pattern         HB1xp67 to HB4xp67 are freed for the
+                            excludes the kit's hold delay cells,    hold repair only
+                            so every repair is a chain of BUFx2
+Stitching before the tree   Neighbours in a chain may hang on       The chains are stitched again after
+                            different clock leaves, and the skew    the tree, so that neighbours share a
+                            between the leaves adds to the hold     leaf where the order allows
+                            demand of their short scan connection
+==========================  ======================================  ======================================
+
+The count of release 1.2's hold buffers by class (scan connection or data) and by cause is in run r16.
+
+The repair margin is not a lever (P4). The agreement of 1.3 ps was measured on a design repaired to 10 ps
+everywhere, and the repair after the tree, which adds 4,174 of the 4,718 buffers, works on estimated
+wires. Taking the margin down to the agreement would give away about 8.7 ps at FF and leave hold at
+sign-off near zero, with no room for a later metal-only release. Both margins therefore stay at 10 ps, and
+the hold uncertainty of 10 ps is unchanged.
+
+The delay cells are taken off the dont-use list for the hold repair after the tree and after routing
+alone, so synthesis, setup repair, the tree and the spare plan do not use them. After the tree the chains
+are stitched again from each flop's clock leaf and place. The 7,064 flops stay in nine chains of release
+1.3's lengths on the same ports, and the changed scan connections are repaired for hold with the rest.
+
+Fewer hold buffers shrink the count that the SLVT share divides (P5). At the target, release 1.2's 3,110
+SLVT cells would be about 9.3% of the layout target check's count, far below the bound of 32%.
+
+9.7.5 Power
+~~~~~~~~~~~
+
+The macro's Liberty view charges 1.345 pJ on every rising and every falling edge of ``rclk`` and of
+``wclk``, whatever the enables. An ungated macro therefore takes 4 x 1.345 = 5.38 pJ per cycle at its
+clock pins, and the eight macros take 43.04 pJ, which is 38.7 mW at 900 MHz and 34.4 mW at 800 MHz. In
+release 1.2 the eight macros take 62.36 mW at the workload, 39.8 mW of it beyond the 2.82 mW per macro
+assumed for the static drop (run r13), so nearly all of the macros' Liberty power is clock-pin power.
+
+With the gates, a clock pin takes energy only in the cycles in which its port is used, and in the
+sustained workload each port is used in at most half of the cycles. Row issue writes at most one row per
+cycle,
+to the four macros of one group, and consecutive rows alternate between the groups (section 2.2), so each
+macro is written at most every other cycle. Reads are bounded over a result. With N contributions to a
+chunk, row issue reads at most 4(N - 1) rows, since the first contribution reads none, and the send path
+reads 4, in the 4N cycles that the contributions take at one chunk per 4 cycles. Two of a chunk's four
+rows lie in each group, so each macro is read at most 2(N - 1) + 2 = 2N times in 4N cycles. Forwarded rows
+make no read, so the workload's back-to-back contributions read less than this bound.
+
+The gates therefore save at least half of the clock-pin power, less their own power. The figures of both
+parts are derived below from release 1.3's sign-off at the locked workload (run r15).
+
+========================================  ==============  ==============
+Figure                                    900 MHz part    800 MHz part
+========================================  ==============  ==============
+Clock-pin energy per macro and cycle      5.38 pJ         5.38 pJ
+Clock-pin power of eight macros, ungated  38.7 mW         34.4 mW
+Saving at a duty of one half, at least    19.4 mW         17.2 mW
+Release 1.3 at the workload               67.23 mW        60.05 mW
+Release 1.3 less the saving               47.9 mW         42.8 mW
+Release 1.4 target                        52.0 mW         46.5 mW
+========================================  ==============  ==============
+
+The targets leave 4.1 mW and 3.7 mW for the gates' own power and the error of the estimate. These figures
+rest on the typical-only model of the macro and are estimates. The power assumed per macro for the static
+drop is unchanged, so release 1.2's power grid and IR figures stand.
+
+9.7.6 Targets
+~~~~~~~~~~~~~
+
+The targets of release 1.4 are listed below with release 1.3's figures. Every other limit is the grade's
+and is not relaxed.
+
+=====================================  ===================================  ===============================
+Target                                 Release 1.4                          Release 1.3 (runs r13, r15)
+=====================================  ===================================  ===============================
+Hold buffers                           At most 2,400                        4,718
+Hold at sign-off, both modes           Met at SS and FF with the 10 ps      +8.7 ps at FF
+                                       uncertainty
+Clock insertion delay                  At most 350 ps at SS and FF, macro   195.9 ps at SS, 123.1 ps at FF
+                                       pins included
+Clock skew                             At most 80 ps at SS and FF, macro    24.8 ps at SS, 16.0 ps at FF
+                                       pins included
+Clock arrival at the port registers    Within 10 ps of release 1.3's at     Stated in the hand-off
+                                       SS and FF                            constraints
+Abstract                               Byte-equal to release 1.0's          Byte-equal to release 1.0's
+Sustained workload                     4.000 cycles per chunk, 0 stall      4 cycles per chunk, 0 stall
+                                       cycles                               cycles
+Power at the workload, 900 MHz part    At most 52.0 mW                      67.23 mW
+Power at the workload, 800 MHz part    At most 46.5 mW                      60.05 mW
+=====================================  ===================================  ===============================
+
+
 10 Power and threshold voltages
 ===============================
 
@@ -645,7 +849,8 @@ power analysis, its Liberty power plus the 2.5 mW assumed here, so the macros ta
 block's 60 mW. The grid is therefore dense: M5 and M6 straps every 4.32 um, M7 and M9 straps every
 10.8 um, and M8 straps every 5.4 um so that the M7 runs between M8 crossings stay short. Signals stay on M1 to M7. The static drop must be
 at most 3% of each rail (21 mV of 0.7 V), with each macro at 2.5 mW at full rate, which is 20 mW for the
-eight macros.
+eight macros. In release 1.4 the macro clock pins are gated, which lowers the macros' Liberty power and
+the block's total at the workload (section 9.7.5).
 
 Cells are LVT. SLVT cells are used only where a path needs them, and they are at most 32% of all cells,
 which is the NIC's leakage budget.
