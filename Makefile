@@ -97,6 +97,7 @@ include tools/sim.mk
 include eco/eco.mk
 include grade/g900.mk
 include eco/counters.mk
+include grade/power.mk
 
 # ==============================================================================
 # Stamp rules

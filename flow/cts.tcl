@@ -27,14 +27,29 @@ set_wire_rc -clock -layer M5
 set macro_clock_pins {rclk wclk}
 set core_clock_net   [[[$block findBTerm clk] getNet] getName]
 
-foreach inst [macro_instances] {
-  foreach pin_name $macro_clock_pins {
-    set iterm [$inst findITerm $pin_name]
+# With gated macro clocks the gates' clock pins are taken off in their place.
+set macro_gating [expr {[info exists macro_clock_gating] && $macro_clock_gating}]
+if {$macro_gating} {
+  source [file join [file dirname [info script]] macro_gates.tcl]
+  set macro_gates [macro_clock_gates]
+  foreach item $macro_gates {
+    set iterm [[lindex $item 0] findITerm CLK]
     set net   [$iterm getNet]
     if {$net eq "NULL" || [$net getName] ne $core_clock_net} {
-      error "[$inst getName]/$pin_name is not on the core clock net $core_clock_net"
+      error "[[lindex $item 0] getName]/CLK is not on the core clock net $core_clock_net"
     }
     $iterm disconnect
+  }
+} else {
+  foreach inst [macro_instances] {
+    foreach pin_name $macro_clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      set net   [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $core_clock_net} {
+        error "[$inst getName]/$pin_name is not on the core clock net $core_clock_net"
+      }
+      $iterm disconnect
+    }
   }
 }
 
@@ -131,52 +146,90 @@ set target [mean_register_arrival clk]
 set clock_nets [ungated_clock_nets [$block findNet $core_clock_net]]
 puts [format "macro hookup: mean register arrival %.1f ps, %d ungated tree nets" $target [dict size $clock_nets]]
 
-foreach inst [macro_instances] {
-  set name [$inst getName]
-  lassign [pin_center [$inst findITerm [lindex $macro_clock_pins 0]]] pin_x pin_y
-  set net [nearest_in_time $clock_nets $pin_x $pin_y $macro_buffer_delay $target]
-  if {$net eq ""} {
-    error "no ungated clock net ends within $macro_reach um of $name"
+# Each gate hangs on the tree net whose arrival plus the gate's delay comes
+# nearest the registers' mean, among the nets that end within reach of its
+# macro, so that the gated macro pin is balanced with the registers. A second
+# pass corrects the choice with the gate's delay as estimated in place.
+if {$macro_gating} {
+  foreach item $macro_gates {
+    lassign $item gate macro pin_name
+    set clock [$gate findITerm CLK]
+    lassign [pin_center $clock] pin_x pin_y
+    set net [nearest_in_time $clock_nets $pin_x $pin_y $macro_gate_delay $target]
+    if {$net eq ""} {
+      error "no ungated clock net ends within $macro_reach um of [$gate getName]"
+    }
+    $clock connect $net
   }
-  foreach pin_name $macro_clock_pins {
-    [$inst findITerm $pin_name] connect $net
+  estimate_parasitics -placement
+
+  foreach item $macro_gates {
+    lassign $item gate macro pin_name
+    set clock [$gate findITerm CLK]
+    set old   [$clock getNet]
+    set delay [expr {[late_arrival [$macro getName]/$pin_name] - [lindex [dict get $clock_nets [$old getName]] 1]}]
+    lassign [pin_center $clock] pin_x pin_y
+    set net [nearest_in_time $clock_nets $pin_x $pin_y $delay $target]
+    if {$net ne $old} {
+      $clock disconnect
+      $clock connect $net
+    }
   }
-  insert_buffer \
-    -buffer_cell $macro_clock_buffer \
-    -load_pins   [lmap pin_name $macro_clock_pins {get_pins $name/$pin_name}] \
-    -location    [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name macro_clock_buffer \
-    -net_name    macro_clock
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
+  estimate_parasitics -placement
 
-proc macro_buffer_input {inst} {
-  set clock [$inst findITerm [lindex $::macro_clock_pins 0]]
-  [[[$clock getNet] getFirstOutput] getInst] findITerm A
-}
-
-foreach inst [macro_instances] {
-  set name   [$inst getName]
-  set clock  [$inst findITerm [lindex $macro_clock_pins 0]]
-  set iterm  [macro_buffer_input $inst]
-  set old    [$iterm getNet]
-  set delay  [expr {[late_arrival $name/[lindex $macro_clock_pins 0]] - [lindex [dict get $clock_nets [$old getName]] 1]}]
-  lassign [pin_center $clock] pin_x pin_y
-  set net [nearest_in_time $clock_nets $pin_x $pin_y $delay $target]
-  if {$net ne $old} {
-    $iterm disconnect
-    $iterm connect $net
+  foreach item $macro_gates {
+    lassign $item gate macro pin_name
+    puts [format "macro hookup: %-52s on %-22s clock arrival %.1f ps" [$macro getName]/$pin_name \
+            [[[$gate findITerm CLK] getNet] getName] [late_arrival [$macro getName]/$pin_name]]
   }
-}
-estimate_parasitics -placement
+} else {
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    lassign [pin_center [$inst findITerm [lindex $macro_clock_pins 0]]] pin_x pin_y
+    set net [nearest_in_time $clock_nets $pin_x $pin_y $macro_buffer_delay $target]
+    if {$net eq ""} {
+      error "no ungated clock net ends within $macro_reach um of $name"
+    }
+    foreach pin_name $macro_clock_pins {
+      [$inst findITerm $pin_name] connect $net
+    }
+    insert_buffer \
+      -buffer_cell $macro_clock_buffer \
+      -load_pins   [lmap pin_name $macro_clock_pins {get_pins $name/$pin_name}] \
+      -location    [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name macro_clock_buffer \
+      -net_name    macro_clock
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 
-foreach inst [macro_instances] {
-  set name [$inst getName]
-  set net  [[macro_buffer_input $inst] getNet]
-  puts [format "macro hookup: %-45s on %-22s clock arrival %.1f ps" $name [$net getName] \
-          [late_arrival $name/[lindex $macro_clock_pins 0]]]
+  proc macro_buffer_input {inst} {
+    set clock [$inst findITerm [lindex $::macro_clock_pins 0]]
+    [[[$clock getNet] getFirstOutput] getInst] findITerm A
+  }
+
+  foreach inst [macro_instances] {
+    set name   [$inst getName]
+    set clock  [$inst findITerm [lindex $macro_clock_pins 0]]
+    set iterm  [macro_buffer_input $inst]
+    set old    [$iterm getNet]
+    set delay  [expr {[late_arrival $name/[lindex $macro_clock_pins 0]] - [lindex [dict get $clock_nets [$old getName]] 1]}]
+    lassign [pin_center $clock] pin_x pin_y
+    set net [nearest_in_time $clock_nets $pin_x $pin_y $delay $target]
+    if {$net ne $old} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    set net  [[macro_buffer_input $inst] getNet]
+    puts [format "macro hookup: %-45s on %-22s clock arrival %.1f ps" $name [$net getName] \
+            [late_arrival $name/[lindex $macro_clock_pins 0]]]
+  }
 }
 
 set cts_report $layout_dir/cts_tree.rpt
@@ -184,6 +237,15 @@ file delete $cts_report
 foreach corner {ss ff} {
   tee -file $cts_report -append [list report_clock_latency -clock clk -corner $corner]
   tee -file $cts_report -append [list report_clock_skew -clock clk -corner $corner]
+}
+
+# ==============================================================================
+# Scan chains by clock leaf
+# ==============================================================================
+
+if {[info exists scan_restitch] && $scan_restitch} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  estimate_parasitics -placement
 }
 
 # ==============================================================================
@@ -201,7 +263,16 @@ estimate_parasitics -placement
 # hold loses when the block is timed flat inside the top.
 set hold_margin 10
 repair_timing -setup
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+if {[info exists hold_repair_max_slew]} {
+  set_max_transition $hold_repair_max_slew [current_design]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,11 @@ load_stage scan_stitch
 read_constraints $::env(FUNC_SDC)
 set_layer_parasitics
 
+if {[info exists macro_clock_gating] && $macro_clock_gating} {
+  source [file join [file dirname [info script]] macro_gates.tcl]
+  set_macro_gate_latency
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

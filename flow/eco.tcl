@@ -158,7 +158,16 @@ set before [net_terminals]
 
 global_route -start_incremental
 repair_timing -setup
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+if {[info exists hold_repair_max_slew]} {
+  set_max_transition $hold_repair_max_slew [current_design]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 
 # Wires of every net whose pins were added, removed, resized or moved are

@@ -48,7 +48,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+if {[info exists hold_repair_max_slew]} {
+  set_max_transition $hold_repair_max_slew [current_design]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $layout_dir/route_congestion_repair.rpt
