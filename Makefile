@@ -94,6 +94,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 -include flow/route.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/clock_check.mk
 include eco/eco.mk
 include grade/g900.mk
 include eco/counters.mk
@@ -150,7 +151,8 @@ mutants:
 
 # Each step runs on its own, so that one failure does not hide the others.
 CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift \
-            g900-bench g900-place g900-lec g900-early g900-check-floorplan counters-bench
+            g900-bench g900-place g900-lec g900-early g900-check-floorplan counters-bench \
+            power-bench power-clock-check
 
 ci:
 	@passed=0; failed=0; \

@@ -140,11 +140,23 @@ power-hold: power-handoff-views
 power-bench: $(PWR_SRC)/design.json
 	signoff run $(PWR_CFG) -j $(SIGNOFF_J) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(PWR_NAME).bench
 
+# The macro clock check binds into the design, which a bench of the sign-off
+# command may not, so it runs in the project's own simulations: every bench
+# run on the patched RTL, and on the final netlist.
+.PHONY: power-clock-check power-clock-check-netlist
+
+power-clock-check: $(PWR_SRC)/design.json
+	@$(MAKE) --no-print-directory CLOCK_CHECK_SRC=$(PWR_SRC) CLOCK_CHECK_DIR=$(PWR_DIR)/clock_check clock-check-rtl
+
+power-clock-check-netlist: $(PWR_SRC)/design.json power-final
+	@$(MAKE) --no-print-directory CLOCK_CHECK_SRC=$(PWR_SRC) CLOCK_CHECK_DIR=$(PWR_DIR)/clock_check \
+	  CLOCK_CHECK_NETLIST=$(PWR_NETLIST) clock-check-netlist
+
 # Both parts are signed off on the one layout: the 900 MHz part with every own
 # check of a release, then the 800 MHz part.
 power-signoff: power-synth $(PWR_SRC_800)/design.json
 	@$(power_make) release-signoff check-floorplan
-	@$(MAKE) --no-print-directory power-hold
+	@$(MAKE) --no-print-directory power-hold power-clock-check power-clock-check-netlist
 	signoff run $(PWR_CFG_800) -j $(SIGNOFF_J)
 
 # ==============================================================================
@@ -169,6 +181,37 @@ $(PWR_HANDOFF)/abstract_equal.passed: $(FINAL_LEF) $(PWR_FINAL)/$(TOP).lef
 	@cmp $(FINAL_LEF) $(PWR_FINAL)/$(TOP).lef || { echo "abstract: release 1.4 differs from release 1.0" >&2; exit 1; }
 	@echo "abstract: release 1.4 equals release 1.0"
 	@touch $@
+
+# The top balances its stream registers to the block's clock arrival. The
+# arrival at the port registers is compared with release 1.3's, each side
+# timed with its own hand-off parasitics; within 10 ps at SS and FF neither
+# part's top has to rebalance. The comparison stands apart from the hand-off
+# checks, because a miss is met by the integration notes' new figures.
+PWR_PORT_BOUND_PS = 10
+PWR_PORT_REPORTS  = $(PWR_HANDOFF)/port_clock
+
+define power_port_clock
+$(PWR_PORT_REPORTS)/$(1)_$(2).rpt: scripts/port_clock_arrival.tcl $(VIEW_SEQ_LIBS) $(G900_SDC_FUNC) $(3)/$(TOP).def $(3)/$(TOP)_$(2).spef
+	@mkdir -p $$(@D)
+	@PORT_CLOCK_CORNER=$(2) PORT_CLOCK_DEF=$(3)/$(TOP).def PORT_CLOCK_SPEF=$(3)/$(TOP)_$(2).spef \
+	  PORT_CLOCK_SDC=$(G900_SDC_FUNC) PORT_CLOCK_REPORT=$$@ VIEW_SEQ_DIR=$(VIEW_SEQ_DIR) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/port_clock_arrival.tcl > $(PWR_PORT_REPORTS)/$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(PWR_PORT_REPORTS)/$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach corner,SS FF,$(eval $(call power_port_clock,release_1.3,$(corner),$(CTR_FINAL))))
+$(foreach corner,SS FF,$(eval $(call power_port_clock,release_1.4,$(corner),$(PWR_FINAL))))
+
+$(PWR_HANDOFF)/port_clock_%.passed: scripts/compare_port_arrival.py $(PWR_PORT_REPORTS)/release_1.3_%.rpt $(PWR_PORT_REPORTS)/release_1.4_%.rpt
+	@rm -f $@
+	@python3 scripts/compare_port_arrival.py --reference $(PWR_PORT_REPORTS)/release_1.3_$*.rpt \
+	  --actual $(PWR_PORT_REPORTS)/release_1.4_$*.rpt --reference-name "release 1.3" --actual-name "release 1.4" \
+	  --bound-ps $(PWR_PORT_BOUND_PS) | tee $(PWR_PORT_REPORTS)/compare_$*.txt
+	@touch $@
+
+.PHONY: power-port-clock
+
+power-port-clock: $(foreach corner,SS FF,$(PWR_HANDOFF)/port_clock_$(corner).passed)
 
 power-handoff-checks: $(PWR_HANDOFF)/abstract_equal.passed
 
