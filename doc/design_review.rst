@@ -247,14 +247,17 @@ into the plan and are listed below with the test or run that covers each.
        chunk apart (``s_axis_tvalid`` low between them). The first row of the late second beat is
        announced only by its acceptance, one cycle before the read, so the early enable is low, ``rclk``
        gets no edge while ``ren_in`` is 1, and the macro returns the previous word. The send path's read
-       of the other group rests on the same decision. The locked bench has no run with a gap between
-       beats.
+       of the other group rests on the same decision. The review took the locked bench to have no run
+       with a gap between beats. The count of run r16 found nine, ``+test=random +seed=1`` with 113 of
+       its 138 BF16 chunks.
      - High
      - An early enable must be a superset of the access, open whenever a beat can be accepted or a send
        is queued, and ``ren_in`` and ``wen_in`` still decide the access. Assertions in the wrapper
        require the gate to be enabled in every cycle with a read or write enable.
-     - Wrapper assertions in every run, the bound check ``tb/macro_clock_check.sv``, and the bench run
-       that holds ``s_axis_tvalid`` low between the beats of BF16 chunks
+     - Wrapper assertions in every bench run, and the bound check ``tb/macro_clock_check.sv`` in
+       every run on the patched RTL and on the final netlist (run r17). The locked run
+       ``+test=random +seed=1`` holds ``s_axis_tvalid`` low between the beats of 113 of its 138 BF16
+       chunks, so no run of its own was added
    * - P2
      - The gates hung on the register tree's leaves, as the macro pins were. Each macro pin is then one
        gate delay after the lane flops, which takes that delay from the SRAM read path at SS (218 ps
@@ -263,7 +266,7 @@ into the plan and are listed below with the test or run that covers each.
      - Medium
      - Each gate is hung one gate delay ahead of the leaves, on the ungated tree net whose arrival plus
        the gate's delay comes nearest the registers' mean arrival.
-     - Macro-pin latency against the lane flops at SS and FF in the clock report (runs r17 and r18)
+     - Macro-pin latency against the lane flops at SS and FF in the clock report (run r17)
    * - P3
      - With ideal clocks before the tree, the gate's clock pin and the macro pin both arrive at zero. An
        enable with less slack than the gate's delay passes placement and fails only after the tree, when
@@ -275,12 +278,13 @@ into the plan and are listed below with the test or run that covers each.
    * - P4
      - The hold repair margin taken down to the 1.3 ps agreement of runs r07, r10 and r13 gives away
        about 8.7 ps at FF. That agreement was measured on a design repaired to 10 ps everywhere, and the
-       repair after the tree (4,174 of 4,718 buffers) works on estimated wires, so hold at sign-off would
-       end near zero with no room for a later metal-only release.
+       repair after the tree (4,174 of 4,718 buffers in the review's figures, 4,442 of 5,071 in the
+       signed-off layout) works on estimated wires, so hold at sign-off would end near zero with no room
+       for a later metal-only release.
      - Medium
      - Both repair margins stay at 10 ps. The count is brought down through the kit's hold delay cells
        and the stitching order after the tree.
-     - Hold buffers by class and cause before and after (runs r16 and r17), sign-off hold at SS and FF
+     - Hold buffers by class and cause before and after (runs r16 and r17), sign-off hold at SS and FF (run r17)
    * - P5
      - Fewer hold buffers shrink the count that the SLVT share divides. At 33,872 cells the 32% bound
        allows 10,839 SLVT cells, 29.96% of release 1.2's count, so a release 1.2 share above that would

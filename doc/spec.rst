@@ -739,10 +739,11 @@ flops at SS and FF, and its insertion delay and skew include the macro pins.
 9.7.4 Hold recovery
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2, and release 1.3 with it, holds 4,718 hold buffers, 4,174 added after the tree and 544 after
-routing, which is 13% of its 36,174 placed cells. Its worst hold paths are scan connections, from one
-flop's QN to the next flop's SI. Three causes are suspected, and each is measured before any change. They
-are listed below with what release 1.4 does about each.
+The plan quoted 4,718 hold buffers for release 1.2 (4,174 after the tree and 544 after routing, 13% of
+36,174 placed cells), which are the figures of run r12's first 900 MHz layout. The signed-off layout of
+run r13, and release 1.3 with it, holds 5,071. Its worst hold paths are scan connections, from one flop's
+QN to the next flop's SI. Three causes were suspected, and each was measured before any change. They are
+listed below with what release 1.4 does about each.
 
 ==========================  ======================================  ======================================
 Suspected cause             Effect                                  Release 1.4
@@ -761,10 +762,16 @@ Stitching before the tree   Neighbours in a chain may hang on       The chains a
                             demand of their short scan connection
 ==========================  ======================================  ======================================
 
-The count of release 1.2's hold buffers by class (scan connection or data) and by cause is in run r16.
+The count by class and cause (run r16) settled them. Of release 1.2's 5,071 buffers, 2,980 are on scan
+connections, 2,824 of them where a chain crosses from one clock gate's branch to another's, and none
+between flops on one clock leaf, so clock to QN against the SI hold is not a cause of its own. A further
+1,191 are on macro inputs, 1,150 of them because the macros hang on ungated tree nets while the lane
+registers that launch into them are gated. Most of the other 900 are on the stream inputs, whose minimum
+input delay is 0. Clock gates on the macro pins remove the second cause, and the two fixes above the
+first.
 
 The repair margin is not a lever (P4). The agreement of 1.3 ps was measured on a design repaired to 10 ps
-everywhere, and the repair after the tree, which adds 4,174 of the 4,718 buffers, works on estimated
+everywhere, and the repair after the tree, which adds 4,442 of the 5,071 buffers, works on estimated
 wires. Taking the margin down to the agreement would give away about 8.7 ps at FF and leave hold at
 sign-off near zero, with no room for a later metal-only release. Both margins therefore stay at 10 ps, and
 the hold uncertainty of 10 ps is unchanged.
@@ -823,7 +830,7 @@ and is not relaxed.
 =====================================  ===================================  ===============================
 Target                                 Release 1.4                          Release 1.3 (runs r13, r15)
 =====================================  ===================================  ===============================
-Hold buffers                           At most 2,400                        4,718
+Hold buffers                           At most 2,400                        5,071
 Hold at sign-off, both modes           Met at SS and FF with the 10 ps      +8.7 ps at FF
                                        uncertainty
 Clock insertion delay                  At most 350 ps at SS and FF, macro   195.9 ps at SS, 123.1 ps at FF
