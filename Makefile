@@ -128,8 +128,8 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade) and 1.3 (metal ECO, both parts)"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the four releases"
+	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade), 1.3 (metal ECO) and 1.4, both parts of the last two"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the five releases"
 	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
@@ -173,11 +173,13 @@ release-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 	$(MAKE) --no-print-directory lec-final scan-shift xcheck-synth xcheck-placed SCAN_NETLIST=$(FINAL_NETLIST)
 
 # Release 1.0, then release 1.1 (the ECO on its layout), release 1.2 (the
-# 900 MHz grade) and release 1.3 (the metal-only ECO on release 1.2's layout)
+# 900 MHz grade), release 1.3 (the metal-only ECO on release 1.2's layout)
+# and release 1.4 (gated macro clocks, laid out again, both parts)
 signoff: release-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g900-signoff
 	$(MAKE) --no-print-directory counters-signoff
+	$(MAKE) --no-print-directory power-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

@@ -97,7 +97,17 @@ power-early: power-place
 power-check-floorplan: power-place
 	@$(power_make) check-floorplan
 
-.PHONY: power-paths
+.PHONY: power-checks power-clock-report power-paths
+
+# The own checks of a release, without the sign-off runs
+power-checks: power-final
+	@$(power_make) lec lec-final scan-shift xcheck-synth xcheck-placed check-layout clock-report check-floorplan \
+	  SCAN_NETLIST=$(PWR_NETLIST)
+
+
+power-clock-report: power-final
+	@$(power_make) clock-report
+
 
 power-paths: power-synth
 	@$(power_make) path-families PATH_STAGE=$(PATH_STAGE)
@@ -124,7 +134,8 @@ $(PWR_HOLD)/final.rpt: scripts/hold_buffers.tcl $(PWR_SCRIPTS) $(PWR_FINAL)/$(TO
 
 .PHONY: power-hold
 
-power-hold: power-handoff-views
+power-hold: power-gds
+	@$(power_make) views
 	@$(MAKE) --no-print-directory $(PWR_HOLD)/final.rpt
 	@count=$$(awk '$$1 == "hold:" && $$2 == "buffers" { print $$3 }' $(PWR_HOLD)/final.rpt); \
 	test -n "$$count" || { echo "hold buffers: no count in $(PWR_HOLD)/final.rpt" >&2; exit 1; }; \

@@ -125,6 +125,13 @@ proc summary {values} {
   list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# The lane registers read the macros and write them, so the macro pins are
+# also given against them.
+set lanes [dict values [dict filter $registers key g_lane*]]
+if {![llength $lanes]} {
+  error "clock report: no lane register is clocked by $clock_name"
+}
+
 set all_sinks [concat [dict values $registers] [dict values $macros]]
 lassign [summary $all_sinks] count mean lowest highest
 set skew [expr {$highest - $lowest}]
@@ -141,7 +148,10 @@ puts $report [format "%-10s %7s %8s %8s %8s" sinks count mean min max]
 foreach {label values} [list registers [dict values $registers] macros [dict values $macros] all $all_sinks] {
   puts $report [format "%-10s %7d %8.1f %8.1f %8.1f" $label {*}[summary $values]]
 }
+puts $report [format "%-10s %7d %8.1f %8.1f %8.1f" lanes {*}[summary $lanes]]
 puts $report ""
+puts $report [format "%-24s %+8.1f" "macro pins after lanes" \
+                [expr {[lindex [summary [dict values $macros]] 1] - [lindex [summary $lanes] 1]}]]
 puts $report [format "%-24s %8.1f  limit %6.1f" "largest insertion delay" $highest $max_insertion]
 puts $report [format "%-24s %8.1f  limit %6.1f" "skew" $skew $max_skew]
 puts $report ""
