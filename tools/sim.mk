@@ -66,13 +66,25 @@ $(SIM_DIR)/scan_shift/passed: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) \
 # Unknown control outputs after reset
 # ==============================================================================
 
-# $(call xcheck,run command,sources): the bench from power-up on the sources
+# Clock gate masters of the kit, in every drive and flavour
+XCHECK_GATE_MASTERS := ICGx[0-9][0-9A-Za-z]*_ASAP7_75t_(R|L|SL)
+XCHECK_BENCH        := scripts/xcheck_tb.sv scripts/xcheck_gates.sv
+
+# $(call xcheck,run command,sources,design,count): the bench from power-up on
+# the sources. The enable check of scripts/xcheck_gates.sv is bound to each
+# clock gate master that the design instantiates, and to no other, so that no
+# bind names a module missing from the run. With count set, the run must bind
+# every gate instance of the design, which holds for a flat netlist.
 define xcheck
 @mkdir -p $(@D)
 @rm -f $@
 @echo "xcheck: $(@D)/xcheck.log"
+@{ grep -ohE '^\s*$(XCHECK_GATE_MASTERS)(\s|$$)' $(3) || true; } | tr -d ' \t' | sort | uniq -c > $(@D)/gate_masters.txt
+@awk '{ printf "bind %s xcheck_gate_check #(.MASTER(\"%s\")) u_xcheck_gate_check (.CLK(CLK), .ENA(ENA));\n", $$2, $$2 }' \
+  $(@D)/gate_masters.txt > $(@D)/gate_binds.sv
 @start=$$(date +%s); \
-timeout --kill-after=30 $(SIM_TIMEOUT) $(1) --top xcheck_tb $(2) scripts/xcheck_tb.sv > $(@D)/xcheck.log 2>&1; \
+timeout --kill-after=30 $(SIM_TIMEOUT) $(1) --top xcheck_tb $(2) $(XCHECK_BENCH) $(@D)/gate_binds.sv \
+  $(if $(4),+xcheck_gates=$$(awk '{ total += $$1 } END { print total + 0 }' $(@D)/gate_masters.txt)) > $(@D)/xcheck.log 2>&1; \
 status=$$?; seconds=$$(( $$(date +%s) - start )); \
 if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
   echo "xcheck: time-out after $(SIM_TIMEOUT) s" >&2; exit 1; \
@@ -80,21 +92,23 @@ elif [ $$status -ne 0 ]; then \
   tail -n 20 $(@D)/xcheck.log >&2; echo "xcheck: exit $$status after $$seconds s" >&2; exit 1; \
 elif grep -q 'XCHECK FAIL' $(@D)/xcheck.log || ! grep -qx 'XCHECK PASS' $(@D)/xcheck.log; then \
   echo "xcheck: no pass from the bench" >&2; exit 1; \
+elif ! grep -qE '^xcheck gates: [1-9][0-9]* clock gates checked .*, 0 unknown enables$$' $(@D)/xcheck.log; then \
+  echo "xcheck: no clock gate summary with every enable known" >&2; exit 1; \
 fi; \
-grep '^xcheck:' $(@D)/xcheck.log; echo "xcheck: passed in $$seconds s"
+grep -E '^xcheck( gates)?:' $(@D)/xcheck.log; echo "xcheck: passed in $$seconds s"
 @touch $@
 endef
 
-$(SIM_DIR)/xcheck_rtl/passed: $(RTL_FILES) $(OWN_CELL_MODELS) $(MACRO_MODELS) scripts/xcheck_tb.sv
+$(SIM_DIR)/xcheck_rtl/passed: $(RTL_FILES) $(OWN_CELL_MODELS) $(MACRO_MODELS) $(XCHECK_BENCH)
 	@test -n "$(RTL_FILES)" || { echo "xcheck: design.json lists no RTL under rtl/" >&2; exit 1; }
-	$(call xcheck,$(SIM_RTL_RUN),$(RTL_FILES) $(OWN_CELL_MODELS) $(MACRO_MODELS))
+	$(call xcheck,$(SIM_RTL_RUN),$(RTL_FILES) $(OWN_CELL_MODELS) $(MACRO_MODELS),$(RTL_FILES))
 
-$(SIM_DIR)/xcheck_synth/passed: $(SYNTH_NETLIST) $(CELL_MODELS) scripts/xcheck_tb.sv
-	$(call xcheck,$(SIM_NETLIST_RUN),$(CELL_MODELS) $(SYNTH_NETLIST))
+$(SIM_DIR)/xcheck_synth/passed: $(SYNTH_NETLIST) $(CELL_MODELS) $(XCHECK_BENCH)
+	$(call xcheck,$(SIM_NETLIST_RUN),$(CELL_MODELS) $(SYNTH_NETLIST),$(SYNTH_NETLIST),count)
 
-$(SIM_DIR)/xcheck_placed/passed: $(SCAN_NETLIST) $(CELL_MODELS) scripts/xcheck_tb.sv
+$(SIM_DIR)/xcheck_placed/passed: $(SCAN_NETLIST) $(CELL_MODELS) $(XCHECK_BENCH)
 	@test -n "$(SCAN_NETLIST)" || { echo "xcheck: no placed netlist (PLACED_NETLIST)" >&2; exit 1; }
-	$(call xcheck,$(SIM_NETLIST_RUN),$(CELL_MODELS) $(SCAN_NETLIST))
+	$(call xcheck,$(SIM_NETLIST_RUN),$(CELL_MODELS) $(SCAN_NETLIST),$(SCAN_NETLIST),count)
 
 # ==============================================================================
 # Targets
