@@ -74,3 +74,33 @@ otter_cre_e5m2_sat,setup_slack_ns,0.033245
 otter_cre_e5m2_sat,synth_cells,28071
 otter_cre_e5m2_sat,timed_endpoints,30654
 otter_cre_e5m2_sat,wire_length_um,214971
+otter_cre_power_800,bench_chunk_interval_cycles,4
+otter_cre_power_800,bench_input_stall_cycles,0
+otter_cre_power_800,cell_area_um2,5329.35
+otter_cre_power_800,core_area_um2,12135.2
+otter_cre_power_800,die_area_um2,13105.7
+otter_cre_power_800,excepted_endpoints,588
+otter_cre_power_800,exceptions,15
+otter_cre_power_800,hold_slack_ns,0.008291
+otter_cre_power_800,max_delays_ns,11.25
+otter_cre_power_800,period_ns,1.25
+otter_cre_power_800,power_mw,30.474
+otter_cre_power_800,setup_slack_ns,0.193346
+otter_cre_power_800,synth_cells,28333
+otter_cre_power_800,timed_endpoints,30046
+otter_cre_power_800,wire_length_um,212634
+otter_cre_power_900,bench_chunk_interval_cycles,4
+otter_cre_power_900,bench_input_stall_cycles,0
+otter_cre_power_900,cell_area_um2,5329.35
+otter_cre_power_900,core_area_um2,12135.2
+otter_cre_power_900,die_area_um2,13105.7
+otter_cre_power_900,excepted_endpoints,588
+otter_cre_power_900,exceptions,15
+otter_cre_power_900,hold_slack_ns,0.008291
+otter_cre_power_900,max_delays_ns,11.111
+otter_cre_power_900,period_ns,1.111
+otter_cre_power_900,power_mw,33.5778
+otter_cre_power_900,setup_slack_ns,0.054346
+otter_cre_power_900,synth_cells,28333
+otter_cre_power_900,timed_endpoints,30046
+otter_cre_power_900,wire_length_um,212634
