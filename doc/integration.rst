@@ -3,7 +3,7 @@ Otter-CRE integration notes
 ===========================
 
 ``otter_cre`` is a flat hard block in ASAP7, 114.48 um square, with a core clock ``clk`` at 800 MHz (900
-MHz in release 1.2, either in release 1.3) and a register ring clock ``ring_clk`` at 100 MHz. It contains eight
+MHz in release 1.2, either in releases 1.3 and 1.4) and a register ring clock ``ring_clk`` at 100 MHz. It contains eight
 ``fakeregfile_128x64`` macros. At the top it is placed with the receive parser abutting its west edge and
 the transmit scheduler facing its east edge. Unless a figure names another run, it comes from run r10, the
 sign-off of release 1.0, the layout that the flow of commit 1d0d7ba builds from the RTL frozen at d7db934.
@@ -12,7 +12,9 @@ results). The views and their checks were made from the same layout with sign-of
 1.1 is a functional ECO on that layout, signed off in run r11, and section 8 gives what it changes for the
 top. Release 1.2 is a 900 MHz grade of release 1.1's function in the same outline and pins, signed off in
 run r13, and section 9 gives its figures. Release 1.3 is a metal-only change of release 1.2 for both parts,
-signed off in run r15, and section 10 gives what it changes.
+signed off in run r15, and section 10 gives what it changes. Release 1.4 lays release 1.3's function out
+again with gated macro clocks, for both parts, signed off in run r17, and section 11 gives its power,
+drop and clock latency.
 
 
 1 Hand-off views
@@ -319,10 +321,11 @@ the pin shapes.
 8 Releases
 ==========
 
-Four releases of the block are delivered. All have the same outline, pins and supply pins, and each has
+Five releases of the block are delivered. All have the same outline, pins and supply pins, and each has
 its own set of views. Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
-900 MHz grade of section 9, and release 1.3 is a metal-only change of release 1.2 that serves both the
-800 MHz and the 900 MHz part (section 10).
+900 MHz grade of section 9, release 1.3 is a metal-only change of release 1.2 that serves both the
+800 MHz and the 900 MHz part (section 10), and release 1.4 is release 1.3's function laid out again with
+gated macro clocks, for both parts (section 11).
 
 =======  =========================  ==============================  ==========================================
 Release  Views                      Signed off                      Function
@@ -332,6 +335,7 @@ Release  Views                      Signed off                      Function
 1.2      ``build/g900/final/``      run r13, commit 5f63264         As 1.1, at 900 MHz
 1.3      ``build/counters/final/``  run r15                         As 1.2, counters saturate, CONFIG[15:12]
                                                                     reads metal revision 1
+1.4      ``build/power/final/``     run r17, commit dfe861f layout  As 1.3, macro clocks gated
 =======  =========================  ==============================  ==========================================
 
 For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
@@ -432,3 +436,96 @@ in its cycle. CONFIG reads 0x1040 with ``SLOTS`` = 64 in place of 0x0040, and a 
 for the slot count masks bits [6:0]. Nothing else at the ports or in the registers changed
 (Otter-CRE interface, sections 5 and 6.2).
 
+
+
+11 Release 1.4, gated macro clocks
+==================================
+
+Release 1.4 is release 1.3's function laid out again at 1,111 ps with a clock gate in front of each macro
+clock pin and fewer hold buffers, signed off in run r17 as both the 900 MHz and the 800 MHz part. Nothing
+changes at the ports or in the registers, and CONFIG reads 0x1040 as in release 1.3 (Otter-CRE interface,
+section 5.1). The abstract is byte for byte release 1.0's, so the placement, pin access, supply hook-up and
+routing blockages at the top stay as they are. The views are in ``build/power/final/``, with the 800 MHz
+part's functional constraints as ``otter_cre_func_800_<corner>.sdc``, as in release 1.3.
+
+11.1 Power and drop
+-------------------
+
+The macros' clock pins now switch only in the cycles in which their port is used, which more than halves
+the block's power at the sustained workload. The figures below come from the sign-off runs of both
+releases at the locked workload (TT), and they rest on the typical-only macro model, so they are
+estimates.
+
+=============================  =================  =================  =================  =================
+Figure                         1.3, 900 MHz       1.4, 900 MHz       1.3, 800 MHz       1.4, 800 MHz
+=============================  =================  =================  =================  =================
+Total                          67.23 mW           33.58 mW           60.05 mW           30.47 mW
+Macros                         62.36 mW           29.19 mW           55.53 mW           26.38 mW
+Clock network                  1.98 mW            1.60 mW            1.80 mW            1.46 mW
+Sequential                     1.76 mW            1.76 mW            1.66 mW            1.65 mW
+Combinational                  1.12 mW            1.03 mW            1.08 mW            0.99 mW
+Leakage                        1.12 mW            1.12 mW            1.12 mW            1.12 mW
+Static drop, VDD               5.42 mV, 0.77%     3.02 mV, 0.43%     4.82 mV, 0.69%     2.70 mV, 0.39%
+Static drop, VSS               5.89 mV, 0.84%     2.79 mV, 0.40%     5.25 mV, 0.75%     2.52 mV, 0.36%
+=============================  =================  =================  =================  =================
+
+The share of the 3% drop limit left to the top grows to 18.0 mV (VDD) and 18.2 mV (VSS) for the 900 MHz
+part and to 18.3 mV and 18.5 mV for the 800 MHz part. A top that sized its grid for release 1.2 or 1.3 has
+that margin in hand, and one that keeps its supply current budget from those releases may lower it by
+about 34 mW at 900 MHz and 30 mW at 800 MHz. The 2.82 mW assumed per macro at 900 MHz (2.5 mW at 800 MHz)
+is unchanged. Note that a workload with more reads than the locked one draws more, up to the bound of the
+specification, section 9.7.5 (at most half of the clock-pin power saved).
+
+11.2 Clock latency
+------------------
+
+The tree is new, so the clock latency moves. Its figures from the clock reports of the clean build
+(router extraction) are given below. Sign-off's own extraction gave a mean of 173.3 ps at SS and 108.1 ps
+at FF with 24.6 ps of skew.
+
+===============================  ============  ============  ===========
+Figure                           SS (ps)       FF (ps)       Limit (ps)
+===============================  ============  ============  ===========
+Mean at the registers            173.6         108.1
+Smallest insertion delay         161.8         95.5
+Largest insertion delay          186.4         117.5         350
+Skew                             24.6          22.0          80
+Mean at macro clock pins         175.3         104.7
+Macro pins after lane registers  +2.6          -2.2
+===============================  ============  ============  ===========
+
+The registers at the stream ports come 5 to 13 ps earlier at SS than in release 1.3, and 2 to 9 ps earlier
+at FF (``make power-port-clock``). At SS that is beyond the 10 ps within which a top need not
+rebalance, so a top that takes release 1.4 rebalances the receive parser and the transmit scheduler to the
+arrivals below, which the hand-off constraints also state. The arrival at each group of port registers,
+late and with the sign-off's 5% derate, is given below against release 1.3.
+
+=====================================  ===================  ===================  ===================  ===================
+Port registers (late arrival, mean)    1.3, SS              1.4, SS              1.3, FF              1.4, FF
+=====================================  ===================  ===================  ===================  ===================
+Chunk input (536 registers)            195.1 ps             188.9 ps             121.9 ps             117.6 ps
+``s_axis_tready`` (1 register)         203.9 ps             191.9 ps             127.4 ps             121.7 ps
+Result output (280 registers)          197.9 ps             186.4 ps             121.4 ps             115.6 ps
+``m_axis_tready`` (7 registers)        200.8 ps             194.7 ps             125.4 ps             123.0 ps
+=====================================  ===================  ===================  ===================  ===================
+
+The hand-off constraints count the port delays from the register nearest the mean arrival, as in section
+3. Those arrivals are listed below. The ring clock's tree is new as well, and it arrives about 7 ps later
+at SS than in release 1.3. Its 5 ns budgets leave that without effect.
+
+==========================  ========  ========  ========
+Figure                      SS (ps)   TT (ps)   FF (ps)
+==========================  ========  ========  ========
+Mean arrival, ``clk``       173.6     130.8     108.1
+Reference register, early   157.1     118.9     99.1
+Reference register, late    190.0     142.8     117.0
+Mean arrival, ``ring_clk``  110.4     83.4      68.9
+==========================  ========  ========  ========
+
+11.3 Timing at the ports and inside
+-----------------------------------
+
+The Liberty views are new and replace release 1.3's. The worst setup slack inside the block is +54.3 ps
+at SS for the 900 MHz part and +193.3 ps for the 800 MHz part, and the worst hold slack +8.3 ps at FF in
+both modes, against the 10 ps that the repair keeps in hand (specification section 9.7.4). The block
+carries release 1.2's 306 spare cells, in the same clusters, for later metal-only changes.

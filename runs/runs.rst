@@ -8,7 +8,8 @@ in the func mode, with 40 ps setup uncertainty and 5% derates, unless the record
 says otherwise. Ideal clocks are used before the clock tree stage. Runs r12 and
 r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is at
 1,250 ps. Runs r14 and r15 are of release 1.3, whose one layout is timed at
-1,111 ps, and r15 also gives its 800 MHz figures.
+1,111 ps, and r15 also gives its 800 MHz figures. Runs r16 and r17 are of release
+1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,21 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
      - 0
      - 0
      - 5,570
+   * - `r16 <r16_power_trial.rst>`_
+     - 30156f6 to dfe861f
+     - release 1.4 trials, five layouts to the final database; hold buffers of release 1.2 by cause
+     - +47.8 (router's extraction)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,329
+   * - `r17 <r17_power_signoff.rst>`_
+     - dfe861f layout, f2513c4 sign-off
+     - release 1.4 sign-off of both parts (PASS with record and release bars), hand-off
+     - +54.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,329

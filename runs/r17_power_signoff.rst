@@ -1,0 +1,165 @@
+=======================================================
+r17 Release 1.4 layout, hold count and sign-off, both parts
+=======================================================
+
+Release 1.4's layout is trial 4 of record r16, built by the flow of commit dfe861f with
+``make power-final``. It was signed off as the 900 MHz part (``signoff/otter_cre_power_900.toml``, release
+1.2's limits) and as the 800 MHz part (``signoff/otter_cre_power_800.toml``, release 1.0's limits), each
+with its ``power_mw`` goal. Final DEF ``f5d264805cdb...``, GDS ``80d6bf99d291...``.
+
+Layout
+======
+
+The layout keeps release 1.2's floorplan, power grid, pins and 306 spare cells. The sixteen macro gates
+sit 1.2 to 2.2 um from their macro's clock pins, in the rows at the pins' height
+(``doc/power_gates.png``). The layout's figures against release 1.3's are listed below.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.3 (r15)       Release 1.4
+=====================================  ======================  ======================
+Synthesized cells                      28,214                  28,333 (16 gates more)
+Placed cells (sign-off)                36,174                  33,370
+Cell area (sign-off)                   5,570.1 um2             5,329.4 um2
+Final utilization                      65.1%                   63.1%
+SLVT share (layout target check)       8.7%                    9.5% (3,129 of 32,805)
+Wire length                            210,555 um              212,630 um
+Router violations                      0                       0
+=====================================  ======================  ======================
+
+The wire grew by 1% with the chains stitched by clock leaf, which cross the strip of their chain more
+often.
+
+Hold buffers
+============
+
+``make power-hold`` counts the final layout's hold buffers with ``scripts/hold_buffers.tcl`` and the
+hand-off parasitics, and fails above 2,400. Release 1.4 holds 1,830: 1,345 HB1xp67, 84 HB2xp67, 128
+HB3xp67 and 201 HB4xp67 (RVT), 30 BUFx2 and 42 BUFx4. The counts by class and cause are given below
+against release 1.2's (record r16).
+
+=============================================  ================  ================  ================
+Cause                                          Macro             Scan              Data
+                                               1.2 / 1.4         1.2 / 1.4         1.2 / 1.4
+=============================================  ================  ================  ================
+Same clock leaf                                0 / 0             0 / 1             0 / 0
+Other leaf behind the same clock gate          0 / 0             6 / 0             0 / 0
+Other leaf, both ungated                       41 / 0            10 / 3            0 / 0
+Behind different clock gates                   0 / 616           2,824 / 454       36 / 250
+Ungated against gated                          1,150 / 23        122 / 50          10 / 1
+Launched at a port                             0 / 0             18 / 8            854 / 424
+Buffers                                        1,191 / 639       2,980 / 516       900 / 675
+Repaired endpoints                             526 / 537         2,884 / 463       394 / 609
+=============================================  ================  ================  ================
+
+The scan buffers fell by 83%. The chains now cross from one leaf to another 834 times, against 3,995
+before the new order, and the remaining crossings carry 454 buffers. The macro inputs are launched and
+captured behind two clock gates now, the lane stage's and the macro's, which the count names as different
+gates, and they need about half as many buffers as before for about the same number of endpoints. One
+delay cell does the work of two or three BUFx2, so the data class has more endpoints and fewer buffers.
+The script's line ``delay_cells_allowed 0`` reads the dont-use list as the stages start, before the tree
+stage frees the delay cells for its hold repair.
+
+Clock
+=====
+
+``make power-clock-report`` gives the tree below, with the router's extraction. The macro pins are
+balanced with the lane registers within 2.6 ps at both corners, since each gate hangs on a net one gate
+delay ahead of the registers' mean.
+
+=====================================  ============  ============  ============
+Figure                                 SS (ps)       FF (ps)       Limit (ps)
+=====================================  ============  ============  ============
+Mean at the registers                  173.6         108.1
+Mean at the lane registers             172.7         107.0
+Mean at the macro clock pins           175.3         104.7
+Macro pins after lane registers        +2.6          -2.2
+Largest insertion delay                186.4         117.5         350
+Skew, macro pins included              24.6          22.0          80
+=====================================  ============  ============  ============
+
+Release 1.3 had a mean of 181.8 ps and 195.9 ps of insertion at SS. The new tree is about 8 ps earlier,
+and the stream port registers come 5.5 to 13.5 ps earlier at SS and 2.0 to 8.9 ps earlier at FF
+(``make power-port-clock``, with each release's hand-off parasitics). The target of 10 ps is missed at SS
+in 6 of 16 figures:
+
+.. code-block:: text
+
+   chunk_input min: 177.23 ps against 190.70 ps, 13.47 ps apart
+   chunk_ready mean: 191.91 ps against 203.93 ps, 12.02 ps apart
+   result_output mean: 186.38 ps against 197.87 ps, 11.49 ps apart
+   result_output min: 183.83 ps against 195.44 ps, 11.61 ps apart
+   port arrival SS: 6 of 16 figures fail
+   port arrival FF: largest difference 8.87 ps, bound 10.00 ps
+
+A buffer ahead of the root (trial 5 of r16) moved every arrival by 21.8 ps, too far. The integration
+notes (section 11.2) give the new arrivals and the rebalance of the receive parser and transmit
+scheduler, as the target allows.
+
+Own checks
+==========
+
+Each of the project's own checks ran on the final layout and passed:
+
+- equivalence of the synthesized, placed and final netlists with the patched RTL (``make power-checks``),
+- scan shift through the 9 chains of 7,064 flops, in the order that the tree stage wrote,
+- the four-state checks on the synthesized and final netlists, with the enables of all 291 clock gates
+  known at each of 172,392 clock edges after reset,
+- the macro clock check in all 14 bench runs on the patched RTL and on the final netlist
+  (``make power-clock-check`` and ``power-clock-check-netlist``): every macro clock edge with an access,
+  every access with an edge, 0 missed and 0 stray in every run,
+- the layout targets (starting utilization 54.3%, SLVT 9.5%) and the floorplan check,
+- the hand-off views (``make power-handoff``): constraints within 1 ps in func, shift and func_800 at
+  each corner, timing models within 2 ps or 2% at SS and FF, and the abstract byte for byte release 1.0's.
+
+Sign-off
+========
+
+The first whole run (``--out build/signoff/p900_t4``) passed every check but ``record``, since
+``runs/signoff.csv`` had no row for the new configuration. The two configurations were then run with
+``--record`` at commit f2513c4 (rows committed in da9fa55), and with ``--release`` on the same files.
+
+.. code-block:: text
+
+   --record:
+   SIGNOFF PASS otter_cre_power_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS otter_cre_power_800: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release, record compared:
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otter_cre_power_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otter_cre_power_800: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off figures of both parts are listed below against release 1.3's.
+
+=====================================  =============  =============  =============  =============
+Figure                                 1.3, 900 MHz   1.4, 900 MHz   1.3, 800 MHz   1.4, 800 MHz
+=====================================  =============  =============  =============  =============
+Setup, worst (func, SS)                +40.1 ps       +54.3 ps       +179.1 ps      +193.3 ps
+Hold, worst (FF, both modes)           +8.7 ps        +8.3 ps        +8.7 ps        +8.3 ps
+Shift setup (SS)                       +4,548 ps      +4,497 ps      +4,548 ps      +4,497 ps
+Power at the workload (TT)             67.23 mW       33.58 mW       60.05 mW       30.47 mW
+Macros                                 62.36 mW       29.19 mW       55.53 mW       26.38 mW
+Clock network                          1.98 mW        1.60 mW        1.80 mW        1.46 mW
+Sequential                             1.76 mW        1.76 mW        1.66 mW        1.65 mW
+Combinational                          1.12 mW        1.03 mW        1.08 mW        0.99 mW
+Leakage                                1.12 mW        1.12 mW        1.12 mW        1.12 mW
+Power goal                                            at most 52.0                  at most 46.5
+Static drop VDD / VSS                  0.77 / 0.84%   0.43 / 0.40%   0.69 / 0.75%   0.39 / 0.36%
+Clock skew (sign-off)                  24.5 ps        24.6 ps        24.5 ps        24.6 ps
+Chunk interval, stall cycles           4, 0           4, 0           4, 0           4, 0
+Coverage, lines and branches           99.5, 99.3%    99.5, 99.3%    99.5, 99.3%    99.5, 99.3%
+Mutants, all and control               29/30, 20/20   29/30, 20/20   29/30, 20/20   29/30, 20/20
+=====================================  =============  =============  =============  =============
+
+Power figures rest on the typical-only macro model and are estimates. The hold slack is 1.7 ps under the
+repair's 10 ps margin at FF, on a scan connection, as in every release so far. The one surviving mutant is
+mutant 28 of release 1.0 (record r08); no mutant of the draw touched the gate enables, whose two mutants of
+interest (enable tied open, enable one cycle late) the macro clock check catches.
+
+Not checked, or missed
+======================
+
+- The stream port registers' clock arrival misses the 10 ps target at SS by up to 3.5 ps; the integration
+  notes give the new arrivals instead.
+- The macro clock check cannot run inside sign-off's bench, which refuses a bind, so sign-off's mutants do
+  not play it.
+- Every power figure and the drop rest on the typical-only macro model.

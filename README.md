@@ -16,7 +16,7 @@ gates are assigned by their RTL names and the other cells through the nets they
 drive, so the colours of unnamed logic are inferred. The routed signal layers
 are shown in [doc/layout.png](doc/layout.png).
 
-The block has four releases, all signed off. Release 1.0 is the layout built
+The block has five releases, all signed off. Release 1.0 is the layout built
 by the flow of commit 1d0d7ba from the RTL frozen at d7db934; `signoff run
 signoff/otter_cre.toml` gave **SIGNOFF PASS** on it (run r10). Release 1.1
 saturates E5M2 results instead of rounding them to infinity, and was made as
@@ -31,37 +31,43 @@ event counters saturate at 16'hFFFF and reads a metal revision in CONFIG[15:12],
 as a metal-only ECO of release 1.2's final layout that serves both the 900 MHz
 and the 800 MHz part; `signoff/otter_cre_counters_900.toml` and
 `signoff/otter_cre_counters_800.toml` gave **SIGNOFF PASS** on it with
-`--record` and `--release` (run r15). The figures below come from those runs
-unless the row names another, and every run is listed in
-[runs/runs.rst](runs/runs.rst).
+`--record` and `--release` (run r15). Release 1.4 lays release 1.3's function
+out again with a clock gate in front of each macro clock pin and recovers most
+of the hold buffers, for both parts; `signoff/otter_cre_power_900.toml` and
+`signoff/otter_cre_power_800.toml`, each with its power goal, gave **SIGNOFF
+PASS** on it with `--record` and `--release` (runs r16 and r17). The figures
+below come from those runs unless the row names another, and every run is
+listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Release 1.2 (r13) | Release 1.3 (r15), 900 / 800 MHz part | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup | 1,250 ps (1.2: 1,111 ps) at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | +40.1 ps | +40.1 ps / +179.1 ps | sign-off |
-| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | +8.7 ps | +8.7 ps / +8.7 ps | sign-off |
-| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | +4,548 ps, +8.7 ps | +4,548 ps, +8.7 ps | sign-off |
-| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | 4.000 at 1.111 ns | 4.000 at 1.111 / 1.25 ns | bench |
-| Input stall cycles, sustained workload | 0 | 0 | 0 | 0 | 0 | bench |
-| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | 195.9 / 123.1 ps | 195.9 / 123.1 ps, release 1.2's tree | clock report |
-| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | 24.8 / 16.0 ps | 24.8 / 16.0 ps | clock report |
-| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | 0.77%, 0.84% (2.82 mW per macro) | 0.77%, 0.84% / 0.69%, 0.75% | sign-off |
-| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | unchanged, abstract equal to 1.0's | unchanged, abstract equal to 1.0's | sign-off goal |
-| Aspect ratio | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | layout target check |
-| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | 54.1% at the floorplan (spare cells 0.2% more), 65.1% final | release 1.2's cells, 65.1% final | floorplan, sign-off |
-| SLVT share | at most 32% of cells | 6.8% | 7.1% | 8.7% | 8.7% | layout target check |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | M2 to M7; the ECO changed M1 to M4 and V1 to V3 only | sign-off |
-| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | 28,224 synthesized, 36,174 placed with 306 spare cells | 28,214 synthesized, 36,174 placed, 18 spares in use | sign-off |
-| Power, sustained workload | no limit | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | 67.23 mW, leakage 1.121 mW (1.1: 1.114 mW) | 67.23 mW / 60.05 mW, leakage 1.121 mW | sign-off |
-| DRC, LVS, routing | no error | 0 violations | 0 violations | 0 violations | 0 violations | sign-off |
-| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | the same checks passed, model within 0.56 ps | the same checks passed, with 800 MHz constraints | `make handoff` |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged; 1.3 also base layers, and V4 to M9 | | unchanged | | unchanged | sign-off `frozen` |
-| ECO: cells added / removed / moved | at most 270 / 630 / 0; 1.3: 0 / 0 / 0 | | 129 / 0 / 0 | | 0 / 0 / 0 | sign-off goals |
-| ECO: cells resized, nets rerouted | at most 160, 400; 1.3: 0, 50 (40 planned) | | 62, 383 | | 0, 40 | sign-off goals |
-| Abstract and clock latency against 1.0 | 1.1: abstract equal, clock reports within 0.7 ps, skew within 2.2 ps; 1.2: abstract equal; 1.3: abstract equal, clock reports within 0.1 ps of 1.2's, timing models within 1 ps of 1.2's | | equal; within 0.1 ps | equal | equal; clock within 0.1 ps, models within 0.35 ps | `make handoff` |
+| Target | Limit | Release 1.0 (r10) | Release 1.1 (r11) | Release 1.2 (r13) | Release 1.3 (r15), 900 / 800 MHz part | Release 1.4 (r17), 900 / 800 MHz part | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup | 1,250 ps (1.2: 1,111 ps) at SS, 40 ps uncertainty, 5% OCV | +33.4 ps worst slack (func, SS) | +33.2 ps | +40.1 ps | +40.1 ps / +179.1 ps | +54.3 ps / +193.3 ps | sign-off |
+| Hold, SS and FF | 10 ps uncertainty | +9.2 ps worst slack (FF) | +9.2 ps | +8.7 ps | +8.7 ps / +8.7 ps | +8.3 ps / +8.3 ps | sign-off |
+| Scan shift mode | 10 ns on both clocks | +4,446 ps setup, +9.2 ps hold | +4,446 ps, +9.2 ps | +4,548 ps, +8.7 ps | +4,548 ps, +8.7 ps | +4,497 ps, +8.3 ps | sign-off |
+| Chunk interval, sustained workload | at most 4.0 cycles | 4.000 | 4.000 | 4.000 at 1.111 ns | 4.000 at 1.111 / 1.25 ns | 4.000 at 1.111 / 1.25 ns | bench |
+| Input stall cycles, sustained workload | 0 | 0 | 0 | 0 | 0 | 0 | bench |
+| Core clock insertion delay, SS / FF | at most 350 ps | 201.1 / 126.7 ps (largest) | 201.2 / 126.8 ps | 195.9 / 123.1 ps | 195.9 / 123.1 ps, release 1.2's tree | 186.4 / 117.5 ps, macro pins included | clock report |
+| Core clock skew, SS / FF | at most 80 ps | 35.3 / 20.9 ps | 35.3 / 20.9 ps | 24.8 / 16.0 ps | 24.8 / 16.0 ps | 24.6 / 22.0 ps | clock report |
+| Static IR drop per rail | at most 3% | 0.69% VDD, 0.75% VSS | 0.69%, 0.75% | 0.77%, 0.84% (2.82 mW per macro) | 0.77%, 0.84% / 0.69%, 0.75% | 0.43%, 0.40% / 0.39%, 0.36% | sign-off |
+| Die area | at most 13,106 um² (outline frozen with the RTL) | 13,106 um² (114.48 x 114.48 um) | unchanged | unchanged, abstract equal to 1.0's | unchanged, abstract equal to 1.0's | unchanged, abstract equal to 1.0's | sign-off goal |
+| Aspect ratio | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | layout target check |
+| Starting utilization | 54% | 54.03% at the floorplan, 64.7% final | 64.8% final | 54.1% at the floorplan (spare cells 0.2% more), 65.1% final | release 1.2's cells, 65.1% final | 54.3% at the floorplan, 63.1% final | floorplan, sign-off |
+| SLVT share | at most 32% of cells | 6.8% | 7.1% | 8.7% | 8.7% | 9.5% | layout target check |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | M2 to M7; the ECO changed M1 to M4 and V1 to V3 only | M2 to M7 | sign-off |
+| Cells | about 28,000 planned from the synthesized netlist, 1.5 times that at most | 28,002 synthesized, 35,714 placed | 28,071 synthesized, 35,843 placed | 28,224 synthesized, 36,174 placed with 306 spare cells | 28,214 synthesized, 36,174 placed, 18 spares in use | 28,333 synthesized, 33,370 placed | sign-off |
+| Hold buffers | 1.4: at most 2,400 | | | 5,071 (r16) | 5,071 (r16) | 1,830 | `make power-hold` |
+| Power, sustained workload (estimate, typical-only macro model) | no limit; 1.4: at most 52.0 / 46.5 mW | 59.86 mW, 55.53 mW of it in the macros | 59.87 mW | 67.23 mW, leakage 1.121 mW (1.1: 1.114 mW) | 67.23 mW / 60.05 mW, leakage 1.121 mW | 33.58 mW / 30.47 mW, macros 29.19 / 26.38 mW | sign-off goal |
+| DRC, LVS, routing | no error | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | sign-off |
+| Coverage | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | 99.5% and 99.3% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Hand-off views | each view agrees with the layout | constraints within 1 ps, model within 0.65 ps | the same checks passed | the same checks passed, model within 0.56 ps | the same checks passed, with 800 MHz constraints | the same checks passed, with 800 MHz constraints | `make handoff` |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement unchanged; 1.3 also base layers, and V4 to M9 | | unchanged | | unchanged | | sign-off `frozen` |
+| ECO: cells added / removed / moved | at most 270 / 630 / 0; 1.3: 0 / 0 / 0 | | 129 / 0 / 0 | | 0 / 0 / 0 | | sign-off goals |
+| ECO: cells resized, nets rerouted | at most 160, 400; 1.3: 0, 50 (40 planned) | | 62, 383 | | 0, 40 | | sign-off goals |
+| Abstract and clock latency against 1.0 | 1.1: abstract equal, clock reports within 0.7 ps, skew within 2.2 ps; 1.2: abstract equal; 1.3: abstract equal, clock reports within 0.1 ps of 1.2's, timing models within 1 ps of 1.2's | | equal; within 0.1 ps | equal | equal; clock within 0.1 ps, models within 0.35 ps | equal; new tree, stream port registers 5.5 to 13.5 ps earlier than 1.3's at SS, 2.0 to 8.9 ps at FF | `make handoff` |
+| Stream port registers' clock arrival against 1.3 | 1.4: within 10 ps at SS and FF, or new figures in the integration notes | | | | | missed at SS (13.5 ps), 8.9 ps at FF; integration notes section 11.2 give the rebalance | `make power-port-clock` |
 
 The clock reports of releases 1.0 and 1.1 in the table read sign-off's
 extraction of each release's run. A clean build reads the router's extraction
@@ -69,7 +75,11 @@ instead, which gives both releases 184.7 ps mean, 201.7 / 201.6 ps largest and
 37.5 ps skew at SS. Release 1.2's figures come from the router's extraction of
 its clean build, and sign-off's own gave a mean of 181.6 ps and 24.5 ps of skew
 at SS. Release 1.3 keeps release 1.2's clock tree, and its clock reports equal
-release 1.2's with the same extraction.
+release 1.2's with the same extraction. Release 1.4's figures come from the
+router's extraction of its build, and sign-off's own gave a mean of 173.3 ps
+and 24.6 ps of skew at SS. Its macro clock pins arrive 2.6 ps after the lane
+registers at SS and 2.2 ps before them at FF. Its power figures, like every
+figure that rests on the macro's typical-only model, are estimates.
 
 The block is flat, so sign-off's timing is also the flat timing across the
 hierarchy. The macro has a typical-only Liberty view and no layout, so every
@@ -84,7 +94,8 @@ five worst setup and hold paths of release 1.0 are in the record of run r10,
 the ECO's paths before and after in the record of run r11, and release 1.2's
 first placed timing by path family and its closing paths in the records of
 runs r12 and r13, and release 1.3's new paths before and after the ECO in the
-record of run r14.
+record of run r14. Release 1.4's trials, enable slack and hold buffers by
+class and cause before and after are in the records of runs r16 and r17.
 
 ## What is closed and what is open
 
@@ -109,7 +120,16 @@ Release 1.3 closes the same set on release 1.2's layout as a metal-only change,
 for both parts, with the frozen check holding every cell, fill included, and
 the layers V4 to M9, the abstract equal to release 1.0's, the clock reports
 equal to release 1.2's and the timing models within 0.35 ps of them, and the
-final netlist proved equal to the patched RTL (runs r14 and r15).
+final netlist proved equal to the patched RTL (runs r14 and r15). Release 1.4
+closes the same set on a new layout of release 1.3's function, for both parts:
+clock gates on the sixteen macro clock pins, placed beside the pins and hung on
+the tree one gate delay ahead of the registers, halve the power at the
+workload (67.23 to 33.58 mW at 900 MHz, estimates), and the kit's delay cells
+and scan chains ordered by clock leaf after the tree take the hold buffers from
+5,071 to 1,830, with both repair margins at 10 ps. Its own checks add a bound
+check of the macro clocks in every bench run on the RTL and the final netlist,
+every clock gate enable known after reset in the four-state runs, and the
+count of hold buffers by class and cause (runs r16 and r17).
 
 Open or known weak:
 
@@ -178,21 +198,45 @@ Open or known weak:
 - The reference model does not count a dropped BF16 chunk whose second beat
   lacks tlast in FRAMING_ERRORS, which the interface and the bench's own
   scoreboard do. No vector reaches that case, and the model is left as it is.
+- Release 1.4's new tree reaches the stream port registers up to 13.5 ps
+  earlier at SS than release 1.3's (8.9 ps at FF), beyond the 10 ps within
+  which a top need not rebalance. A buffer ahead of the root overshot by
+  about 12 ps and was dropped (run r16); the integration notes give the new
+  arrivals and the rebalance (section 11.2). `make power-port-clock` fails
+  on this and is not part of `make handoff`.
+- The macro clock check (`tb/macro_clock_check.sv`) binds into the design,
+  which sign-off's bench refuses, so it runs in the project's own simulations
+  (`make power-clock-check`, in CI, and on the final netlist in `make
+  signoff`), and sign-off's mutants do not play it. Sign-off's draw of
+  mutants took none of the gate enables.
+- The review of release 1.4 took the locked bench to have no run with a gap
+  between the beats of a BF16 chunk. The bound check counts nine such runs
+  (`+test=random +seed=1`: 113 of 138 chunks), so no run of its own was
+  added.
+- Release 1.4's worst hold paths are scan connections at +8.3 ps against the
+  repair margin of 10 ps (run r17).
+- The power figures of release 1.4 are measured on the locked workload, whose
+  back-to-back contributions forward most rows. A workload with more bank
+  reads draws more, up to the bound of the specification, section 9.7.5.
 
 ## Hand-off views
 
-`make handoff` builds the views below for the four releases, release 1.0's
+`make handoff` builds the views below for the five releases, release 1.0's
 into `build/final/`, release 1.1's into `build/eco/final/`, release 1.2's
-into `build/g900/final/` and release 1.3's into `build/counters/final/`, and
-fails when any of their checks fails. The abstracts of releases 1.1, 1.2 and
-1.3 must equal release 1.0's byte for byte. Release 1.1's clock reports must
+into `build/g900/final/`, release 1.3's into `build/counters/final/` and
+release 1.4's into `build/power/final/`, and fails when any of their checks
+fails. The abstracts of releases 1.1 to 1.4 must equal release 1.0's byte for
+byte. Release 1.1's clock reports must
 agree with release 1.0's within 0.7 ps of insertion and 2.2 ps of skew;
 release 1.2's clock latency moves with its own tree and is held to the limits
 alone. Release 1.3's clock reports must agree with release 1.2's within 0.1 ps
 of insertion and 0.3 ps of skew, and its timing models with release 1.2's
 within 1 ps on every table of every arc. Release 1.3 serves both parts from
 one layout: its functional constraints for the 800 MHz part have file names of
-their own, and its other views, shift constraints included, serve both. The views read the router's extraction in a clean build, and
+their own, and its other views, shift constraints included, serve both.
+Release 1.4 does the same with a new tree, so its clock reports and timing
+models are held to the limits and to its own layout alone, and the integration
+notes give its new latency. The views read the router's extraction in a clean build, and
 sign-off's with `VIEW_PARASITICS=build/signoff/otter_cre/parasitics` after a
 sign-off run.
 
@@ -207,7 +251,7 @@ sign-off run.
 | Constraints of release 1.3's 800 MHz part, func at each corner | `otter_cre_func_800_<corner>.sdc` | plain SDC, port slacks within 1 ps of `constraints/func.sdc` |
 | Clock latency, SS / FF | `otter_cre_clock_<corner>.rpt` | insertion delay and skew limits |
 
-How the top uses them, and what changes for it in releases 1.1, 1.2 and 1.3, is
+How the top uses them, and what changes for it in releases 1.1 to 1.4, is
 described in [doc/integration.rst](doc/integration.rst).
 
 ## Use
@@ -218,17 +262,18 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bench of the four releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and of the 900 MHz grade, four-state check, scan shift |
+| `make ci` | the CI checks: bench of the five releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and of the 900 MHz grade, four-state check, scan shift, and release 1.4's macro clock check on its RTL |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
-| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO, for release 1.2, and for release 1.3 as both parts |
-| `make handoff` | the hand-off views and their checks of the four releases |
+| `make signoff` | release 1.0's layout to GDS, its sign-off run and the project's own checks on its final netlist, then the same for release 1.1's ECO, for release 1.2, and for releases 1.3 and 1.4 as both parts |
+| `make handoff` | the hand-off views and their checks of the five releases |
 | `make eco-bench`, `make g900-bench` | lock, design and testbench checks of the patched release 1.1 sources, and of the grade's copy at 1.111 ns |
 | `make eco-plan`, `make eco-layout` | the comparison that finds the changed registers, and the ECO on release 1.0's final database |
 | `make g900-place`, `make g900-final`, `make g900-signoff` | the 900 MHz grade's placement, final layout, and sign-off with its own checks, in `build/g900/` |
 | `make counters-bench`, `make counters-plan`, `make counters-layout`, `make counters-timing`, `make counters-signoff` | release 1.3: bench of its copy at 1.111 ns, the comparison that finds the changed register and clock gates, the metal-only ECO on release 1.2's final database, the new paths' slack before and after, and sign-off of both parts with the own checks |
+| `make power-bench`, `make power-final`, `make power-checks`, `make power-hold`, `make power-clock-check`, `make power-port-clock`, `make power-signoff` | release 1.4: bench of its copy at 1.111 ns, its layout in `build/power/`, its own checks, the hold buffers by class and cause, the macro clock check on the RTL, the stream port registers' arrival against release 1.3's, and sign-off of both parts with the own checks |
 | `make g900-paths PATH_STAGE=stage` | worst setup and hold slack by path family of one of the grade's layout stages (`make path-families` for release 1.0) |
-| `make floorplan-picture`, `make eco-picture`, `make g900-picture`, `make counters-picture` | the picture above, [doc/eco_patch.png](doc/eco_patch.png), [doc/g900_spares.png](doc/g900_spares.png) and [doc/counters_patch.png](doc/counters_patch.png), from the final DEFs |
+| `make floorplan-picture`, `make eco-picture`, `make g900-picture`, `make counters-picture`, `make power-picture` | the picture above, [doc/eco_patch.png](doc/eco_patch.png), [doc/g900_spares.png](doc/g900_spares.png), [doc/counters_patch.png](doc/counters_patch.png) and [doc/power_gates.png](doc/power_gates.png), from the final DEFs |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -297,6 +342,25 @@ the final DEF and GDS of all four byte for byte as signed off; `make handoff`
 then passed for all four releases, and a second `make signoff` rebuilt
 nothing and signed off all four again (run r15).
 
+Release 1.4 keeps release 1.3's function and lowers its power. Each macro
+clock pin gets a clock gate of its own, enabled by the macro's read or write
+enable, so the macros' clock pins, which the macro's Liberty charges on every
+edge, switch only in the cycles of an access. make copies the sources into
+`build/power/src` (and `src_800`), applies release 1.1's and release 1.3's
+patches and `eco/macro_clock_gates.patch`, which changes the memory wrapper
+alone, and lays the copy out again at 1,111 ps in release 1.0's outline and
+pins with release 1.2's floorplan, grid and spare plan, and the settings of
+`grade/power.tcl`. Those settings alone switch on what is new in the flow:
+the gates are sized to ICGx4 and placed beside the macros' clock pins by
+query, their clock pins are given the gate's delay as an earlier ideal
+latency before the tree, they are hung on the tree one gate delay ahead of
+the registers' mean arrival, the scan chains are ordered again by clock leaf
+after the tree, and the hold repair may use the kit's delay cells under a
+280 ps slew limit. [doc/power_gates.png](doc/power_gates.png) shows the
+sixteen gates. The layout was built by the flow of commit dfe861f (final DEF
+`f5d264805cdb...`, GDS `80d6bf99d291...`) and signed off as both parts with
+`--record` (commit f2513c4) and `--release` (run r17).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -310,7 +374,7 @@ nothing and signed off all four again (run r15).
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `tools/` | everything that names the team's tools |
-| `eco/` | releases 1.1 and 1.3: the source patches, the ECO scripts and their make rules |
-| `grade/` | release 1.2: the 900 MHz grade's make rules and layout settings |
+| `eco/` | releases 1.1, 1.3 and 1.4: the source patches, the ECO scripts and their make rules |
+| `grade/` | releases 1.2 and 1.4: the make rules and layout settings of the two layouts at 900 MHz |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | run log and records |
