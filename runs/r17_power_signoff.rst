@@ -155,6 +155,33 @@ repair's 10 ps margin at FF, on a scan connection, as in every release so far. T
 mutant 28 of release 1.0 (record r08); no mutant of the draw touched the gate enables, whose two mutants of
 interest (enable tied open, enable one cycle late) the macro clock check catches.
 
+Clean rebuild and CI
+====================
+
+A fresh clone of commit 7fec193 ran ``make signoff SIGNOFF_J=8`` in 90 minutes. It signed off all five
+releases, the last two as both parts, each with the record compared and every own check, and built the
+final DEF and GDS of all five byte for byte as signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS otter_cre: 29 passed
+   SIGNOFF PASS otter_cre_e5m2_sat: 30 passed
+   SIGNOFF PASS otter_cre_900: 29 passed
+   SIGNOFF PASS otter_cre_counters_900: 30 passed
+   SIGNOFF PASS otter_cre_counters_800: 30 passed
+   SIGNOFF PASS otter_cre_power_900: 29 passed
+   SIGNOFF PASS otter_cre_power_800: 29 passed
+   release 1.0  789c855f48a4  b75bfe63821e   (r10)
+   release 1.1  f8e747795c2d  d45654e398e2   (r11)
+   release 1.2  6fdbcd837122  dfd92d1ecac9   (r13)
+   release 1.3  2e913f35f94b  43fc33d06393   (r15)
+   release 1.4  f5d264805cdb  80d6bf99d291   (this run)
+
+``make -j6 handoff`` then built the views of all five releases in 11 minutes and passed every check, with
+the abstracts of releases 1.1 to 1.4 equal to release 1.0's. CI (``.ci/run`` on a fresh clone of the same
+commit, with an empty environment, on the loaded machine) passed 19 steps with 0 failed in 11 min 21 s,
+``power-bench`` and ``power-clock-check`` among them.
+
 Not checked, or missed
 ======================
 

@@ -359,7 +359,10 @@ after the tree, and the hold repair may use the kit's delay cells under a
 280 ps slew limit. [doc/power_gates.png](doc/power_gates.png) shows the
 sixteen gates. The layout was built by the flow of commit dfe861f (final DEF
 `f5d264805cdb...`, GDS `80d6bf99d291...`) and signed off as both parts with
-`--record` (commit f2513c4) and `--release` (run r17).
+`--record` (commit f2513c4) and `--release` (run r17). A fresh clone of
+commit 7fec193 ran `make signoff` in 90 minutes, signed off all five releases
+with every own check, and built the final DEF and GDS of all five byte for
+byte as signed off; `make handoff` then passed for all five (run r17).
 
 ## Layout of the repository
 
