@@ -155,6 +155,34 @@ repair's 10 ps margin at FF, on a scan connection, as in every release so far. T
 mutant 28 of release 1.0 (record r08); no mutant of the draw touched the gate enables, whose two mutants of
 interest (enable tied open, enable one cycle late) the macro clock check catches.
 
+DRC windows
+===========
+
+The layout is new, so every window holds changed wire. ``signoff run signoff/otter_cre_power_900.toml
+--only drc --seed N`` ran for the default draw and seeds 2 to 12 on the signed-off GDS, each with 0
+violations (about 15 minutes a run beside the clean rebuild below). ``scripts/drc_windows.py`` counts the
+windows drawn at least once:
+
+.. code-block:: text
+
+   union: 117 of 144 windows
+   not checked: 0,0 1,0 2,0 3,0 5,0 6,0 7,0 9,0 10,0 11,0 0,1 10,1 6,3 6,4 1,5 6,5 1,6 2,6 5,6 6,6 10,6
+                5,7 9,7 11,7 10,8 0,11 11,11
+
+The 27 windows left are listed below by reason, with the share of the window under a macro and the logic
+cells it holds, read from the final DEF. They are not checked.
+
+=========================================  ==============================================================
+Reason                                     Windows
+=========================================  ==============================================================
+Over a macro (78 to 91%), which blocks     6,3 6,4 6,5 6,6 (91%, no cell), 2,6 (87%, 43 cells), 5,6 (84%,
+M1 to M4                                   4 cells), 5,7 (84%, 51 cells), 9,7 (78%, 73 cells)
+South edge and corners, little wire        0,0 1,0 2,0 3,0 5,0 6,0 7,0 9,0 10,0 11,0 (0 to 99 cells), 0,1
+                                           (48), 0,11 and 11,11 (no cell)
+Beside a macro column or the east edge,    1,5 (52 cells), 1,6 (78), 10,1 (40), 10,6 (207), 11,7 (172),
+not drawn in twelve runs                   10,8 (6)
+=========================================  ==============================================================
+
 Clean rebuild and CI
 ====================
 
@@ -190,3 +218,5 @@ Not checked, or missed
 - The macro clock check cannot run inside sign-off's bench, which refuses a bind, so sign-off's mutants do
   not play it.
 - Every power figure and the drop rest on the typical-only macro model.
+- 27 of the 144 DRC windows were not drawn in twelve runs and are unchecked, two of them (10,6 and 11,7)
+  with about 200 logic cells each.

@@ -169,8 +169,11 @@ Open or known weak:
   where 48 of the 52 windows that hold an ECO change were checked (runs r11
   and r13). On release 1.2, 23 runs cover 126 of 144, and on release 1.3, 10
   runs cover 116 of 144 with all 16 windows that hold a changed wire (run
-  r15). The rest lie over macros or along the south edge and in two corners,
-  hold little signal wire, are seldom drawn and are unchecked. The window
+  r15). On release 1.4, a new layout, 12 runs cover 117 of 144 (run r17). The
+  rest lie over macros or along the south edge and in two corners, hold
+  little signal wire, are seldom drawn and are unchecked; on release 1.4 six
+  of them lie beside a macro column or the east edge, two with about 200
+  logic cells each (10,6 and 11,7). The window
   count of releases 1.0 and 1.1 was made before `scripts/drc_windows.py`
   placed windows over a macro correctly (run r15), so those two figures may be
   off by a window or two.
