@@ -206,7 +206,9 @@ final DEF and GDS of all five byte for byte as signed off:
    release 1.4  f5d264805cdb  80d6bf99d291   (this run)
 
 ``make -j6 handoff`` then built the views of all five releases in 11 minutes and passed every check, with
-the abstracts of releases 1.1 to 1.4 equal to release 1.0's. CI (``.ci/run`` on a fresh clone of the same
+the abstracts of releases 1.1 to 1.4 equal to release 1.0's. A second ``make signoff`` in the same clone
+rebuilt nothing (no synthesis, layout stage, GDS or view ran; only the sign-off runs and the own checks
+that always run) and passed all seven runs again in 82 minutes. CI (``.ci/run`` on a fresh clone of the same
 commit, with an empty environment, on the loaded machine) passed 19 steps with 0 failed in 11 min 21 s,
 ``power-bench`` and ``power-clock-check`` among them.
 

@@ -365,7 +365,8 @@ sixteen gates. The layout was built by the flow of commit dfe861f (final DEF
 `--record` (commit f2513c4) and `--release` (run r17). A fresh clone of
 commit 7fec193 ran `make signoff` in 90 minutes, signed off all five releases
 with every own check, and built the final DEF and GDS of all five byte for
-byte as signed off; `make handoff` then passed for all five (run r17).
+byte as signed off; `make handoff` then passed for all five, and a second
+`make signoff` rebuilt nothing and signed off all five again (run r17).
 
 ## Layout of the repository
 
