@@ -155,6 +155,9 @@ Release 1.4 is a new layout of release 1.3's function, with clock gates on the m
 block. It changes nothing at the ports or in the registers, and what this document states for release 1.3
 holds for release 1.4 as well.
 
+Release 1.5 is a derivative, ``otter_cre_s32``, of release 1.4's function at ``SLOTS`` = 32. Section 9
+lists where it differs from release 1.4; everything else in this document holds for it.
+
 
 2 Chunk input stream
 ====================
@@ -266,6 +269,7 @@ Release  E5M2 result that overflows, or that comes from an FP32 infinity
 1.2      As release 1.1
 1.3      As release 1.1
 1.4      As release 1.1
+1.5      As release 1.1 (the 32-slot derivative)
 =======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last
@@ -382,13 +386,14 @@ value. The metal revision tells software which metal-only change a part carries,
 1.3 as given below.
 
 =======  ===========================  ==============================================================
-Release  CONFIG[15:12], metal rev.    CONFIG read with ``SLOTS`` = 64
+Release  CONFIG[15:12], metal rev.    CONFIG read
 =======  ===========================  ==============================================================
 1.0      4'h0                         0x0040
 1.1      4'h0                         0x0040
 1.2      4'h0                         0x0040
 1.3      4'h1                         0x1040
 1.4      4'h1                         0x1040
+1.5      4'h1                         0x1020, with ``SLOTS`` = 32 (the 32-slot derivative)
 =======  ===========================  ==============================================================
 
 Release 1.4 is a new layout, but its RTL is release 1.3's with the clock gates added, so it carries
@@ -471,6 +476,7 @@ Release  Event that finds a counter at 16'hFFFF
 1.2      As release 1.0 (the 900 MHz grade)
 1.3      The counter stays at 16'hFFFF (saturation); release 1.3 serves both grades
 1.4      As release 1.3; release 1.4 serves both grades
+1.5      As release 1.3 (the 32-slot derivative)
 =======  ==========================================================================================
 
 6.3 Abort
@@ -627,3 +633,31 @@ When ``rst_n`` asserts between the two beats, the first beat's contribution is l
 offers the second beat, which carries the chunk's tuser (BF16) and tlast at 1. After the reset it is taken
 as a first beat, found to be a BF16 first beat with tlast at 1, counted in FRAMING_ERRORS and discarded.
 The next beat is taken as a first beat, so the input is in step again.
+
+
+9 Release 1.5: the 32-slot derivative
+=====================================
+
+``otter_cre_s32`` is release 1.4's function with ``SLOTS`` = 32. Its ports, their timing, the stream
+formats, the ring protocol, the resets and the concurrent requests of section 8 are release 1.4's. The
+differences that software and the sender see are listed below.
+
+==============================  ==============================  ==============================================
+Item                            Release 1.4 (``otter_cre``)     Release 1.5 (``otter_cre_s32``)
+==============================  ==============================  ==============================================
+Top module, GDS cell, abstract  ``otter_cre``                   ``otter_cre_s32``
+``SLOTS``                       64                              32
+CONFIG read                     0x1040                          0x1020
+Open chunks the sender keeps    At most 64                      At most 32
+Slots s of SLOT_STATE[s],       0 to 63                         0 to 31
+SLOT_OFFSET[s], SLOT_COUNT[s]
+Ring access to slot 32 to 63    Served                          Status 2 and data 0, no effect
+STATUS open slots               0 to 64                         0 to 32
+STATUS table full               With 64 slots not free          With 32 slots not free
+Slot numbers in registers       6 bits, 0 to 63                 6 bits, bit 5 always 0
+==============================  ==============================  ==============================================
+
+A ring read of SLOT_STATE, SLOT_OFFSET or SLOT_COUNT of slot 32 to 63 returns data 0 with status 2, the
+answer to any unmapped address, and a write there has no effect. The table fills after 32 open chunks,
+so a 33rd first contribution with no free slot holds ``s_axis_tready`` at 0 until a slot is freed by a
+result that leaves or by an abort, as section 6 states for ``SLOTS`` chunks.

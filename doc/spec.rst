@@ -893,3 +893,206 @@ cells is twice that, 56,000, because synthesis settings alone move the count by 
 started from an estimate of 52,000 cells, which sized the first outline. ``SLOTS`` stays at 64, the
 value nearest that estimate, and the function is neither padded nor cut to meet it. The counts of each
 run are recorded in the run records.
+
+The 32-slot derivative of section 12 is built at ``SLOTS`` = 32, the smallest value allowed, under a top
+name of its own.
+
+
+12 Release 1.5: the 32-slot derivative
+======================================
+
+Release 1.5 is a derivative for a lower-cost NIC part that keeps fewer collectives in flight per slice.
+Its slice, ``otter_cre_s32``, is release 1.4's function (E5M2 saturation, saturating counters, the metal
+revision in CONFIG, gated macro clocks) at ``SLOTS`` = 32, with its partials in eight ``fakeregfile_64x64``
+macros. It has its own outline, floorplan, power grid and spare plan, and it is built and signed off at
+800 MHz alone. The review of the plan is given in Otter-CRE design review, section 5.
+
+12.1 Function and sources
+-------------------------
+
+The ports, their edges and order, the clocks, resets, modes, the row pipeline, the lanes, the bank groups,
+forwarding and the send path are release 1.4's. The top module has a name of its own, so that a chip
+library never holds two layouts under one name, and the GDS cell and the abstract take that name. The
+instance names below the top are release 1.4's.
+
+The sender keeps at most 32 chunks open in the slice (section 4.3 and the interface specification). The
+table of 32 entries fills exactly as the 64-entry table does at 64, so a 33rd first contribution with no
+free slot holds the input until a slot is freed.
+
+The derivative's sources are release 1.0's files with the three released patches and a fourth,
+``s32/otter_cre_s32.patch``, applied to a copy in that order. The fourth patch sets ``SLOTS``, renames the
+top, derives the word address width from ``SLOTS`` in the memory wrapper and instantiates the 64x64 macro
+there, and holds the model, vector and testbench changes of section 12.10. The layout settings are in
+``s32/s32.tcl``, which is read after release 1.4's. Each new flow setting is switched on by the
+derivative's settings alone, so releases 1.0 to 1.4 rebuild byte for byte.
+
+12.2 Address map and slot numbers
+---------------------------------
+
+Row r of slot s lives in bank group r[0] at word {s[4:0], r[1]}, so the 32 slots fill the 2 x 4 x 64 words
+of the eight macros exactly. The word address is 6 bits wide. The rows of one slot are listed below.
+
+=====  ==========  =============
+Row    Bank group  Word address
+=====  ==========  =============
+0      0           {s[4:0], 1'b0}
+1      1           {s[4:0], 1'b0}
+2      0           {s[4:0], 1'b1}
+3      1           {s[4:0], 1'b1}
+=====  ==========  =============
+
+Slot-number fields keep their 6-bit widths at the ports and in the registers, and ``SLOTS`` = 32 holds
+their bit 5 at zero. CONFIG reads 0x1020 (``SLOTS`` = 32 in [6:0], metal revision 4'h1). A ring access to
+a slot of 32 to 63 is answered with status 2 and data 0 and has no effect, as every access to a slot of
+``SLOTS`` or more.
+
+12.3 Memory and its model
+-------------------------
+
+``fakeregfile_64x64`` holds 64 words of 64 bits with one read and one write port, and is 8.36 um wide and
+28.0 um high, against 33.6 um for the 128x64. Its pins are on M4 on its west side as before, with one
+address bit fewer on each port. Its Liberty view has the arcs, pin capacitances and energies of the 128x64
+one: 1.345 pJ on every clock edge and 0.013 pJ per input toggle, with typical figures only. The project's
+own simulation model has the LEF's pins and the behaviour of the 128x64 model (section 7.3): a write
+overwrites its word, and a read and a write of one word in one cycle return a corrupted word without
+stopping the simulation.
+
+Each ``cre_sram_1r1w`` wrapper keeps release 1.4's two clock gates (section 9.7.1).
+
+12.4 Size and outline
+---------------------
+
+Run r01 synthesized release 1.0's RTL at ``SLOTS`` = 32 to 23,186 cells, about 150 cells a slot fewer than
+at 64. Release 1.4's function adds about 330, so the derivative is planned at about 23,500 synthesized
+cells. The locked ceiling is twice that, 47,000, and sign-off bounds the synthesized cells at 1.5 times it.
+
+A slot costs about 23 um² of cells (about 40 flops and 110 gates). The plan therefore put the standard
+cells at about 4,155 um² at the floorplan (release 1.0's 4,834 um² at placement, less 32 slots, plus about
+57 um² for release 1.4's function), and the macros take 8 x 8.36 x 28.0 = 1,873 um². At 54% that is about
+11,160 um², some 105.6 um on a side. The outline is fixed from the derivative's trial netlist at 54%
+starting utilization and an aspect ratio of at most 1.3, on the placement grid, as for release 1.0
+(section 9.2), and frozen with the derivative's RTL. The die area is then a ``die_area_um2`` goal of the
+derivative's sign-off configuration.
+
+12.5 Floorplan
+--------------
+
+The arrangement is release 1.0's at the new size. The four lane-pair tiles form a two by two block at the
+centre, each between macro j of group 0 (pins east) and macro j of group 1 (pins west). A macro column is
+two macros high, 56.0 um, and the two middle columns stand back to back. The input and the slot table lie
+west and north, the send path and the output buffer east, and the ring node, the register file, the reset
+synchronizers and the clock entry south. The floorplan script places these by query from the data flow as
+in release 1.0, and the floorplan check reads the derivative's arrangement from its own settings.
+
+The pins keep release 1.0's edges, order and layers. The stream pins are spread over the middle 80% of the
+west and east edges, and the ring, reset, clock and scan pins are on the south edge.
+
+12.6 Clock tree and hold
+------------------------
+
+The clock work is release 1.4's (section 9.7.3 and 9.7.4). The sixteen macro clock gates are sized up to
+ICGx4 and placed beside their macro pins, their clock pins take an ideal latency earlier by the gate delay
+(60 ps) before the tree, and each is hung on the tree one gate delay ahead of the registers' mean arrival.
+The chains are ordered by clock leaf after the tree, the kit's HB delay cells serve the hold repair alone
+under its own slew limit of 280 ps, and both repair margins are 10 ps. The clock report gives the macro
+pins' latency against the lane registers at SS and FF. Insertion delay and skew must stay within 350 ps
+and 80 ps at both corners with the macro pins included, and the hold buffers, counted as in release 1.4,
+must be at most release 1.4's 1,830.
+
+12.7 Power grid
+---------------
+
+The grid has release 1.0's structure (section 10): M1 and M2 rails, M5 and M6 straps, an M7 layer under the
+M9 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins, at release 1.0's pitches
+over the derivative's core. The 64x64 macro has 18 M4 supply stripes of each net at 1.536 um pitch,
+against 44 at 0.768 um on the 128x64, so straps at release 1.0's pitch would make about 2.4 times fewer
+connections into each macro, while the workload draws about 3.3 mW a macro. The M5 straps over the macros
+are therefore placed at half release 1.0's pitch (1.08 um), where each crosses every M4 stripe of its net,
+which gives 144 M4 to M5 vias of each net a macro against 176 on the 128x64. Each macro counts 2.5 mW
+for the static drop, whose limit is 3% of each rail, and the drop at the macro pins is read from sign-off's
+IR report.
+
+12.8 Spare cells and flops
+--------------------------
+
+The spare gates are release 1.2's plan (section 9.5): clusters of the same sixteen gates and a tie cell,
+shared out over bins of a quarter of the core side by the placed logic, with the send path and the lanes
+weighted three times. The core is 0.85 times release 1.0's, so the derivative has 16 clusters, one a bin on
+average.
+
+None of releases 1.2 to 1.4 has a spare flop, so a register change cannot be made metal-only there. Each
+cluster of the derivative therefore also holds two scan flops on ``clk``, and the two clusters nearest the
+ring node also hold two scan flops on ``ring_clk``, since a register of the ring domain cannot use a
+``clk`` flop. The flops are placed and fixed with their clusters before the tree and are clocked from it,
+so an ECO can take one without touching the tree. They are connected as listed below.
+
+===========  ==========================================================================================
+Pin          Connection
+===========  ==========================================================================================
+D            The cluster's low tie net
+CLK          The clock's port net before the tree (``clk`` or ``ring_clk``), so the tree clocks them as
+             sinks of the ungated tree
+SI and QN    Spliced into the scan chain of the flop's clock domain next to the nearest flop of that
+             chain, after it or, where that flop ends its chain, before it
+SE           The scan enable net of the chain flop next to it
+Reset        None, as every scan flop of the kit. An ECO that needs a reset takes it through D with a
+             spare gate
+===========  ==========================================================================================
+
+In functional mode a spare flop loads 0 in every cycle, and its QN reaches only the next flop's SI, so no
+port or register sees it. In shift mode it is a stage of its chain, so the scan shift test passes through
+it and the chain lengths grow by the flops spliced in. The chain report with the spares is written by the
+placement stage, and the tree stage orders the chains by clock leaf from it. The layout picture marks the
+spare flops.
+
+12.9 Power
+----------
+
+The workload's vectors are unchanged, so the macros are accessed exactly as in release 1.4 and take its
+800 MHz part's 26.38 mW (run r17), and the cells take the other 4.09 mW there (clock network 1.46 mW,
+sequential 1.65 mW, combinational 0.99 mW). The cells do not scale with the slot count, because the
+workload allocates the lowest free slots and keeps at most two open, the idle entries are gated, and the
+spare flops add clock load. The goal is therefore release 1.4's 800 MHz figure, at most 30.5 mW at
+1,250 ps, which rests on the typical-only macro model and is an estimate. The run record compares the
+macro, clock network, sequential and combinational power with run r17's.
+
+12.10 Model, vectors and testbench
+----------------------------------
+
+The reference model and the vector generator take the slot count. A case fits 32 slots only if its
+occupied slots, its open chunks and the completed slots that back-pressure keeps from being read out,
+never exceed 32. The generator reports each case's occupied slots, and every case whose occupied slots
+exceed 32, or whose expected data holds ``SLOTS``, the table-full flag or a slot number, is generated
+again at 32. A comparison with release 1.4's vectors names each case that changed. The workload keeps at
+most two chunks open and stays byte-equal.
+
+The testbench instantiates ``otter_cre_s32``. Its twelve runs and the extra runs are held to release 1.4's
+bars, and the ring run also reads ``SLOTS`` and the slot registers of slots 0, 31, 32 and 63, on the RTL
+and on the final netlist.
+
+12.11 Targets
+-------------
+
+The derivative's targets are listed below. Every limit is the derivative's locked one and is not relaxed.
+
+==========================================  ===========================================================
+Item                                        Target
+==========================================  ===========================================================
+Setup, hold, shift, slew, capacitance,      The derivative's locked limits, at 1,250 ps
+fanout, IR, SLVT, layers
+Die area                                    The frozen outline, as a goal
+Synthesized cells                           At most 1.5 x 47,000, counted against the planned 23,500
+Power at the sustained workload             At most 30.5 mW at 1,250 ps, an estimate
+Hold buffers                                At most 1,830
+Clock insertion delay and skew, SS and FF   At most 350 ps and 80 ps, macro pins included
+Sustained workload                          4.000 cycles per chunk, 0 stall cycles
+Coverage and mutants                        Sign-off's bars
+==========================================  ===========================================================
+
+12.12 What changes for the top
+------------------------------
+
+The top places ``otter_cre_s32`` from its own abstract, outline and pins, and balances its streams to the
+derivative's own clock arrival at the port registers. The integration notes give the abstract, the pin
+positions, the clock latency, the power and the drop. CONFIG reads 0x1020, and software must keep at most
+32 chunks open in each slice.
