@@ -254,10 +254,11 @@ into the plan and are listed below with the test or run that covers each.
      - An early enable must be a superset of the access, open whenever a beat can be accepted or a send
        is queued, and ``ren_in`` and ``wen_in`` still decide the access. Assertions in the wrapper
        require the gate to be enabled in every cycle with a read or write enable.
-     - Wrapper assertions in every bench run, and the bound check ``tb/macro_clock_check.sv`` in
-       every run on the patched RTL and on the final netlist (run r17). The locked run
-       ``+test=random +seed=1`` holds ``s_axis_tvalid`` low between the beats of 113 of its 138 BF16
-       chunks, so no run of its own was added
+     - The bound check ``tb/macro_clock_check.sv`` in every bench run on the patched RTL and on the
+       final netlist, with no access missing its macro clock edge and no stray edge (run r17). The
+       locked run ``+test=random +seed=1`` holds ``s_axis_tvalid`` low between the beats of 113 of its
+       138 BF16 chunks, so no run of its own was added. The wrapper assertions cannot fire while each
+       gate enable is the access enable itself, so they guard only a later early enable
    * - P2
      - The gates hung on the register tree's leaves, as the macro pins were. Each macro pin is then one
        gate delay after the lane flops, which takes that delay from the SRAM read path at SS (218 ps

@@ -1,0 +1,349 @@
+==================
+Otter-CRE releases
+==================
+
+Otter-CRE is hardened as the flat block ``otter_cre`` on ASAP7, in a die of 114.48 x 114.48 um
+(13,106 um²) whose outline was frozen with the RTL at d7db934. Releases 1.0 to 1.4 keep that outline
+and release 1.0's pins and supply pins, and each later abstract equals release 1.0's byte for byte. A
+release is signed off only when the sign-off command gives SIGNOFF PASS on its configuration. The
+targets against each release's results are given in Otter-CRE README, Targets and results, and the
+items left open in Otter-CRE README, What is closed and what is open.
+
+
+1 Releases
+==========
+
+Each release is listed below with its function, its layout and its sign-off configurations in
+``signoff/``. Releases 1.3 and 1.4 serve both the 900 MHz and the 800 MHz part from one layout.
+
+=======  ==================================  ======================  ===================================  ========
+Release  Function                            Layout                  Sign-off configuration               Runs
+=======  ==================================  ======================  ===================================  ========
+1.0      RTL frozen at d7db934, 800 MHz      Flow of commit 1d0d7ba  ``otter_cre.toml``                   r10
+1.1      E5M2 results saturate               Functional ECO of 1.0   ``otter_cre_e5m2_sat.toml``          r11
+1.2      1.1's function at 900 MHz           New, with spare cells   ``otter_cre_900.toml``               r12, r13
+1.3      Event counters saturate, metal      Metal-only ECO of 1.2   ``otter_cre_counters_900.toml``      r14, r15
+         revision in CONFIG[15:12]                                   and ``otter_cre_counters_800.toml``
+1.4      1.3's function, gated macro clocks  New                     ``otter_cre_power_900.toml``         r16, r17
+         and fewer hold buffers                                      and ``otter_cre_power_800.toml``
+=======  ==================================  ======================  ===================================  ========
+
+The commits at which each layout was built and signed off are listed below, with the first 12 hex digits
+of the SHA-256 of its final DEF and GDS. ``make signoff`` rebuilds every one of them byte for byte
+(section 4).
+
+=======  ============  ==========  ===================  ==============  ==============
+Release  Layout built  Signed off  Released as          Final DEF       GDS
+=======  ============  ==========  ===================  ==============  ==============
+1.0      1d0d7ba       1d0d7ba     7fe4db7, ``v1.0``    789c855f48a4    b75bfe63821e
+1.1      04a2593       9024947     5ae5de4, ``v1.1``    f8e747795c2d    d45654e398e2
+1.2      5f63264       5f63264     Not tagged           6fdbcd837122    dfd92d1ecac9
+1.3      7a49eb6       e38ed4f     Not tagged           2e913f35f94b    43fc33d06393
+1.4      dfe861f       f2513c4     Not tagged           f5d264805cdb    80d6bf99d291
+=======  ============  ==========  ===================  ==============  ==============
+
+2 Build and sign-off of each release
+====================================
+
+2.1 Release 1.0
+---------------
+
+Release 1.0 is the design signed off in run r10: the RTL frozen at d7db934, the outline frozen with it,
+and the layout that the flow of commit 1d0d7ba builds from them. ``signoff run signoff/otter_cre.toml``
+gave SIGNOFF PASS on it with the die-area goal, and ``--release`` passed on the same layout. Release 1.0
+is commit 7fe4db7, tagged ``v1.0`` where it was released, and ``make signoff`` still rebuilds it byte for
+byte and signs it off with the record compared.
+
+The flow's timer agrees with sign-off on the same parasitics. Hold is equal at every corner and mode,
+setup on register paths is within 5 ps, and the larger difference at the output ports is explained path
+by path (run r07). The equivalence checker proves the final netlist equal to the RTL
+(``make lec-final``). Of the 59.86 mW at the workload, 55.53 mW is taken by the macros. The five worst
+setup and hold paths are given in the record of run r10.
+
+2.2 Release 1.1
+---------------
+
+Release 1.1 changes the function only. An E5M2 result that overflows, or that comes from an FP32
+infinity, saturates to +-57,344 (8'h7B or 8'hFB), as an E4M3 result already saturates to +-448. Release
+1.0's RTL, testbench and scripts stay as they are. ``eco/e5m2_saturate.patch`` holds the RTL, model,
+vector and testbench change, which make applies to a copy in ``build/eco/src``. ``eco/e5m2_saturate.tcl``
+then adds 129 cells to release 1.0's final database, with every other cell in place, and routes again the
+nets whose pins changed. ``doc/eco_patch.png`` shows where the patch cells went.
+
+The layout was built at commit 04a2593 and signed off at commit 9024947 by
+``signoff run signoff/otter_cre_e5m2_sat.toml``, which adds the frozen-layout check and the ECO's goals,
+and ``--release`` passed on it. Release 1.1 is commit 5ae5de4, tagged ``v1.1``. It closes the same set as
+release 1.0 on the ECO's layout, and its final netlist is proved equal to the patched RTL
+(``make eco-lec``). The record of run r11 gives the plan, the paths before and after, and what was left
+unchecked. The ECO's goals are listed below with their results.
+
+============================  =====================================================  ================
+Goal                          Limit                                                  Result
+============================  =====================================================  ================
+Frozen layout                 Ports, pins, pin order, outline, clock tree and        Unchanged
+                              placement unchanged
+Cells added, removed, moved   At most 270, 630, 0                                    129, 0, 0
+Cells resized, nets rerouted  At most 160, 400                                       62, 383
+============================  =====================================================  ================
+
+2.3 Release 1.2
+---------------
+
+Release 1.2 is the 900 MHz speed grade of release 1.1's function, for the NIC's faster part, in release
+1.0's outline and pins so that the top can take either grade in one place. make copies the sources into
+``build/g900/src``, applies release 1.1's patch, writes a design description with ``clk`` at 1.111 ns,
+and builds the grade in ``build/g900`` with release 1.0's rules, the constraints of
+``constraints/func_900.sdc`` and the settings of ``grade/g900.tcl``. Synthesis at 1,111 ps and the 1.x
+floorplan met the clock at the first placement, so no macro moved and no RTL or combinational rework was
+made. The south pins are placed as in release 1.0's floorplan.
+
+The grade carries 288 spare gates in 18 clusters for later metal-only ECOs, 306 cells with their tie
+cells, placed and fixed before the clock tree (Otter-CRE specification, section 9.5). They add 0.2% to
+the starting utilization, and ``doc/g900_spares.png`` shows them. The floorplan check reads each grade's
+macro arrangement from its own settings. The leakage is 1.121 mW against release 1.1's 1.114 mW.
+
+The layout was built and signed off at commit 5f63264, and ``signoff run signoff/otter_cre_900.toml``
+gave SIGNOFF PASS with ``--record`` and ``--release`` (runs r12 and r13). Release 1.2 thus closes the
+same set as release 1.0 at 900 MHz on a layout of its own, and ``make signoff`` proves its synthesized,
+placed and final netlists equal to the grade's RTL. The first placed timing by path family is given in
+the record of run r12, and the closing paths in that of run r13.
+
+2.4 Release 1.3
+---------------
+
+Release 1.3 makes each event counter stop at 16'hFFFF until it is cleared, and CONFIG[15:12] reads the
+metal revision, 4'h1 (0 in releases 1.0 to 1.2). make copies the sources into ``build/counters/src`` (and
+``src_800``), applies release 1.1's patch and ``eco/counters_saturate.patch``, which holds the RTL, model
+and testbench change, synthesizes the copy at 1,111 ps, and compares it with release 1.2's synthesized
+netlist. The comparison names ``response_data_q[12]`` and the four counters' clock gates.
+
+``eco/counters_saturate.tcl`` then connects 18 spare gates on release 1.2's final database. It finds the
+nets by query and by their evaluated values, takes for each counter the first gate form whose nets lie on
+M1 to M4, takes the spares of each group from the nearest cluster that holds them, and routes only the
+new branches. Every cell, fill included, stays in place, and only M1 to M4 and V1 to V3 change, on 40
+nets. ``doc/counters_patch.png`` shows the spares in use.
+
+The one layout is signed off as the 900 MHz part with release 1.2's limits and constraints and as the
+800 MHz part with release 1.0's. It closes the same set as release 1.0 on release 1.2's layout as a
+metal-only change, for both parts, and keeps release 1.2's clock tree. The layout was built at commit
+7a49eb6 and signed off at commit e38ed4f, and ``--record`` and ``--release`` passed for both parts (run
+r15). The twelve bench runs keep the CONFIG read (4'h1 in [15:12]) and the clearing checks, and the final
+netlist is proved equal to the patched RTL. The record of run r14 gives the new paths before and after
+the ECO. The ECO's goals are listed below with their results.
+
+============================  =====================================================  ================
+Goal                          Limit                                                  Result
+============================  =====================================================  ================
+Frozen layout                 Ports, pins, pin order, outline, clock tree,           Unchanged
+                              placement, base layers (every cell, fill included)
+                              and the layers V4 to M9 unchanged
+Cells added, removed, moved   0, 0, 0                                                0, 0, 0
+Cells resized, nets rerouted  0, at most 50 (40 planned)                             0, 40
+============================  =====================================================  ================
+
+2.5 Release 1.4
+---------------
+
+Release 1.4 keeps release 1.3's function and lowers its power. Each macro clock pin gets a clock gate of
+its own, enabled by the macro's read or write enable, so the macros' clock pins, which the macro's
+Liberty charges on every edge, switch only in the cycles of an access. make copies the sources into
+``build/power/src`` (and ``src_800``), applies release 1.1's and release 1.3's patches and
+``eco/macro_clock_gates.patch``, which changes the memory wrapper alone. It lays the copy out again at
+1,111 ps in release 1.0's outline and pins, with release 1.2's floorplan, grid and spare plan and the
+settings of ``grade/power.tcl``.
+
+Those settings alone switch on what is new in the flow. The gates are sized to ICGx4 and placed beside
+the macros' clock pins by query. Their clock pins get the gate's delay as an earlier ideal latency before
+the tree, and they are hung on the tree one gate delay ahead of the registers' mean arrival. The scan
+chains are ordered again by clock leaf after the tree, and the hold repair may use the kit's delay cells
+under a 280 ps slew limit. ``doc/power_gates.png`` shows the sixteen gates.
+
+The gates halve the power at the workload (67.23 to 33.58 mW at 900 MHz, estimates), and the macros take
+29.19 mW of it (26.38 mW in the 800 MHz part). The delay cells and the chains ordered by clock leaf take
+the hold buffers from 5,071 to 1,830, with both repair margins at 10 ps. The macro clock pins arrive
+2.6 ps after the lane registers at SS and 2.2 ps before them at FF.
+
+The layout was built by the flow of commit dfe861f and signed off as both parts, each with its power
+goal, with ``--record`` (commit f2513c4) and ``--release`` (run r17). It closes the same set as release
+1.0 on a new layout for both parts. Its own checks add a bound check of the macro clocks in every bench
+run on the RTL and the final netlist, every clock gate enable known after reset in the four-state runs,
+and the count of hold buffers by class and cause (runs r16 and r17). The records of runs r16 and r17 give
+the trials, the enable slack, and the hold buffers by class and cause before and after. The targets of
+the release are given in Otter-CRE specification, section 9.7.6.
+
+
+3 Hand-off views
+================
+
+3.1 Views
+---------
+
+``make handoff`` builds the views below for each release, release 1.0's into ``build/final/``, release
+1.1's into ``build/eco/final/``, release 1.2's into ``build/g900/final/``, release 1.3's into
+``build/counters/final/`` and release 1.4's into ``build/power/final/``, and fails when any of their
+checks fails. The views read the router's extraction in a clean build, and sign-off's with
+``VIEW_PARASITICS=build/signoff/otter_cre/parasitics`` after a sign-off run. How the top uses them, and
+what changes for it in each release, is described in Otter-CRE integration notes.
+
+=========================  ===================================  ===================================================
+View                       File                                 Check
+=========================  ===================================  ===================================================
+Layout                     ``otter_cre.gds``                    Sign-off's DRC and LVS
+Abstract                   ``otter_cre.lef``                    Size, pins and obstructions against the final DEF
+Netlist                    ``otter_cre.v``                      Sign-off's equivalence and gate-level simulation,
+                                                                and a proof against the RTL
+Timing model, SS, TT, FF   ``otter_cre_<corner>.lib``           Port timing within 2 ps or 2% of the flat netlist
+                                                                at SS and FF
+Parasitics, SS, TT, FF     ``otter_cre_<corner>.spef``          Every loaded net annotated
+Constraints, func and      ``otter_cre_<mode>_<corner>.sdc``    Plain SDC, port slacks within 1 ps of
+shift at each corner                                            ``constraints/``
+Constraints of the         ``otter_cre_func_800_<corner>.sdc``  Plain SDC, port slacks within 1 ps of
+800 MHz part, func at                                           ``constraints/func.sdc``
+each corner (1.3, 1.4)
+Clock latency, SS, FF      ``otter_cre_clock_<corner>.rpt``     Insertion delay and skew limits
+=========================  ===================================  ===================================================
+
+3.2 Agreement between releases
+------------------------------
+
+The abstracts of releases 1.1 to 1.4 must equal release 1.0's byte for byte. Release 1.1's clock reports
+must agree with release 1.0's within 0.7 ps of insertion and 2.2 ps of skew, while release 1.2's clock
+latency moves with its own tree and is held to the limits alone. Release 1.3's clock reports must agree
+with release 1.2's within 0.1 ps of insertion and 0.3 ps of skew, and its timing models with release
+1.2's within 1 ps on every table of every arc. Release 1.3 serves both parts from one layout. Its
+functional constraints for the 800 MHz part have file names of their own, and its other views, shift
+constraints included, serve both. Release 1.4 does the same with a new tree, so its clock reports and
+timing models are held to the limits and to its own layout alone, and the integration notes give its new
+latency. Its stream port registers' clock arrival against release 1.3's is judged by
+``make power-port-clock``, which is not part of ``make handoff``.
+
+The results of the view checks are listed below.
+
+=======  =====================================================================================  ======
+Release  Result                                                                                 Run
+=======  =====================================================================================  ======
+1.0      Constraints within 1 ps, timing model within 0.65 ps                                   r10
+1.1      The same checks passed, abstract equal to 1.0's, clock reports within 0.1 ps of 1.0's  r11
+1.2      The same checks passed, timing model within 0.56 ps, abstract equal to 1.0's           r13
+1.3      The same checks passed with the 800 MHz constraints, abstract equal to 1.0's, clock    r15
+         reports equal to 1.2's, timing models within 0.35 ps of 1.2's
+1.4      The same checks passed with the 800 MHz constraints, abstract equal to 1.0's           r17
+=======  =====================================================================================  ======
+
+3.3 Clock reports
+-----------------
+
+The clock reports of releases 1.0 and 1.1 in Otter-CRE README, Targets and results, read sign-off's
+extraction of each release's run. A clean build reads the router's extraction instead, which gives both
+releases 184.7 ps mean, 201.7 / 201.6 ps largest and 37.5 ps skew at SS. Release 1.2's figures come from
+the router's extraction of its clean build, and sign-off's own gave a mean of 181.6 ps and 24.5 ps of
+skew at SS. Release 1.3 keeps release 1.2's clock tree, and its clock reports equal release 1.2's with
+the same extraction. Release 1.4's figures come from the router's extraction of its build, and sign-off's
+own gave a mean of 173.3 ps and 24.6 ps of skew at SS.
+
+
+4 Reproduction
+==============
+
+Each release was rebuilt with ``make signoff`` in a fresh clone, from the committed files alone. Every
+rebuild signed off each release that it holds, with every own check and the record compared, and built
+final DEF and GDS files equal byte for byte to those of section 1. The rebuilds are listed below.
+
+=======  ========  ============  ==========================================================  ======
+Commit   Releases  Time          Then                                                        Run
+=======  ========  ============  ==========================================================  ======
+73e6dc4  1.0       26 min 44 s   ``make handoff`` passed                                     r10
+7fe4db7  1.0       20 min 53 s   ``make handoff`` passed                                     r10
+26c03b3  1.0, 1.1  39 min 22 s   ``make handoff`` passed                                     r11
+5f63264  1.0-1.2   45 min 3 s    ``make handoff`` passed, and a second ``make signoff``      r13
+                                 rebuilt nothing
+e38ed4f  1.0-1.3   71 min        ``make handoff`` passed, and a second ``make signoff``      r15
+                                 rebuilt nothing and signed off all four again
+7fec193  1.0-1.4   90 min        ``make handoff`` passed for all five, and a second          r17
+                                 ``make signoff`` rebuilt nothing and signed off all five
+                                 again
+=======  ========  ============  ==========================================================  ======
+
+Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
+changes take the grade's period from its constraints and touch documents only, built the same six final
+DEF and GDS files of releases 1.0 to 1.2 (run r13).
+
+
+5 DRC windows
+=============
+
+Each sign-off run's DRC judges 36 of the die's 144 windows, a grid of 12 by 12 windows 9.54 um square,
+drawn by its seed. ``signoff run CONFIG --only drc --seed N`` was run with further seeds on each
+signed-off layout, and ``scripts/drc_windows.py`` maps the windows kept by each run to the grid. The runs
+are listed below, and every one of them passed without violation. The windows that they checked, and
+those left unchecked, are given in Otter-CRE README, What is closed and what is open.
+
+=======  =====================================  ======  ======
+Release  Draws                                  Runs    Run
+=======  =====================================  ======  ======
+1.0      Default and seeds 2 to 12              12      r11
+1.1      Default and seeds 2 to 24              24      r11
+1.2      Default and seeds 2 to 23              23      r13, r15
+1.3      Default and seeds 2 to 10              10      r15
+1.4      Default and seeds 2 to 12              12      r17
+=======  =====================================  ======  ======
+
+A seed draws the same windows on releases 1.0 and 1.1, and on releases 1.2 and 1.3. The windows that hold
+a change of an ECO are found by ``scripts/drc_windows.py --changed`` from both final DEFs.
+
+
+6 Make targets and folders
+==========================
+
+Besides ``make signoff`` and ``make handoff``, which cover every release, each release has the make
+targets listed below.
+
+=======  ======================================  ===================================================================
+Release  Target                                  Work
+=======  ======================================  ===================================================================
+1.0      ``make path-families``                  Worst setup and hold slack by path family
+1.0      ``make floorplan-picture``              ``doc/floorplan.png`` from the final DEF
+1.1      ``make eco-bench``                      Lock, design and testbench checks of the patched sources
+1.1      ``make eco-plan``                       The comparison that finds the changed registers
+1.1      ``make eco-layout``                     The ECO on release 1.0's final database
+1.1      ``make eco-picture``                    ``doc/eco_patch.png``
+1.2      ``make g900-bench``                     Lock, design and testbench checks of the grade's copy at 1.111 ns
+1.2      ``make g900-place``, ``g900-final``     Placement and final layout, in ``build/g900/``
+1.2      ``make g900-signoff``                   Sign-off with the grade's own checks
+1.2      ``make g900-paths PATH_STAGE=stage``    Worst setup and hold slack by path family of one layout stage
+1.2      ``make g900-picture``                   ``doc/g900_spares.png``
+1.3      ``make counters-bench``                 Bench of its copy at 1.111 ns
+1.3      ``make counters-plan``                  The comparison that finds the changed register and clock gates
+1.3      ``make counters-layout``                The metal-only ECO on release 1.2's final database
+1.3      ``make counters-timing``                Slack of the new paths before and after
+1.3      ``make counters-signoff``               Sign-off of both parts with the own checks
+1.3      ``make counters-picture``               ``doc/counters_patch.png``
+1.4      ``make power-bench``                    Bench of its copy at 1.111 ns
+1.4      ``make power-final``                    Its layout, in ``build/power/``
+1.4      ``make power-checks``                   Its own checks
+1.4      ``make power-hold``                     Hold buffers by class and cause
+1.4      ``make power-clock-check``              The macro clock check on the RTL
+1.4      ``make power-port-clock``               Stream port registers' clock arrival against release 1.3's
+1.4      ``make power-signoff``                  Sign-off of both parts with the own checks
+1.4      ``make power-picture``                  ``doc/power_gates.png``
+=======  ======================================  ===================================================================
+
+The folders of the repository are listed below.
+
+=================  ===========================================================================================
+Folder             Contents
+=================  ===========================================================================================
+``rtl/``           SystemVerilog, one module per file
+``tb/``            Testbench and the project's own models of the macro and clock gate cell
+``model/``         Bit-exact reference model and vector generator
+``tests/cases/``   Generated test vectors
+``constraints/``   SDC by mode
+``flow/``          Layout stages and settings
+``scripts/``       Own checks
+``signoff/``       Sign-off configuration and locked limits
+``tools/``         Everything that names the team's tools
+``eco/``           Releases 1.1, 1.3 and 1.4: the source patches, the ECO scripts and their make rules
+``grade/``         Releases 1.2 and 1.4: the make rules and layout settings of the two layouts at 900 MHz
+``doc/``           Specification, interface, design review, integration notes, releases, pictures
+``runs/``          Run log and records
+=================  ===========================================================================================
