@@ -47,7 +47,10 @@ SYNTH_LIBS  := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(call ss_logic_libs,LVT) \
                $(call ss_logic_libs,SLVT) \
                $(call ss_logic_libs,RVT)
-MACRO_LIBS  := $(LIB_DIR)/fakeregfile_128x64.lib
+# A derivative names its own macro.
+MACRO_MASTER ?= fakeregfile_128x64
+MACRO_LIBS   := $(LIB_DIR)/$(MACRO_MASTER).lib
+export MACRO_MASTER
 
 # The flow's list, and DFFHQx4, which has no scan twin
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -99,6 +102,7 @@ include eco/eco.mk
 include grade/g900.mk
 include eco/counters.mk
 include grade/power.mk
+include s32/s32.mk
 
 # ==============================================================================
 # Stamp rules
@@ -128,8 +132,8 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade), 1.3 (metal ECO) and 1.4, both parts of the last two"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the five releases"
+	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade), 1.3 (metal ECO), 1.4 (both parts of the last two) and 1.5 (32-slot derivative)"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the six releases"
 	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
@@ -152,7 +156,7 @@ mutants:
 # Each step runs on its own, so that one failure does not hide the others.
 CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift \
             g900-bench g900-place g900-lec g900-early g900-check-floorplan counters-bench \
-            power-bench power-clock-check
+            power-bench power-clock-check s32-bench s32-synth s32-place s32-lec s32-early s32-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -174,12 +178,14 @@ release-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 
 # Release 1.0, then release 1.1 (the ECO on its layout), release 1.2 (the
 # 900 MHz grade), release 1.3 (the metal-only ECO on release 1.2's layout)
-# and release 1.4 (gated macro clocks, laid out again, both parts)
+# and release 1.4 (gated macro clocks, laid out again, both parts), then the
+# 32-slot derivative of release 1.5
 signoff: release-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g900-signoff
 	$(MAKE) --no-print-directory counters-signoff
 	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory s32-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff

@@ -48,7 +48,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # The register file macro has a typical view only, so its arcs get twice the
 # margin of the cells, and its setup and hold checks are raised by the same 10%.
-set macro_cells [get_lib_cells */fakeregfile_128x64]
+set macro_cells [get_lib_cells */fakeregfile_*]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
 set_timing_derate -early 1.10 -cell_check $macro_cells

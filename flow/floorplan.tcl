@@ -72,7 +72,7 @@ if {[llength $macros] != 8} {
 set tiles {}
 foreach inst $macros {
   set name [$inst getName]
-  regsub -all {1r1w|128x64} $name {} stripped
+  regsub -all {1r1w|\d+x\d+} $name {} stripped
   set numbers [regexp -all -inline {\d+} $stripped]
   if {[llength $numbers] != 2} {
     error "cannot read group and index from macro instance $name"

@@ -30,7 +30,7 @@ CLOCK_REPORTS = $(FINAL_DIR)/$(TOP)_clock_SS.rpt $(FINAL_DIR)/$(TOP)_clock_FF.rp
 # Every flavour is listed, so that the merge and the checks take any mix.
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-           $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+           $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 KIT_GDS  = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Sign-off's parasitics of the last final layout, when there are any
@@ -79,7 +79,7 @@ $(FINAL_GDS): flow/gds.py $(FINAL_DEF)
 	@echo "gds: $(LAYOUT_DIR)/gds.log"
 	@$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(TOP) \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) \
-	  $(addprefix --gds ,$(KIT_GDS)) --empty fakeregfile_128x64 --out $@ \
+	  $(addprefix --gds ,$(KIT_GDS)) --empty $(MACRO_MASTER) --out $@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # One session a corner. The slow one also writes the abstract.
@@ -163,7 +163,7 @@ $(HANDOFF_DIR)/sdc_$(1)_$(2).passed: scripts/check_handoff_sdc.tcl scripts/compa
     $(FINAL_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/sdc_$(1)_$(2).reference $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP)_$(2).spef
 	@rm -f $$@
 	@echo "hand-off constraint check $(1) $(2): $(HANDOFF_DIR)/sdc_$(1)_$(2)_check.log"
-	@CHECK_CORNER=$(2) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_DIR)/$(TOP)_$(2).spef \
+	@CHECK_CORNER=$(2) CHECK_TOP=$(TOP) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_DIR)/$(TOP)_$(2).spef \
 	  CHECK_SDC=$(FINAL_DIR)/$(TOP)_$(1)_$(2).sdc CHECK_SLACKS=$(HANDOFF_DIR)/sdc_$(1)_$(2).slacks \
 	  $(STA) -no_init -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2)_check.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$(1)_$(2)_check.log; exit 1; }

@@ -9,6 +9,9 @@
 # crosses from one leaf to another only between groups.
 
 set chain_report_in  $layout_dir/scan_chains.rpt
+if {[info exists spare_flop_master]} {
+  set chain_report_in $layout_dir/scan_chains_spares.rpt
+}
 set chain_report_out $layout_dir/scan_chains_tree.rpt
 
 # ==============================================================================

@@ -33,6 +33,20 @@ if {[[dict get $spare_masters $spare_tie_cell] getType] ne "CORE_TIELOW"} {
   error "spare tie cell $spare_tie_cell does not tie low"
 }
 
+# A plan with spare flops takes the scan flop that the scan stage swaps in, so
+# the flops join the chains like every other register.
+set spare_flops_planned [info exists spare_flop_master]
+if {$spare_flops_planned} {
+  set master [[ord::get_db] findMaster $spare_flop_master]
+  if {$master eq "NULL" || ![$master isSequential] || ![regexp {^SDFH} $spare_flop_master]} {
+    error "spare flop $spare_flop_master is not a scan flop of the kit"
+  }
+  if {![regexp {_ASAP7_75t_[LR]$} $spare_flop_master]} {
+    error "spare flop $spare_flop_master is neither LVT nor RVT"
+  }
+  dict set spare_masters $spare_flop_master $master
+}
+
 # ==============================================================================
 # Logic per bin
 # ==============================================================================
@@ -138,6 +152,44 @@ if {[llength $targets] != $spare_clusters} {
   error "spare plan gives [llength $targets] cluster places for $spare_clusters clusters"
 }
 
+# Ring flops go to the clusters nearest the middle of the cells that match
+# spare_ring_focus, the ring node and the ring end of the register file.
+set ring_clusters {}
+if {$spare_flops_planned} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set focus_count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach pattern $spare_ring_focus {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr focus_count
+        break
+      }
+    }
+  }
+  if {!$focus_count} {
+    error "no placed cell matches the ring focus $spare_ring_focus"
+  }
+  set ring_x [expr {$sum_x / $focus_count}]
+  set ring_y [expr {$sum_y / $focus_count}]
+  set by_distance {}
+  set cluster 0
+  foreach target $targets {
+    lassign $target x y
+    lappend by_distance [list $cluster [expr {abs($x - $ring_x) + abs($y - $ring_y)}]]
+    incr cluster
+  }
+  foreach item [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_ring_clusters - 1}]] {
+    lappend ring_clusters [lindex $item 0]
+  }
+  puts [format "spares: ring node cells centred at %.2f %.2f um, ring flops in clusters %s" \
+          [expr {$ring_x / $dbu}] [expr {$ring_y / $dbu}] [lsort -integer $ring_clusters]]
+}
+
 # ==============================================================================
 # Cells and tie nets
 # ==============================================================================
@@ -163,6 +215,7 @@ proc make_spare {name master_name} {
 }
 
 set spare_insts {}
+set spare_flops {}
 set tie_nets    {}
 set wanted      [dict create]
 set spare_tags  [dict create]
@@ -190,6 +243,31 @@ foreach target $targets {
       lappend cells $inst
     }
   }
+
+  # Spare flops take D from the tie net and their clock from the clock's
+  # port net, so that the tree clocks them. SI, QN and SE are joined to a
+  # chain once they are placed.
+  if {$spare_flops_planned} {
+    set domains [lrepeat $spare_clk_flops clk]
+    if {$cluster in $ring_clusters} {
+      lappend domains {*}[lrepeat $spare_ring_flops ring_clk]
+    }
+    set flop_index [dict create]
+    foreach domain $domains {
+      set kind [expr {$domain eq "clk" ? "flop" : "ring_flop"}]
+      dict incr flop_index $kind
+      set inst [make_spare ${tag}_${kind}_[expr {[dict get $flop_index $kind] - 1}] $spare_flop_master]
+      [$inst findITerm D] connect $low
+      set clock_net [[$block findBTerm $domain] getNet]
+      if {$clock_net eq "NULL"} {
+        error "clock port $domain has no net"
+      }
+      [$inst findITerm CLK] connect $clock_net
+      lappend spare_flops [list $inst $domain]
+      lappend cells $inst
+    }
+  }
+
   foreach inst $cells {
     dict set spare_tags [$inst getName] $tag
   }
@@ -264,9 +342,14 @@ puts [format "spares: legalized at most %.2f um from their targets, clusters at 
 
 # Fixed and untouchable, so that no later placement, resizing or repair
 # moves, uses or removes a spare or its tie net.
+# Spare flops stay free of the mark: the tree must connect their clock pins
+# and the hold repair may buffer their scan inputs.
+set flop_names [lmap item $spare_flops {[lindex $item 0] getName}]
 foreach inst $spare_insts {
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
+  if {[$inst getName] ni $flop_names} {
+    $inst setDoNotTouch 1
+  }
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1
@@ -298,6 +381,9 @@ set spare_area 0.0
 foreach {master_name count} $spare_mix {
   lappend mix "[expr {$count * $spare_clusters}] [regsub {_ASAP7_75t_[LR]$} $master_name {}]"
 }
+if {[llength $spare_flops]} {
+  lappend mix "[llength $spare_flops] [regsub {_ASAP7_75t_[LR]$} $spare_flop_master {}]"
+}
 foreach inst $spare_insts {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -305,3 +391,94 @@ foreach inst $spare_insts {
 set tie_count [llength $tie_nets]
 puts [format "spares: %d cells (mix %s), %d tie cells, area %.1f um2" \
         [expr {[llength $spare_insts] - $tie_count}] [join $mix {, }] $tie_count $spare_area]
+
+# ==============================================================================
+# Spare flops in the scan chains
+# ==============================================================================
+
+# Each spare flop joins the chain of its clock domain next to the nearest
+# chain flop, after it or, where that flop ends its chain, before it, so that
+# every chain keeps its last flop. A chain report with the spares in place is
+# written beside the stitch stage's.
+if {[llength $spare_flops]} {
+  set report [open $layout_dir/scan_chains.rpt]
+  set chain_names {}
+  foreach line [split [read $report] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> chain domain length scan_in scan_out]} {
+      lappend chain_names $chain
+      set chain_header($chain) [list $domain $scan_in $scan_out]
+      set chain_flops($chain) {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan flop $name of chain $chain is not in the database"
+      }
+      lappend chain_flops($chain) $inst
+    }
+  }
+  close $report
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  foreach item $spare_flops {
+    lassign $item spare domain
+    lassign [centre $spare] spare_x spare_y
+    set best {}
+    set best_distance Inf
+    foreach chain $chain_names {
+      if {[lindex $chain_header($chain) 0] ne $domain} continue
+      set index 0
+      foreach inst $chain_flops($chain) {
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$distance < $best_distance} {
+          set best [list $chain $index]
+          set best_distance $distance
+        }
+        incr index
+      }
+    }
+    if {![llength $best]} {
+      error "no scan chain of domain $domain for spare flop [$spare getName]"
+    }
+    lassign $best chain index
+    set flops $chain_flops($chain)
+    if {$index == [llength $flops] - 1} {
+      incr index -1
+    }
+    set previous [lindex $flops $index]
+    set next     [lindex $flops [expr {$index + 1}]]
+
+    set next_si [$next findITerm SI]
+    set scan_net [$next_si getNet]
+    $next_si disconnect
+    [$spare findITerm SI] connect $scan_net
+    set spare_net [odb::dbNet_create $block "[$spare getName]_scan_qn"]
+    [$spare findITerm QN] connect $spare_net
+    $next_si connect $spare_net
+    [$spare findITerm SE] connect [[$previous findITerm SE] getNet]
+    set chain_flops($chain) [linsert $flops [expr {$index + 1}] $spare]
+    puts [format "spares: %s joins chain %d after %s, %.2f um away" [$spare getName] $chain \
+            [$previous getName] [expr {$best_distance / double($dbu)}]]
+  }
+
+  set report [open $layout_dir/scan_chains_spares.rpt w]
+  foreach chain $chain_names {
+    lassign $chain_header($chain) domain scan_in scan_out
+    puts $report "chain $chain $domain [llength $chain_flops($chain)] $scan_in $scan_out"
+    foreach inst $chain_flops($chain) {
+      puts $report "  [$inst getName]"
+    }
+  }
+  close $report
+
+  set names [open $layout_dir/spare_flops.txt w]
+  foreach item $spare_flops {
+    puts $names [[lindex $item 0] getName]
+  }
+  close $names
+  puts "spares: [llength $spare_flops] spare flops in the scan chains, $layout_dir/scan_chains_spares.rpt"
+}

@@ -215,7 +215,7 @@ def macro_tiles(design, master):
     for name, component in design.components.items():
         if component["master"] != master:
             continue
-        numbers = re.findall(r"\d+", re.sub(r"1r1w|128x64", "", name))
+        numbers = re.findall(r"\d+", re.sub(r"1r1w|\d+x\d+", "", name))
         if len(numbers) != 2:
             raise SystemExit(f"cannot read group and index from macro instance {name}")
         tiles[(int(numbers[0]), int(numbers[1]))] = name

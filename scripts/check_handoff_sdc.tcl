@@ -44,7 +44,7 @@ foreach lib $kit_libs {
   read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design otter_cre
+link_design [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "otter_cre"}]
 read_spef $::env(CHECK_SPEF)
 
 # ==============================================================================

@@ -8,7 +8,7 @@ set max_insertion 350.0
 set max_skew      80.0
 
 set clock_name clk
-set macro      fakeregfile_128x64
+set macro      [expr {[info exists ::env(MACRO_MASTER)] ? $::env(MACRO_MASTER) : "fakeregfile_128x64"}]
 
 # ==============================================================================
 # Inputs

@@ -32,7 +32,7 @@ set sdc_file    [optional_env HOLD_SDC [file join $repository constraints func_9
 set hold_prefix  [optional_env HOLD_PREFIX hold]
 set hold_masters [optional_env HOLD_MASTERS {BUFx*_ASAP7_75t_*}]
 
-set macro_master       fakeregfile_128x64
+set macro_master       [expr {[info exists ::env(MACRO_MASTER)] ? $::env(MACRO_MASTER) : "fakeregfile_128x64"}]
 set scan_masters       {SDFH*}
 set scan_input         SI
 set clock_gate_masters {ICG*}

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 set clock_name clk
-set macro      fakeregfile_128x64
+set macro      [expr {[info exists ::env(MACRO_MASTER)] ? $::env(MACRO_MASTER) : "fakeregfile_128x64"}]
 
 # ==============================================================================
 # Inputs

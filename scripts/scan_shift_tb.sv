@@ -3,6 +3,11 @@
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// A derivative's top is named on the command line.
+`ifndef DUT_TOP
+`define DUT_TOP otter_cre
+`endif
+
 module scan_shift_tb;
 
   // ===========================================================================
@@ -38,7 +43,7 @@ module scan_shift_tb;
   wire          ring_out_valid;
   wire  [15:0]  ring_out_data;
 
-  otter_cre dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),

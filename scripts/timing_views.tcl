@@ -13,7 +13,7 @@ if {$corner ni {SS TT FF}} {
 # Kit views
 # ==============================================================================
 
-set kit_macro fakeregfile_128x64
+set kit_macro [expr {[info exists ::env(MACRO_MASTER)] ? $::env(MACRO_MASTER) : "fakeregfile_128x64"}]
 set kit_lefs  [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L SL R} {
   lappend kit_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -3,6 +3,11 @@
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// A derivative's top is named on the command line.
+`ifndef DUT_TOP
+`define DUT_TOP otter_cre
+`endif
+
 package xcheck_gate_totals;
 
   // failures printed, over all gates
@@ -101,4 +106,4 @@ module xcheck_gate_summary;
 
 endmodule
 
-bind otter_cre xcheck_gate_summary u_xcheck_gate_summary ();
+bind `DUT_TOP xcheck_gate_summary u_xcheck_gate_summary ();

@@ -3,6 +3,11 @@
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// A derivative's top is named on the command line.
+`ifndef DUT_TOP
+`define DUT_TOP otter_cre
+`endif
+
 module xcheck_tb;
 
   // ===========================================================================
@@ -52,7 +57,7 @@ module xcheck_tb;
   wire          ring_out_valid;
   wire  [15:0]  ring_out_data;
 
-  otter_cre dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),

@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# otter_cre_s32.toml : sign-off configuration of release 1.5, otter_cre_s32
+# ------------------------------------------------------------------------------
+
+include = "signoff/otter_cre_s32.limits.toml"
+design  = "build/s32/src/design.json"
+patience = 3
+
+# The 32-slot derivative: release 1.4's function at SLOTS = 32 with eight
+# 64x64 register files, laid out in its own outline at 800 MHz with release
+# 1.0's constraints and a design description at 1.25 ns.
+[files]
+synth = "build/s32/synth/otter_cre_s32.v"
+def   = "build/s32/final/otter_cre_s32.def"
+gds   = "build/s32/final/otter_cre_s32.gds"
+
+# ==============================================================================
+# Goals
+# ==============================================================================
+
+# Power at the sustained workload, an estimate on the typical-only macro
+# model: release 1.4's 800 MHz figure (Otter-CRE specification, section 12.9).
+[[goal]]
+figure = "power_mw"
+max    = 30.5
+
+# Outline frozen with the derivative's RTL (Otter-CRE specification, section
+# 12.4)
+[[goal]]
+figure = "die_area_um2"
+max    = 11202
+
+# ==============================================================================
+# Macro
+# ==============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/s32/src/tb/fakeregfile_64x64.v"]
+
+# ==============================================================================
+# Bench
+# ==============================================================================
+
+# A bench takes twelve runs. The copy's design description gives the E5M2
+# saturation run the place of the second random seed, which runs here, with
+# the full count of every counter to 16'hFFFF.
+[[extra_bench]]
+top       = "otter_cre_tb"
+files     = ["build/s32/src/tb/otter_cre_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=random +seed=2 +cases=build/s32/src/tests/cases",
+             "+test=saturate +cases=build/s32/src/tests/cases"]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta_q"]
+reason = "core reset pin, synchronized in the clk domain before distribution"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_regs.u_ring_reset_sync.meta_q", "u_ring_node.u_ring_reset_sync.meta_q"]
+reason = "ring reset pin, synchronized in the ring_clk domain and, for the core end of the handshake, in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["regs_reset_n_q"]
+reason = "distributed core reset, synchronized into ring_clk so that the ring end answers status 1 while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_q", "u_regs.ack_q"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.write_q", "u_ring_node.address_q", "u_ring_node.write_data_q"]
+reason = "request fields held stable while the request level is high, sampled after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_status_q", "u_regs.response_data_q"]
+reason = "response fields held stable while the acknowledge level is high, sampled after its synchronizer"
