@@ -62,7 +62,7 @@ CLOCK_CHECK_RTL_LOGS     = $(foreach name,$(CLOCK_CHECK_NAMES),$(CLOCK_CHECK_RTL
 CLOCK_CHECK_NETLIST_LOGS = $(foreach name,$(CLOCK_CHECK_NETLIST_RUNS),$(CLOCK_CHECK_NETLIST_DIR)/$(name).log)
 
 # The copy's own cell and macro models
-CLOCK_CHECK_MODELS = $(addprefix $(CLOCK_CHECK_SRC)/,$(OWN_CELL_MODELS) $(MACRO_MODELS))
+CLOCK_CHECK_MODELS = $(addprefix $(CLOCK_CHECK_SRC)/,$(OWN_CELL_MODELS) tb/$(MACRO_MASTER).v)
 
 # ==============================================================================
 # One run

@@ -14,7 +14,7 @@ SIM_TIMEOUT ?= 900
 
 # Four-state runs. The kit's cell models are run without their timing blocks.
 SIM_RTL_RUN     = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-                  --seed $(SIM_SEED) --timescale 1ns/1ps
+                  --seed $(SIM_SEED) --timescale 1ns/1ps -DDUT_TOP=$(TOP)
 SIM_NETLIST_RUN = $(SIM_RTL_RUN) -nospecify
 
 # ==============================================================================
@@ -25,7 +25,7 @@ SCAN_NETLIST   ?= $(PLACED_NETLIST)
 SCAN_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.rpt
 
 OWN_CELL_MODELS := $(wildcard tb/cells/*.v)
-MACRO_MODELS    := tb/fakeregfile_128x64.v
+MACRO_MODELS    ?= tb/$(MACRO_MASTER).v
 KIT_MODEL_DIR   := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS      := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODEL_DIR)/empty.v
 KIT_CELL_MODELS := $(SIM_DIR)/cells/asap7_cells.v
