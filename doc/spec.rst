@@ -974,15 +974,52 @@ starting utilization and an aspect ratio of at most 1.3, on the placement grid, 
 (section 9.2), and frozen with the derivative's RTL. The die area is then a ``die_area_um2`` goal of the
 derivative's sign-off configuration.
 
+Release 1.0's outline was sized from its synthesized cell area (4,310 um²), not from the area at
+placement that the plan's estimate started from, and the derivative's follows the same rule. Its trial
+netlist (run r18) has 22,935 standard cells of 3,480.6 um², so the core at 54% is
+(3,480.6 + 1,872.6) / 0.54 = 9,913 um², a square of 99.6 um. Rounded to the placement grid of 2.16 um the
+core is 99.36 um square at 54.22%, and the ring of 2.16 um for the grid and the pins gives the die. The
+figures of the frozen outline are listed below.
+
+=====================  ===========================
+Figure                 Value
+=====================  ===========================
+Die                    103.68 x 103.68 um
+Die area               10,750 um² (10,749.5)
+Core                   99.36 x 99.36 um
+Core area              9,872 um²
+Aspect ratio           1.00
+Utilization            54.22% at the trial netlist
+=====================  ===========================
+
+The square outline was chosen over a wider one by trial placement (run r19). A core of 108.0 x 91.8 um
+(aspect ratio 1.18) keeps release 1.0's lane channels of 21.6 um. It placed with 3% more wire and a worst
+setup slack of +44 ps, against +90 ps for the square core, and its send path from the macros' read data
+to the output buffer had +46 ps, against more than +80 ps, because the wider die stretches the paths from
+the macro columns to the east edge.
+
 12.5 Floorplan
 --------------
 
 The arrangement is release 1.0's at the new size. The four lane-pair tiles form a two by two block at the
 centre, each between macro j of group 0 (pins east) and macro j of group 1 (pins west). A macro column is
-two macros high, 56.0 um, and the two middle columns stand back to back. The input and the slot table lie
+two macros high, 56.2 um with the gap below, and the two middle columns stand back to back. The input and the slot table lie
 west and north, the send path and the output buffer east, and the ring node, the register file, the reset
 synchronizers and the clock entry south. The floorplan script places these by query from the data flow as
 in release 1.0, and the floorplan check reads the derivative's arrangement from its own settings.
+
+The macro columns are 56.0 um high in a core of 99.36 um, so about 43 um of height remains for the north
+and south rows, as in release 1.0. The core is 10.8 um narrower than release 1.0's, while the four macro
+columns keep their width, so lane channels of release 1.0's 21.6 um would leave rows of 10.7 um beside
+the block, too short for taps (14 um). The channels are therefore 17.28 um wide, which leaves 15.1 um. The
+channel area between the shorter macros is 71% of release 1.0's, and the lanes that do not fit spill
+into the rows north and south of the channels, next to the macros that they read and write.
+
+The macro's M4 pins lie on the M4 tracks (0.048 um pitch) only when the macro starts on that pitch. The
+128x64 is 700 pitches high, so the two macros of a column abut. The 64x64 is 28.0 um, 583.3 pitches, so
+the upper macro of each column starts 0.176 um above the lower one's top (587 pitches above its origin),
+a gap wider than the 0.152 um that keeps back-to-back obstructions apart. Placed on the abutting grid,
+the upper macros' 832 pins had no access point for the router.
 
 The pins keep release 1.0's edges, order and layers. The stream pins are spread over the middle 80% of the
 west and east edges, and the ring, reset, clock and scan pins are on the south edge.

@@ -155,11 +155,11 @@ s32-bench: $(S32_SRC)/design.json
 # The macro clock check of release 1.4, on the derivative's copy and netlist
 s32-clock-check: $(S32_SRC)/design.json
 	@$(MAKE) --no-print-directory CLOCK_CHECK_SRC=$(S32_SRC) CLOCK_CHECK_DIR=$(S32_DIR)/clock_check \
-	  MACRO_MASTER=$(S32_MACRO) clock-check-rtl
+	  CLOCK_CHECK_BENCH=$(S32_SRC)/tb/macro_clock_check.sv MACRO_MASTER=$(S32_MACRO) clock-check-rtl
 
 s32-clock-check-netlist: $(S32_SRC)/design.json s32-final
 	@$(MAKE) --no-print-directory CLOCK_CHECK_SRC=$(S32_SRC) CLOCK_CHECK_DIR=$(S32_DIR)/clock_check \
-	  MACRO_MASTER=$(S32_MACRO) MACRO_MODELS=$(S32_SRC)/tb/$(S32_MACRO).v \
+	  CLOCK_CHECK_BENCH=$(S32_SRC)/tb/macro_clock_check.sv MACRO_MASTER=$(S32_MACRO) MACRO_MODELS=$(S32_SRC)/tb/$(S32_MACRO).v \
 	  CLOCK_CHECK_NETLIST=$(S32_NETLIST) clock-check-netlist
 
 s32-signoff: s32-synth

@@ -17,9 +17,22 @@ set macro_master       fakeregfile_64x64
 # Floorplan
 # ==============================================================================
 
-# Outline of the trial netlist at 54% (Otter-CRE specification, section 12.4)
-set die_area           {0 0 105.84 105.84}
-set core_area          {2.16 2.16 103.68 103.68}
+# The outline is frozen with the derivative's RTL (Otter-CRE specification,
+# section 12.4).
+set die_area           {0 0 103.68 103.68}
+set core_area          {2.16 2.16 101.52 101.52}
+
+# The macro columns are 56.0 um high, against 67.2 um, and the core is 99.36 um
+# wide. Channels of release 1.0's 21.6 um would leave rows of 10.7 um beside
+# the block, where taps need 14 um, so the channels are 17.28 um.
+set lane_channel_width 17.28
+
+# The macro's M4 pins lie on the M4 tracks (0.048 um pitch) only when the macro
+# starts on that pitch. The 128x64 is 33.6 um high, 700 pitches, so its stacked
+# macros abut. The 64x64 is 28.0 um, 583.3 pitches, so the upper macro of a
+# column starts 0.176 um above the lower one's top, 587 pitches up, a gap wider
+# than the 0.152 um that keeps back-to-back obstructions apart.
+set macro_stack_gap    0.176
 
 # ==============================================================================
 # Power grid
@@ -46,4 +59,4 @@ set spare_ring_focus    {u_ring_node.*}
 # The bins stay a quarter of the core side, and the clusters follow the core
 # area, 0.85 times release 1.0's: 18 x 0.85 gives 16, one a bin on average.
 set spare_clusters      16
-set spare_bin_size      25.38
+set spare_bin_size      24.84

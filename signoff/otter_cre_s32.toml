@@ -28,7 +28,7 @@ max    = 30.5
 # 12.4)
 [[goal]]
 figure = "die_area_um2"
-max    = 11202
+max    = 10750
 
 # ==============================================================================
 # Macro
