@@ -12,7 +12,7 @@
 CLOCK_CHECK_SRC     ?=
 CLOCK_CHECK_DIR     ?= $(SIM_DIR)/clock_check
 CLOCK_CHECK_NETLIST ?=
-CLOCK_CHECK_BENCH   := tb/macro_clock_check.sv
+CLOCK_CHECK_BENCH   ?= tb/macro_clock_check.sv
 
 # Runs beyond the copy's bench, separated by semicolons
 CLOCK_CHECK_EXTRA_RUNS ?= +test=random +seed=2;+test=saturate
