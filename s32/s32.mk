@@ -170,10 +170,26 @@ s32-signoff: s32-synth
 # Hand-off views
 # ==============================================================================
 
-.PHONY: s32-handoff
+# The top balances its streams to the derivative's own clock arrival at the
+# port registers, which is reported at SS and FF with the hand-off parasitics.
+S32_PORT_REPORTS = $(S32_DIR)/handoff/port_clock
+
+$(S32_PORT_REPORTS)/release_1.5_%.rpt: scripts/port_clock_arrival.tcl $(S32_SDC_FUNC) $(S32_DEF) $(S32_FINAL)/$(S32_TOP)_%.spef
+	@mkdir -p $(@D)
+	@$(s32_make) $(S32_DIR)/handoff/liberty/asap7sc7p5t_SEQ_LVT_$*_nldm_220123.lib > /dev/null
+	@PORT_CLOCK_CORNER=$* PORT_CLOCK_DEF=$(S32_DEF) PORT_CLOCK_SPEF=$(S32_FINAL)/$(S32_TOP)_$*.spef \
+	  PORT_CLOCK_SDC=$(S32_SDC_FUNC) PORT_CLOCK_REPORT=$@ VIEW_SEQ_DIR=$(S32_DIR)/handoff/liberty MACRO_MASTER=$(S32_MACRO) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/port_clock_arrival.tcl > $(S32_PORT_REPORTS)/release_1.5_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(S32_PORT_REPORTS)/release_1.5_$*.log; exit 1; }
+	@grep '^port clock' $@
+
+.PHONY: s32-handoff s32-port-clock
+
+s32-port-clock: $(foreach corner,SS FF,$(S32_PORT_REPORTS)/release_1.5_$(corner).rpt)
 
 s32-handoff: s32-gds
 	@$(s32_make) handoff
+	@$(MAKE) --no-print-directory s32-port-clock
 
 ifeq ($(FINAL_FROM_ECO)$(IN_GRADE),)
 handoff: s32-handoff
