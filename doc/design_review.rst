@@ -294,3 +294,74 @@ into the plan and are listed below with the test or run that covers each.
      - None needed. Release 1.2's share is 8.7% (3,110 of 35,628 cells in the layout target check),
        which becomes about 9.3% at the hold buffer target.
      - SLVT share in the layout target check
+
+5 The 32-slot derivative
+========================
+
+The plan of release 1.5, the derivative ``otter_cre_s32`` of release 1.4's function at ``SLOTS`` = 32 with
+eight 64x64 register files, its own outline and spare flops, was reviewed once by reading, in ordinary
+operation, at limits and mode changes, and against the budgets. Its six findings (D1 to D6) were folded
+into the plan and are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The plan scaled the cells' 4.09 mW of release 1.4's 800 MHz part (run r17) by the cell count to
+       3.4 mW and set a goal of 30.0 mW with 0.2 mW of margin. The 32 slots removed are idle in the
+       workload, which allocates the lowest free slots and keeps at most two open, and their entries are
+       gated, so they save little beyond leakage, while the spare flops add clock-pin load. The goal would
+       fail with nothing wrong. The macros take 26.38 mW of the 30.47 mW (run r17).
+     - High
+     - Goal at most 30.5 mW, release 1.4's 800 MHz figure, at 1,250 ps.
+     - Sign-off's ``power_mw`` goal, with the breakdown against run r17's (run r21)
+   * - D2
+     - A ring run whose vector expects ``SLOTS`` = 64 fails at 32, and a vector generated again is not
+       byte-equal as the plan said. A ring read of slot 40 through a 6-bit field indexes a 32-entry
+       table: X on the RTL, slot 8's entry on a netlist that drops bit 5. Back-pressure holds completed
+       slots until they are read out, so a case's open chunks understate its occupied slots.
+     - Medium
+     - Every case whose expected data holds ``SLOTS``, the table-full flag or a slot number, or whose
+       occupied slots exceed 32, is generated again. The generator reports occupied slots, a comparison
+       names each changed case, and slots 32 to 63 read zero with status 2.
+     - A ring run reading ``SLOTS`` and slots 0, 31, 32 and 63 on the RTL and the final netlist, and the
+       vector comparison (run r21)
+   * - D3
+     - "Constraints are release 1.4's" means 1,111 ps, since release 1.4 was laid out at the 900 MHz
+       grade. Built there, each stage loses 139 ps, the netlist that fixes the outline grows with upsizing
+       and SLVT, and power at 900 MHz puts the macros' clock pins near the goal alone.
+     - Medium
+     - The derivative is built and signed off to the 800 MHz set alone: 1,250 ps,
+       ``constraints/func.sdc`` and release 1.0's limits, and the power goal is at 1,250 ps.
+     - Sign-off's timing and power items against the derivative's limits, and the clock period in the
+       power report (run r21)
+   * - D4
+     - The 64x64 macro has 18 M4 supply stripes of each net at 1.536 um pitch, against 44 at 0.768 um on
+       the 128x64, so M5 straps pitched as before make about 2.4 times fewer connections into each
+       macro, while the workload draws about 3.3 mW a macro.
+     - Medium
+     - The M5 straps over the macros are placed at half the pitch so that each lands on every stripe of
+       its net (126 to 152 vias of each net a macro, against 129 to 176 in release 1.0), and the drop at
+       the macro pins is read from sign-off's IR report.
+     - Sign-off's IR item, and the drop at the macro pins in the record (run r21)
+   * - D5
+     - The plan's area was low: 4,834 um² less 32 slots of about 23 um² plus about 57 um² for release
+       1.4's function is about 4,155 um², not 4,050, so 54% gives about 11,160 um², not 10,980 um².
+     - Low
+     - Figures corrected, and the trial netlist fixes the outline. The rule of release 1.0 sizes it from
+       the synthesized cell area (3,480.6 um²), which gives 9,913 um² of core at 54%, below the
+       corrected estimate, since 4,834 um² was release 1.0's area at placement.
+     - The floorplan check's starting utilization on the derivative (runs r18 and r21)
+   * - D6
+     - Spare flops clocked from the ``clk`` tree cannot take a register change in the ring node or the
+       register file's ring end, which run on ``ring_clk``.
+     - Low
+     - The two clusters nearest the ring node also get two ``ring_clk`` flops each.
+     - The spare list in the specification (section 12.8), the layout picture and scan shift through
+       every chain (runs r20 and r21)

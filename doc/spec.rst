@@ -995,7 +995,7 @@ Utilization            54.22% at the trial netlist
 The square outline was chosen over a wider one by trial placement (run r19). A core of 108.0 x 91.8 um
 (aspect ratio 1.18) keeps release 1.0's lane channels of 21.6 um. It placed with 3% more wire and a worst
 setup slack of +44 ps, against +90 ps for the square core, and its send path from the macros' read data
-to the output buffer had +46 ps, against more than +80 ps, because the wider die stretches the paths from
+to the output buffer had +46 ps, against more than +200 ps, because the wider die stretches the paths from
 the macro columns to the east edge.
 
 12.5 Floorplan
@@ -1044,8 +1044,9 @@ M9 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins, at
 over the derivative's core. The 64x64 macro has 18 M4 supply stripes of each net at 1.536 um pitch,
 against 44 at 0.768 um on the 128x64, so straps at release 1.0's pitch would make about 2.4 times fewer
 connections into each macro, while the workload draws about 3.3 mW a macro. The M5 straps over the macros
-are therefore placed at half release 1.0's pitch (1.08 um), where each crosses every M4 stripe of its net,
-which gives 144 M4 to M5 vias of each net a macro against 176 on the 128x64. Each macro counts 2.5 mW
+are therefore placed at half release 1.0's pitch (1.08 um), where each crosses every M4 stripe of its net.
+The power grid stage then makes 126 M4 to M5 vias of VDD and 133 to 152 of VSS into each macro, against
+129 to 176 of each net on the 128x64 in release 1.0. Each macro counts 2.5 mW
 for the static drop, whose limit is 3% of each rail, and the drop at the macro pins is read from sign-off's
 IR report.
 
@@ -1103,9 +1104,43 @@ exceed 32, or whose expected data holds ``SLOTS``, the table-full flag or a slot
 again at 32. A comparison with release 1.4's vectors names each case that changed. The workload keeps at
 most two chunks open and stays byte-equal.
 
+The derivative's vectors are written by ``model/gen_cases.py --slots 32``, and ``--check`` with the same
+option confirms that the copy's ``tests/cases`` match the generator. Its ``--table`` option prints the
+occupied slots of each case, and ``--compare`` names each case that differs from another set of vectors.
+A slot is occupied from its allocation until the send path has read its fourth row, so results held by
+output back-pressure keep their slots. The figures below are the generator's estimates, with the output
+always ready and with the output pattern of the case's bench run (the worst of eight draws).
+
+==================  ===================  ===================  =====================================
+Case                Open, occupied       Open, occupied       Vectors at 32
+                    at 64                at 32
+==================  ===================  ===================  =====================================
+workload            2, 4                 2, 4                 Byte-equal
+random              33, 33               20, 21               Generated again, at most 24 keys open
+bf16_single         1, 4                 1, 4                 Byte-equal
+distance            3, 4                 3, 4                 Byte-equal
+full_table_fill     64, 65               32, 33               Generated again, 30 keys of collective
+                                                              0 and two of collective 1
+full_table_after    4, 6                 4, 6                 Generated again with the fill
+backpressure        6, 54                6, 54                Byte-equal
+framing             2, 5                 2, 5                 Byte-equal
+reset_before/after  8, 8                 8, 8                 Byte-equal
+deep                63, 71               31, 39               Generated again, at most 31 keys open
+e5m2_saturate       3, 4                 3, 4                 Byte-equal
+==================  ===================  ===================  =====================================
+
+No vector file holds ``SLOTS``, the table-full flag or a slot number, so only the cases built for the
+depth of the table changed. No case opens more than 32 chunks, so none can stop the input for good. In
+the full_table, backpressure and deep runs the input is held on a full table until the output drains,
+which changes no result.
+
 The testbench instantiates ``otter_cre_s32``. Its twelve runs and the extra runs are held to release 1.4's
-bars, and the ring run also reads ``SLOTS`` and the slot registers of slots 0, 31, 32 and 63, on the RTL
-and on the final netlist.
+bars, and every run fails unless CONFIG reads 0x1020. The ring run also fills the table with one E4M3 key
+in slot 0 and 31 E5M2 keys of collectives 12 and 13 in slots 1 to 31, then reads STATUS (0x0120) and
+slots 0 and 31 as the model gives them. Every word of slots 32 and 63 must answer reads and writes with
+status 2 and data 0, and after an abort of an idle collective slots 0 and 31 must read unchanged, so a
+slot decode that drops bit 5 fails the run. The run is made on the RTL, and on the final netlist by
+sign-off's gate simulation and by the macro clock check.
 
 12.11 Targets
 -------------
