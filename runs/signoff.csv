@@ -104,3 +104,18 @@ otter_cre_power_900,setup_slack_ns,0.054346
 otter_cre_power_900,synth_cells,28333
 otter_cre_power_900,timed_endpoints,30046
 otter_cre_power_900,wire_length_um,212634
+otter_cre_s32,bench_chunk_interval_cycles,4
+otter_cre_s32,bench_input_stall_cycles,0
+otter_cre_s32,cell_area_um2,4293.74
+otter_cre_s32,core_area_um2,9872.41
+otter_cre_s32,die_area_um2,10749.5
+otter_cre_s32,excepted_endpoints,588
+otter_cre_s32,exceptions,15
+otter_cre_s32,hold_slack_ns,0.005436
+otter_cre_s32,max_delays_ns,11.25
+otter_cre_s32,period_ns,1.25
+otter_cre_s32,power_mw,30.1288
+otter_cre_s32,setup_slack_ns,0.032326
+otter_cre_s32,synth_cells,22935
+otter_cre_s32,timed_endpoints,24654
+otter_cre_s32,wire_length_um,162546
