@@ -321,8 +321,9 @@ the pin shapes.
 8 Releases
 ==========
 
-Five releases of the block are delivered. All have the same outline, pins and supply pins, and each has
-its own set of views. Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
+Six releases of the block are delivered. Releases 1.0 to 1.4 have the same outline, pins and supply pins,
+and each has its own set of views. Release 1.5 is a derivative with a top name, outline and views of its
+own (section 12). Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
 900 MHz grade of section 9, release 1.3 is a metal-only change of release 1.2 that serves both the
 800 MHz and the 900 MHz part (section 10), and release 1.4 is release 1.3's function laid out again with
 gated macro clocks, for both parts (section 11).
@@ -336,6 +337,8 @@ Release  Views                      Signed off                      Function
 1.3      ``build/counters/final/``  run r15                         As 1.2, counters saturate, CONFIG[15:12]
                                                                     reads metal revision 1
 1.4      ``build/power/final/``     run r17, commit dfe861f layout  As 1.3, macro clocks gated
+1.5      ``build/s32/final/``       run r21                         ``otter_cre_s32``: as 1.4 at ``SLOTS`` =
+                                                                    32, in an outline of its own (section 12)
 =======  =========================  ==============================  ==========================================
 
 For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
@@ -529,3 +532,101 @@ The Liberty views are new and replace release 1.3's. The worst setup slack insid
 at SS for the 900 MHz part and +193.3 ps for the 800 MHz part, and the worst hold slack +8.3 ps at FF in
 both modes, against the 10 ps that the repair keeps in hand (specification section 9.7.4). The block
 carries release 1.2's 306 spare cells, in the same clusters, for later metal-only changes.
+
+
+12 Release 1.5, the 32-slot derivative
+======================================
+
+Release 1.5 is ``otter_cre_s32``, release 1.4's function at ``SLOTS`` = 32 with eight 64x64 register files,
+for a part that keeps at most 32 chunks open in each slice. It is a block of its own: its GDS cell, abstract,
+netlist and views are named ``otter_cre_s32``, and a chip library can hold it beside ``otter_cre``. It is
+built and signed off at 800 MHz alone (1,250 ps, the constraints of section 6), in run r21. What software and
+the sender see is given in the interface specification, section 9: CONFIG reads 0x1020, and slots 32 to 63
+answer with status 2 and data 0. The views are in ``build/s32/final/`` and ``build/s32/handoff/``, with
+``func`` and ``shift`` constraints at SS, TT and FF.
+
+12.1 Abstract and pins
+----------------------
+
+The abstract ``otter_cre_s32.lef`` is 103.68 um square, with obstructions over M1 to M9 like release 1.0's,
+619 signal pins and the two supply pins on M9. The pins keep release 1.0's edges, order and layers at the
+new size, as listed below (coordinates of the pin centres in um from the die's lower left corner).
+
+=============================  =====  ======================  ==========================================
+Pins                           Layer  Edge                    Place
+=============================  =====  ======================  ==========================================
+``s_axis_*`` (281)             M4/M6  West                    y 12.25 to 91.45, in bus order
+``m_axis_*`` (281)             M4/M6  East                    y 12.25 to 91.45, in bus order
+``clk``                        M5     South                   x 51.85
+``ring_clk``, ``ring_*``       M5     South                   x 11.53 to 15.76
+``rst_n``                      M5     South                   x 23.44
+``scan_en``, ``scan_in[*]``,   M5     South                   x 0.78 to 102.83
+``scan_out[*]``
+``VDD``, ``VSS``               M9     Straps over the core    Nine straps each, 10.8 um pitch
+=============================  =====  ======================  ==========================================
+
+12.2 Power and drop
+-------------------
+
+The figures below come from the derivative's sign-off at the locked workload (TT, 1,250 ps) against
+release 1.4's 800 MHz part. They rest on the typical-only macro model and are estimates.
+
+==============================  ====================  ====================
+Figure                          1.4, 800 MHz (r17)    1.5 (r21)
+==============================  ====================  ====================
+Total                           30.47 mW              30.13 mW
+Macros                          26.38 mW              26.37 mW
+Clock network                   1.46 mW               1.22 mW
+Sequential                      1.65 mW               1.64 mW
+Combinational                   0.99 mW               0.89 mW
+Leakage                         1.12 mW               1.08 mW
+Static drop, VDD                2.70 mV, 0.39%        4.06 mV, 0.58%
+Static drop, VSS                2.52 mV, 0.36%        4.09 mV, 0.58%
+==============================  ====================  ====================
+
+The worst drop lies at the macros (``g_group[1].g_macro[1]`` for VDD and ``g_group[0].g_macro[3]`` for VSS),
+where each macro counts 2.5 mW. The 64x64 macro has fewer supply stripes than the 128x64, so its drop is
+higher for the same power, although the M5 straps over it are twice as dense. The share of the 3% limit
+left to the top is 16.9 mV on each rail. The workload is release 1.4's, so a workload with more reads draws
+more, up to the bound of the specification, section 9.7.5.
+
+12.3 Clock latency
+------------------
+
+The derivative has a tree of its own, so a top balances its receive parser and transmit scheduler to the
+figures below, from the clock reports and ``make s32-port-clock`` with the hand-off parasitics (router
+extraction). The hand-off constraints count the port delays from the register nearest the mean arrival.
+
+======================================  ============  ============  ===========
+Figure                                  SS (ps)       FF (ps)       Limit (ps)
+======================================  ============  ============  ===========
+Mean at the registers                   171.6         107.4
+Largest insertion delay                 192.3         121.0         350
+Skew                                    36.6          28.2          80
+Macro pins after lane registers         +8.4          +0.4
+Chunk input registers, late, mean       190.4         119.0
+``s_axis_tready`` register, late        195.1         124.7
+Result output registers, late, mean     190.4         116.8
+``m_axis_tready`` registers, late mean  195.3         122.3
+Reference register, early and late      155.6, 187.7  98.3, 116.5
+Mean arrival, ``ring_clk``              88.2          54.9
+======================================  ============  ============  ===========
+
+12.4 Timing and scan
+--------------------
+
+The worst setup slack inside the block is the sign-off's of run r21 at SS, and the worst hold slack at FF
+is above zero but below the repair's 10 ps margin, as in release 1.4. The nine scan chains keep their ports
+and take the derivative's spare flops, so their lengths differ from release 1.4's, as listed below.
+
+=======  ============  ===============  ================  ==========  ==========
+Chains   Clock         In               Out               Flops       Output
+=======  ============  ===============  ================  ==========  ==========
+0 to 7   ``clk``       ``scan_in[k]``   ``scan_out[k]``   705 to 713  Inverted
+8        ``ring_clk``  ``scan_in[8]``   ``scan_out[8]``   121         Inverted
+=======  ============  ===============  ================  ==========  ==========
+
+Every chain has an odd number of flops, each of which shifts through its inverting QN, so every chain's
+output is inverted. The lengths of chains 0 to 7 are 705, 713, 705, 711, 709, 707, 707 and 709.
+
+The spare gates and flops for later metal-only changes are listed in the specification, section 12.8.

@@ -4,7 +4,9 @@ Otter-CRE releases
 
 Otter-CRE is hardened as the flat block ``otter_cre`` on ASAP7, in a die of 114.48 x 114.48 um
 (13,106 um²) whose outline was frozen with the RTL at d7db934. Releases 1.0 to 1.4 keep that outline
-and release 1.0's pins and supply pins, and each later abstract equals release 1.0's byte for byte. A
+and release 1.0's pins and supply pins, and each later abstract equals release 1.0's byte for byte.
+Release 1.5 is the 32-slot derivative ``otter_cre_s32``, a block of its own in a die of 103.68 x 103.68 um
+(10,750 um²) frozen with its RTL at e2863df. A
 release is signed off only when the sign-off command gives SIGNOFF PASS on its configuration. The
 targets against each release's results are given in Otter-CRE README, Targets and results, and the
 items left open in Otter-CRE README, What is closed and what is open.
@@ -26,6 +28,8 @@ Release  Function                            Layout                  Sign-off co
          revision in CONFIG[15:12]                                   and ``otter_cre_counters_800.toml``
 1.4      1.3's function, gated macro clocks  New                     ``otter_cre_power_900.toml``         r16, r17
          and fewer hold buffers                                      and ``otter_cre_power_800.toml``
+1.5      1.4's function at ``SLOTS`` = 32,   New, own outline,       ``otter_cre_s32.toml``               r18 to r21
+         ``otter_cre_s32``, 800 MHz          spare flops
 =======  ==================================  ======================  ===================================  ========
 
 The commits at which each layout was built and signed off are listed below, with the first 12 hex digits
@@ -40,6 +44,7 @@ Release  Layout built  Signed off  Released as          Final DEF       GDS
 1.2      5f63264       5f63264     Not tagged           6fdbcd837122    dfd92d1ecac9
 1.3      7a49eb6       e38ed4f     Not tagged           2e913f35f94b    43fc33d06393
 1.4      dfe861f       f2513c4     Not tagged           f5d264805cdb    80d6bf99d291
+1.5      e2863df       353762c     Not tagged           743caa2dce7f    2ef0d20348bb
 =======  ============  ==========  ===================  ==============  ==============
 
 2 Build and sign-off of each release
@@ -170,6 +175,32 @@ run on the RTL and the final netlist, every clock gate enable known after reset 
 and the count of hold buffers by class and cause (runs r16 and r17). The records of runs r16 and r17 give
 the trials, the enable slack, and the hold buffers by class and cause before and after. The targets of
 the release are given in Otter-CRE specification, section 9.7.6.
+
+2.6 Release 1.5
+---------------
+
+Release 1.5 is a derivative for a lower-cost part that keeps at most 32 chunks open in each slice. Its top
+``otter_cre_s32`` is release 1.4's function at ``SLOTS`` = 32, with its partials in eight
+``fakeregfile_64x64`` macros, and it is built and signed off at 800 MHz alone, with release 1.0's
+constraints. make copies the sources into ``build/s32/src``, applies the three released patches and
+``s32/otter_cre_s32.patch`` (the top's rename, ``SLOTS``, the memory wrapper, the macro's model, and the
+model, generator, vectors and testbench at 32 slots), and lays the copy out with the settings of
+``s32/s32.tcl``, which are read after release 1.4's and alone switch on what is new in the flow.
+
+The outline was fixed from the trial netlist (22,935 cells, 3,480.6 um²) at 54% and frozen with the RTL
+at commit e2863df: a die of 103.68 um square with lane channels of 17.28 um, chosen over a wider core by
+trial placement, and a stack gap of 0.176 um that puts the upper macros' pins on the M4 tracks (runs r18
+to r20). The grid's M5 straps over the macros are twice as dense. Each of the 16 spare clusters holds two
+``clk`` scan flops, and the two clusters nearest the ring node two ``ring_clk`` flops, spliced into the
+chains of their domain; ``doc/s32_layout.png`` marks them.
+
+The layout was signed off with ``--record`` at commit 353762c, the record committed at bd9283c (run r21):
++32.3 ps setup at SS, +5.4 ps hold at FF, 30.13 mW at the workload against the goal of 30.5 mW
+(estimates), 0.58% drop, 1,625 hold buffers against 1,830, and the die area goal of 10,750 um². Its own
+checks are release 1.4's on the derivative: proofs of every netlist, scan shift through the nine chains
+with the spare flops, four-state runs, the macro clock check on the RTL and the final netlist, the hold
+count and the hand-off views with the derivative's own port-register arrival (``make s32-port-clock``).
+The targets are given in Otter-CRE specification, section 12.11.
 
 
 3 Hand-off views
@@ -326,6 +357,15 @@ Release  Target                                  Work
 1.4      ``make power-port-clock``               Stream port registers' clock arrival against release 1.3's
 1.4      ``make power-signoff``                  Sign-off of both parts with the own checks
 1.4      ``make power-picture``                  ``doc/power_gates.png``
+1.5      ``make s32-bench``                      Bench of the derivative's copy at 1.25 ns
+1.5      ``make s32-place``, ``s32-final``       Placement and final layout, in ``build/s32/``
+1.5      ``make s32-checks``                     Its own checks
+1.5      ``make s32-hold``                       Hold buffers by class and cause, at most 1,830
+1.5      ``make s32-clock-check``                The macro clock check on the RTL (``-netlist``: final netlist)
+1.5      ``make s32-port-clock``                 Stream port registers' clock arrival at SS and FF
+1.5      ``make s32-paths PATH_STAGE=stage``     Worst setup and hold slack by path family of one layout stage
+1.5      ``make s32-signoff``                    Sign-off with the own checks
+1.5      ``make s32-picture``                    ``doc/s32_layout.png``
 =======  ======================================  ===================================================================
 
 The folders of the repository are listed below.
@@ -344,6 +384,7 @@ Folder             Contents
 ``tools/``         Everything that names the team's tools
 ``eco/``           Releases 1.1, 1.3 and 1.4: the source patches, the ECO scripts and their make rules
 ``grade/``         Releases 1.2 and 1.4: the make rules and layout settings of the two layouts at 900 MHz
+``s32/``           Release 1.5: the derivative's patch, make rules and layout settings
 ``doc/``           Specification, interface, design review, integration notes, releases, pictures
 ``runs/``          Run log and records
 =================  ===========================================================================================

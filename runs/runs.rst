@@ -9,7 +9,8 @@ says otherwise. Ideal clocks are used before the clock tree stage. Runs r12 and
 r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is at
 1,250 ps. Runs r14 and r15 are of release 1.3, whose one layout is timed at
 1,111 ps, and r15 also gives its 800 MHz figures. Runs r16 and r17 are of release
-1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures.
+1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures. Runs r18 to
+r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,39 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
      - 0
      - 0
      - 5,329
+   * - `r18 <r18_s32_trial_synthesis.rst>`_
+     - e2863df
+     - synthesis of the derivative, outline
+     - 0 (estimate, met with 0 ps)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,481
+   * - `r19 <r19_s32_trial_placement.rst>`_
+     - e2863df, trial settings
+     - detailed placement of two outlines
+     - 0 (worst +90.4 square, +44.3 wide)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,163 (square)
+   * - `r20 <r20_s32_layout.rst>`_
+     - e2863df
+     - final layout (flow's timer)
+     - +14.9
+     - 0
+     - +7.7
+     - 3 (global route), 0 left
+     - 0
+     - 4,294
+   * - `r21 <r21_s32_signoff.rst>`_
+     - e2863df layout, 353762c sign-off
+     - release 1.5 sign-off (PASS with record), hand-off
+     - +32.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,294

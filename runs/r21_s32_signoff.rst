@@ -1,0 +1,130 @@
+==========================================
+r21 Release 1.5 sign-off: otter_cre_s32
+==========================================
+
+The derivative's layout of run r20 was signed off with ``signoff run signoff/otter_cre_s32.toml --record``
+at commit 353762c (layout built by commit e2863df, patch with the testbench at 353762c), and the record
+was committed at bd9283c. The configuration includes the derivative's locked limits and adds its design
+description at 1.25 ns, the 64x64 macro's model, and the power and die area goals. The project's own
+checks ran on the same layout (``make s32-checks s32-hold s32-clock-check s32-clock-check-netlist
+s32-handoff``). This record gives the results against release 1.4's 800 MHz part (run r17).
+
+Sign-off
+========
+
+The run's verdict and figures:
+
+.. code-block:: text
+
+   figures: bench_chunk_interval_cycles=4 bench_input_stall_cycles=0 synth_cells=22935 die_area_um2=10750
+   core_area_um2=9872.4 cell_area_um2=4293.7 wire_length_um=1.6255e+05 power_mw=30.129 period_ns=1.25
+   setup_slack_ns=0.032326 hold_slack_ns=0.005436 timed_endpoints=24654 exceptions=15
+   excepted_endpoints=588 max_delays_ns=11.25
+   SIGNOFF PASS otter_cre_s32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The results are listed below against release 1.4's 800 MHz part.
+
+=========================================  ==========================  ==========================
+Item                                       Release 1.5 (r21)           Release 1.4, 800 MHz (r17)
+=========================================  ==========================  ==========================
+Setup slack, func, SS                      +32.3 ps                    +193.3 ps
+Hold slack, SS and FF, both modes          +5.4 ps (FF)                +8.3 ps
+Scan shift, setup                          +4,415 ps                   see r17
+Clock insertion delay, SS / FF             192.3 / 121.0 ps            186.4 / 117.5 ps
+Clock skew, SS / FF                        36.6 / 28.2 ps              24.6 / 22.0 ps
+Macro pins after lane registers, SS / FF   +8.4 / +0.4 ps              +2.6 / -2.2 ps
+Static drop, VDD / VSS                     0.58% / 0.58%               0.39% / 0.36%
+Power at the workload (estimate)           30.13 mW (goal 30.5)        30.47 mW
+Die area                                   10,750 um² (goal 10,750)    13,106 um²
+Synthesized cells                          22,935 (47,000 planned)     28,333
+Placed cells, layout target check          26,606                      33,370
+SLVT share                                 3.0%                        9.5%
+Final utilization                          63.1%                       63.1%
+Hold buffers (``make s32-hold``)           1,625 (target 1,830)        1,830
+Wire length                                162,550 um                  212,634 um
+Sustained workload                         4.000 cycles, 0 stall       4.000 cycles, 0 stall
+Coverage, lines / branches                 99.5% / 99.3%               99.5% / 99.3%
+Mutants caught, all / control              28 of 30, 20 of 20          29 of 30, 20 of 20
+=========================================  ==========================  ==========================
+
+The setup slack is the derivative's own at 1,250 ps. Release 1.4's netlist was synthesized and laid out at
+1,111 ps, so at 1,250 ps it has 139 ps more in hand; the derivative is synthesized at 1,250 ps and maps
+68% of its cells in RVT (run r18). Its worst path is a lane adder's alignment, as in every release. The
+worst hold path is the ring chain's scan input (``scan_in[8]`` to ``u_ring_node.in_valid_q/SI``, minimum
+input delay 0) at +5.4 ps at FF, above zero and under the repair's 10 ps margin. The SLVT share is low for
+the same reason as the setup slack.
+
+Power
+=====
+
+The breakdown at the locked workload (TT, 1,250 ps) is given below against run r17's 800 MHz part. It
+rests on the typical-only macro model and is an estimate.
+
+===================  =============  =============
+Group                1.5 (r21)      1.4 800 MHz
+===================  =============  =============
+Macros               26.37 mW       26.38 mW
+Clock network        1.22 mW        1.46 mW
+Sequential           1.64 mW        1.65 mW
+Combinational        0.89 mW        0.99 mW
+Total                30.13 mW       30.47 mW
+===================  =============  =============
+
+The macros are accessed exactly as in release 1.4, since the workload is byte-equal. The clock network is
+smaller with 1,313 fewer flops and a smaller die, while the sequential power, which the workload's two
+open slots and the gated idle entries decide, is almost unchanged, as review row D1 expected. The goal of
+30.5 mW holds with 0.37 mW to spare.
+
+Static drop at the macro pins
+=============================
+
+Sign-off's IR item gives the worst drop of each rail at a macro:
+
+.. code-block:: text
+
+   drop/VDD | 0.58029 % (at most 3), 4.06 mV at g_group[1].g_macro[1].u_sram.u_macro (47.796, 65.856)
+   drop/VSS | 0.58471 % (at most 3), 4.09 mV at g_group[0].g_macro[3].u_sram.u_macro (56.308, 65.856)
+
+Both lie at the top of the lower macros of the middle columns, where the M4 stripes of two stacked macros
+meet. The 64x64 macros connect through 126 (VDD) and 133 to 152 (VSS) M4 to M5 vias each, with the M5
+straps at 1.08 um over them (specification, section 12.7). The drop is 1.5 times release 1.4's for the same
+2.5 mW a macro, and a fifth of the limit.
+
+Own checks
+==========
+
+The project's own checks on the same layout are listed below.
+
+==========================================  ===========================================================
+Check                                       Result
+==========================================  ===========================================================
+Equivalence, synthesized, placed and final  Proved equal to the derivative's RTL
+netlists
+Scan shift, final netlist                   9 chains of 5,787 flops (36 spare flops among them), 0
+                                            mismatches
+Four-state runs, RTL, synthesized, placed   Pass, 195 clock gate enables known after reset
+Macro clock check, RTL and final netlist    Every bench run and the two extra runs, 0 missed and 0
+                                            stray edges
+Layout targets                              Aspect 1.000, start 54.2%, SLVT 3.0%
+Floorplan check                             All passed, spare cells on a line of their own
+Clock report, SS and FF                     Within 350 ps and 80 ps, macro pins included
+Hold buffers                                1,625: 676 on macro inputs, 406 on scan connections, 543 on
+                                            other data
+Hand-off views and their checks             Passed (abstract, timing models, constraints by mode and
+                                            corner, clock reports)
+==========================================  ===========================================================
+
+The ring run, which reads ``SLOTS`` and slots 0, 31, 32 and 63, passes on the RTL in the bench, and on the
+synthesized and final netlists in sign-off's gate simulation (``final/test=ring,cases=cases | passes from
+seed1, seed2, seed3, ones``) and in the macro clock check.
+
+What failed or went unchecked
+=============================
+
+- Mutants 25 (``u_send.round_valid_q`` stuck at 1 in beat 3's write enable) and 30 (a lane adder's
+  ``a1_big[5]`` stuck at 0) survived the draw. The bars are met (28 of 30, 20 of 20 in control logic).
+- DRC ran on 36 of the die's 121 windows in this run; further draws are listed in the DRC section below.
+- Power and drop rest on the typical-only macro model and are estimates. LVS traced metal and vias to the
+  cells' pins, with no device extraction, as in every release.
+- The rtl check rests 5 of its 18,740 compare points on 20,000 random cycles (``u_slot_table.open_slots``),
+  which the equivalence proofs cover.

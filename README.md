@@ -20,9 +20,12 @@ Release 1.0 is the RTL frozen at d7db934. Release 1.1 saturates E5M2 results as
 an ECO of its layout, release 1.2 lays that function out at 900 MHz with spare
 cells, release 1.3 adds saturating counters as a metal-only ECO of 1.2, and
 release 1.4 lays it out again with gated macro clocks. Releases 1.3 and 1.4
-serve a 900 MHz and an 800 MHz part. A release is signed off only when
-`signoff run` on its configuration in `signoff/` gives **SIGNOFF PASS**, and all
-five did, `--release` included. Their builds, reproductions and hand-off are
+serve a 900 MHz and an 800 MHz part. Release 1.5 is a derivative for a
+lower-cost part, `otter_cre_s32`: release 1.4's function at `SLOTS` = 32 with
+eight 64x64 register files, in an outline of its own (103.68 um square) at
+800 MHz, with spare flops. A release is signed off only when `signoff run` on
+its configuration in `signoff/` gives **SIGNOFF PASS**. Releases 1.0 to 1.4 did,
+`--release` included, and release 1.5 did with `--record` (run r21). Their builds, reproductions and hand-off are
 given in [doc/releases.rst](doc/releases.rst), and the runs in
 [runs/runs.rst](runs/runs.rst).
 
@@ -30,32 +33,34 @@ given in [doc/releases.rst](doc/releases.rst), and the runs in
 
 The figures come from the sign-off run named in each column, on the layouts of
 commit 1d0d7ba (1.0), 04a2593 (1.1, signed off at 9024947), 5f63264 (1.2),
-7a49eb6 (1.3, signed off at e38ed4f) and dfe861f (1.4, signed off at f2513c4),
-or from the check that the row names. The 800 MHz part's figure is given in
+7a49eb6 (1.3, signed off at e38ed4f), dfe861f (1.4, signed off at f2513c4)
+and e2863df (1.5, signed off at 353762c, recorded at bd9283c), or from the
+check that the row names. Release 1.5 has limits of its own where the table
+says so. The 800 MHz part's figure is given in
 parentheses where it differs. The workload runs at each part's clock.
 
-| Target | Limit | 1.0 (r10) | 1.1 (r11) | 1.2 (r13) | 1.3 (r15) | 1.4 (r17) |
-|---|---|---|---|---|---|---|
-| Setup slack, func, SS (ps, sign-off) | 1,250 ps (900 MHz: 1,111 ps), 40 ps uncertainty, 5% OCV | +33.4 | +33.2 | +40.1 | +40.1 (+179.1) | +54.3 (+193.3) |
-| Hold slack, SS and FF (ps) | 10 ps uncertainty | +9.2 | +9.2 | +8.7 | +8.7 | +8.3 |
-| Scan shift, setup / hold (ps) | 10 ns on both clocks | +4,446 / +9.2 | +4,446 / +9.2 | +4,548 / +8.7 | +4,548 / +8.7 | +4,497 / +8.3 |
-| Chunk interval, workload (bench) | at most 4.0 cycles | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
-| Input stall cycles, workload (bench) | 0 | 0 | 0 | 0 | 0 | 0 |
-| Clock insertion delay, SS / FF (ps, clock report) | at most 350 | 201.1 / 126.7 | 201.2 / 126.8 | 195.9 / 123.1 | 195.9 / 123.1 | 186.4 / 117.5 |
-| Clock skew, SS / FF (ps) | at most 80 | 35.3 / 20.9 | 35.3 / 20.9 | 24.8 / 16.0 | 24.8 / 16.0 | 24.6 / 22.0 |
-| Static IR drop, VDD / VSS (%) | at most 3 (900 MHz: 2.82 mW per macro) | 0.69 / 0.75 | 0.69 / 0.75 | 0.77 / 0.84 | 0.77 / 0.84 (0.69 / 0.75) | 0.43 / 0.40 (0.39 / 0.36) |
-| Die area | at most 13,106 um² (frozen with the RTL) | 13,106 um² | same | same | same | same |
-| Aspect ratio (layout target check) | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
-| Utilization, start / final (%, floorplan, sign-off) | 54 at the start | 54.03 / 64.7 | 1.0's / 64.8 | 54.1 / 65.1 | 1.2's / 65.1 | 54.3 / 63.1 |
-| SLVT share (%, layout target check) | at most 32 of cells | 6.8 | 7.1 | 8.7 | 8.7 | 9.5 |
-| Signal layers | M1 to M7 | M2 to M7 | same | same | same | same |
-| Cells, synthesized / placed | 56,000 locked (twice the 28,000 synthesized at the freeze), 1.5 times that at most | 28,002 / 35,714 | 28,071 / 35,843 | 28,224 / 36,174 | 28,214 / 36,174 | 28,333 / 33,370 |
-| Hold buffers (`make power-hold`) | 1.4: at most 2,400 | | | 5,071 (r16) | 5,071 (r16) | 1,830 |
-| Power at the workload, estimate (mW) | 1.4: at most 52.0 (46.5) | 59.86 | 59.87 | 67.23 | 67.23 (60.05) | 33.58 (30.47) |
-| DRC, LVS and routing errors | none | 0 | 0 | 0 | 0 | 0 |
-| Coverage, lines / branches (%) | 90 | 99.5 / 99.3 | same | same | same | same |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | same | same | same |
-| Hand-off views (`make handoff`) | each view agrees with the layout | passed | passed | passed | passed | passed |
+| Target | Limit | 1.0 (r10) | 1.1 (r11) | 1.2 (r13) | 1.3 (r15) | 1.4 (r17) | 1.5 (r21) |
+|---|---|---|---|---|---|---|---|
+| Setup slack, func, SS (ps, sign-off) | 1,250 ps (900 MHz: 1,111 ps), 40 ps uncertainty, 5% OCV | +33.4 | +33.2 | +40.1 | +40.1 (+179.1) | +54.3 (+193.3) | +32.3 |
+| Hold slack, SS and FF (ps) | 10 ps uncertainty | +9.2 | +9.2 | +8.7 | +8.7 | +8.3 | +5.4 |
+| Scan shift, setup / hold (ps) | 10 ns on both clocks | +4,446 / +9.2 | +4,446 / +9.2 | +4,548 / +8.7 | +4,548 / +8.7 | +4,497 / +8.3 | +4,415 / +5.4 |
+| Chunk interval, workload (bench) | at most 4.0 cycles | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| Input stall cycles, workload (bench) | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Clock insertion delay, SS / FF (ps, clock report) | at most 350 | 201.1 / 126.7 | 201.2 / 126.8 | 195.9 / 123.1 | 195.9 / 123.1 | 186.4 / 117.5 | 192.3 / 121.0 |
+| Clock skew, SS / FF (ps) | at most 80 | 35.3 / 20.9 | 35.3 / 20.9 | 24.8 / 16.0 | 24.8 / 16.0 | 24.6 / 22.0 | 36.6 / 28.2 |
+| Static IR drop, VDD / VSS (%) | at most 3 (900 MHz: 2.82 mW per macro) | 0.69 / 0.75 | 0.69 / 0.75 | 0.77 / 0.84 | 0.77 / 0.84 (0.69 / 0.75) | 0.43 / 0.40 (0.39 / 0.36) | 0.58 / 0.58 |
+| Die area | at most 13,106 um² (frozen with the RTL) | 13,106 um² | same | same | same | same | 10,750 um² (own outline, goal 10,750) |
+| Aspect ratio (layout target check) | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Utilization, start / final (%, floorplan, sign-off) | 54 at the start | 54.03 / 64.7 | 1.0's / 64.8 | 54.1 / 65.1 | 1.2's / 65.1 | 54.3 / 63.1 | 54.22 / 63.1 |
+| SLVT share (%, layout target check) | at most 32 of cells | 6.8 | 7.1 | 8.7 | 8.7 | 9.5 | 3.0 |
+| Signal layers | M1 to M7 | M2 to M7 | same | same | same | same | same |
+| Cells, synthesized / placed | 56,000 locked (twice the 28,000 synthesized at the freeze), 1.5 times that at most | 28,002 / 35,714 | 28,071 / 35,843 | 28,224 / 36,174 | 28,214 / 36,174 | 28,333 / 33,370 | 22,935 / 26,606 (1.5: 47,000 locked, 23,500 planned) |
+| Hold buffers (`make power-hold`) | 1.4: at most 2,400 | | | 5,071 (r16) | 5,071 (r16) | 1,830 | 1,625 (`make s32-hold`, at most 1,830) |
+| Power at the workload, estimate (mW) | 1.4: at most 52.0 (46.5) | 59.86 | 59.87 | 67.23 | 67.23 (60.05) | 33.58 (30.47) | 30.13 (at most 30.5) |
+| DRC, LVS and routing errors | none | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage, lines / branches (%) | 90 | 99.5 / 99.3 | same | same | same | same | 99.5 / 99.3 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | same | same | same | 28 of 30, 20 of 20 |
+| Hand-off views (`make handoff`) | each view agrees with the layout | passed | passed | passed | passed | passed | passed |
 
 Each release's own goals and the views' figures are given in Otter-CRE releases,
 sections 2 and 3.
@@ -84,7 +89,8 @@ Open or known weak:
   with `m_axis_tvalid` at 0, where the interface defines no data (run r08).
 - The worst hold paths, scan connections, lie under the repair margin of 10 ps:
   +9.2 ps in releases 1.0 and 1.1 (0.6 ps better on the router's extraction, run
-  r10), +8.7 ps in 1.2 and 1.3 (run r13), +8.3 ps in 1.4 (run r17).
+  r10), +8.7 ps in 1.2 and 1.3 (run r13), +8.3 ps in 1.4 (run r17) and +5.4 ps
+  in 1.5, the ring chain's scan input at FF (run r21).
 - The macro has a typical-only Liberty view and no layout, so its paths, power
   and IR drop are estimates, and DRC and LVS take it as its LEF pins. Release
   1.4's power comes from the locked workload, whose back-to-back contributions
@@ -134,8 +140,8 @@ Open or known weak:
   No vector reaches that case.
 - Release 1.4's tree reaches the stream port registers up to 13.5 ps earlier at
   SS than release 1.3's (8.9 ps at FF), beyond the 10 ps within which a top need
-  not rebalance. A buffer ahead of the root overshot by about 12 ps and was
-  dropped (run r16). The integration notes, section 11.2, give the new arrivals
+  not rebalance. A buffer ahead of the root moved the arrival by 21.8 ps and
+  was dropped (run r16). The integration notes, section 11.2, give the new arrivals
   and the rebalance. `make power-port-clock` fails on this and is not part of
   `make handoff`.
 - Release 1.4's gated macro clocks (Otter-CRE design review, section 4, P1) are
@@ -149,6 +155,13 @@ Open or known weak:
   (`macro_read_en |-> read_gate_en`, and the same for writes) cannot fire while
   each gate enable is the access enable itself. They guard only a later early
   enable.
+- Release 1.5: mutants 25 (`u_send.round_valid_q` stuck at 1 in beat 3's
+  write enable) and 30 (a lane adder's `a1_big[5]` stuck at 0) survive
+  sign-off's draw; the bars are met (run r21). Its spare flops (32 on `clk`, 4
+  on `ring_clk`) pass scan shift and every proof but no ECO has used one yet.
+  Its drop (0.58%) is 1.5 times release 1.4's at the same macro power, since
+  the 64x64 has fewer supply stripes (run r21). Its `--release` run and the
+  clean-clone reproduction are given in Otter-CRE releases, section 2.6 and 4.
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
@@ -160,12 +173,12 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
-|---|---|
-| `make ci` | the CI checks: bench of the five releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0 and 1.2, four-state check, scan shift, and release 1.4's macro clock check on its RTL |
+|---|---|---|
+| `make ci` | the CI checks: bench of the six releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 1.2 and 1.5, four-state check, scan shift, and release 1.4's macro clock check on its RTL |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
 | `make signoff` | every release from a clean checkout to GDS, its sign-off runs and the project's own checks on its final netlist |
-| `make handoff` | the hand-off views and their checks of the five releases |
+| `make handoff` | the hand-off views and their checks of the six releases |
 
 The test command is `make ci`; CI runs it through `.ci/run`. The make targets of
 each release and the folders are listed in Otter-CRE releases, section 6.
