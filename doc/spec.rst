@@ -1118,7 +1118,7 @@ Case                Open, occupied       Open, occupied       Vectors at 32
 workload            2, 4                 2, 4                 Byte-equal
 random              33, 33               20, 21               Generated again, at most 24 keys open
 bf16_single         1, 4                 1, 4                 Byte-equal
-distance            3, 4                 3, 4                 Byte-equal
+distance            3, 4                 3, 4                 Eight BF16 residue keys appended
 full_table_fill     64, 65               32, 33               Generated again, 30 keys of collective
                                                               0 and two of collective 1
 full_table_after    4, 6                 4, 6                 Generated again with the fill
@@ -1130,7 +1130,10 @@ e5m2_saturate       3, 4                 3, 4                 Byte-equal
 ==================  ===================  ===================  =====================================
 
 No vector file holds ``SLOTS``, the table-full flag or a slot number, so only the cases built for the
-depth of the table changed. No case opens more than 32 chunks, so none can stop the input for good. In
+depth of the table changed for the slot count. The derivative's distance case also ends with eight BF16
+keys of three contributions each, whose sum is the low half of the partial after the first two, taken
+once from the banks and once forwarded from the A3 register. They reach the low mantissa bits of the
+adder's larger operand, which no other case does (sign-off's mutant 30 of run r21). No case opens more than 32 chunks, so none can stop the input for good. In
 the full_table, backpressure and deep runs the input is held on a full table until the output drains,
 which changes no result.
 

@@ -4,7 +4,9 @@ r21 Release 1.5 sign-off: otter_cre_s32
 
 The derivative's layout of run r20 was signed off with ``signoff run signoff/otter_cre_s32.toml --record``
 at commit 353762c (layout built by commit e2863df, patch with the testbench at 353762c), and the record
-was committed at bd9283c. The configuration includes the derivative's locked limits and adds its design
+was committed at bd9283c. The distance case then gained the stimulus for mutant 30 (below), and the same
+layout was signed off again with ``--record`` at commit 22dea85, with the same figures, so the record
+file did not change. The configuration includes the derivative's locked limits and adds its design
 description at 1.25 ns, the 64x64 macro's model, and the power and die area goals. The project's own
 checks ran on the same layout (``make s32-checks s32-hold s32-clock-check s32-clock-check-netlist
 s32-handoff``). This record gives the results against release 1.4's 800 MHz part (run r17).
@@ -44,7 +46,8 @@ Hold buffers (``make s32-hold``)           1,625 (target 1,830)        1,830
 Wire length                                162,550 um                  212,634 um
 Sustained workload                         4.000 cycles, 0 stall       4.000 cycles, 0 stall
 Coverage, lines / branches                 99.5% / 99.3%               99.5% / 99.3%
-Mutants caught, all / control              28 of 30, 20 of 20          29 of 30, 20 of 20
+Mutants caught, all / control              29 of 30, 20 of 20          29 of 30, 20 of 20
+                                           (28 of 30 at 353762c)
 =========================================  ==========================  ==========================
 
 The setup slack is the derivative's own at 1,250 ps. Release 1.4's netlist was synthesized and laid out at
@@ -118,12 +121,33 @@ The ring run, which reads ``SLOTS`` and slots 0, 31, 32 and 63, passes on the RT
 synthesized and final netlists in sign-off's gate simulation (``final/test=ring,cases=cases | passes from
 seed1, seed2, seed3, ones``) and in the macro clock check.
 
+Mutant 30
+=========
+
+The first ``--record`` run at 353762c left mutant 30 alive as well: ``g_lane[3].u_lane.u_add.a1_big[5]``
+stuck at 0. Element data is upcast with its low 16 bits at 0, so bits 0 to 15 of the adder's larger
+operand come only from a partial, and an error of 2^-18 in a partial vanishes in rounding unless the sum
+nearly cancels, which no case made with low partial bits set. The derivative's distance case now ends
+with eight BF16 keys of three contributions each: a moderate element, one 8 to 16 binades below it
+that lands in the partial's low half, and the partial's upper half negated, so that the exact result is
+the low half. Four keys take the partial from the banks and four from the A3 register. With the mutant
+applied by hand to lane 3, ``+test=distance`` fails (``output beat 66 (tuser 0511c5): element 11:
+expected bde9, got bde8``), and with the old vectors it passes. The generator's comparison names only the
+distance files as changed; the workload and the other cases are byte-equal. The second ``--record`` run
+caught it (29 of 30, 96.7%, the same draw).
+
 What failed or went unchecked
 =============================
 
-- Mutants 25 (``u_send.round_valid_q`` stuck at 1 in beat 3's write enable) and 30 (a lane adder's
-  ``a1_big[5]`` stuck at 0) survived the draw. The bars are met (28 of 30, 20 of 20 in control logic).
+- Mutant 25 (``u_send.round_valid_q`` stuck at 1 in beat 3's write enable of its last quarter)
+  survives. It is release 1.0's mutant 28 (run r08): it changes only ``m_axis_tdata`` in a cycle of a
+  core reset with ``m_axis_tvalid`` at 0, where the interface defines no data, and r08's induction proof,
+  run again on the derivative's send path with only the line, ``SLOTS`` and the queue bound changed,
+  passed in 115 s while its check input (the same fault in beat 0) failed in 2 s. No check of the
+  specification can catch it, so none was added.
 - DRC ran on 36 of the die's 121 windows in this run; further draws are listed in the DRC section below.
+- The residue keys reach bits 0 to 15 of the larger operand stuck at 1 in every lane, but leave bit 0 of
+  lanes 1, 3 and 7 and bit 1 of lane 6 stuck at 0 unreached, by the model's count. They are BF16 only.
 - Power and drop rest on the typical-only macro model and are estimates. LVS traced metal and vias to the
   cells' pins, with no device extraction, as in every release.
 - The rtl check rests 5 of its 18,740 compare points on 20,000 random cycles (``u_slot_table.open_slots``),
