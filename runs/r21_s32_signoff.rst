@@ -141,9 +141,10 @@ What failed or went unchecked
 
 - Mutant 25 (``u_send.round_valid_q`` stuck at 1 in beat 3's write enable of its last quarter)
   survives. It is release 1.0's mutant 28 (run r08): it changes only ``m_axis_tdata`` in a cycle of a
-  core reset with ``m_axis_tvalid`` at 0, where the interface defines no data, and r08's induction proof,
-  run again on the derivative's send path with only the line, ``SLOTS`` and the queue bound changed,
-  passed in 115 s while its check input (the same fault in beat 0) failed in 2 s. No check of the
+  core reset with ``m_axis_tvalid`` at 0, where the interface defines no data. r08's induction proof
+  (``scripts/mutant28``) was run once by hand on a scratch copy of the derivative's send path, with only
+  the line, ``SLOTS`` and the queue bound changed; it passed in 115 s, and its check input (the same fault
+  in beat 0) failed in 2 s. That run is not a make target. No check of the
   specification can catch it, so none was added.
 - DRC ran on 36 of the die's 121 windows in this run; further draws are listed in the DRC section below.
 - The residue keys reach bits 0 to 15 of the larger operand stuck at 1 in every lane, but leave bit 0 of
