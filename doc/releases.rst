@@ -44,7 +44,7 @@ Release  Layout built  Signed off  Released as          Final DEF       GDS
 1.2      5f63264       5f63264     Not tagged           6fdbcd837122    dfd92d1ecac9
 1.3      7a49eb6       e38ed4f     Not tagged           2e913f35f94b    43fc33d06393
 1.4      dfe861f       f2513c4     Not tagged           f5d264805cdb    80d6bf99d291
-1.5      e2863df       353762c     Not tagged           743caa2dce7f    2ef0d20348bb
+1.5      e2863df       22dea85     Not tagged           743caa2dce7f    2ef0d20348bb
 =======  ============  ==========  ===================  ==============  ==============
 
 2 Build and sign-off of each release
@@ -194,7 +194,8 @@ to r20). The grid's M5 straps over the macros are twice as dense. Each of the 16
 ``clk`` scan flops, and the two clusters nearest the ring node two ``ring_clk`` flops, spliced into the
 chains of their domain; ``doc/s32_layout.png`` marks them.
 
-The layout was signed off with ``--record`` at commit 353762c, the record committed at bd9283c (run r21):
+The layout was signed off with ``--record`` at commit 353762c, the record committed at bd9283c, and again
+after a stronger distance case at 22dea85, and with ``--release`` at 92ed272 (run r21):
 +32.3 ps setup at SS, +5.4 ps hold at FF, 30.13 mW at the workload against the goal of 30.5 mW
 (estimates), 0.58% drop, 1,625 hold buffers against 1,830, and the die area goal of 10,750 um². Its own
 checks are release 1.4's on the derivative: proofs of every netlist, scan shift through the nine chains

@@ -6,7 +6,13 @@ The derivative's layout of run r20 was signed off with ``signoff run signoff/ott
 at commit 353762c (layout built by commit e2863df, patch with the testbench at 353762c), and the record
 was committed at bd9283c. The distance case then gained the stimulus for mutant 30 (below), and the same
 layout was signed off again with ``--record`` at commit 22dea85, with the same figures, so the record
-file did not change. The configuration includes the derivative's locked limits and adds its design
+file did not change. ``signoff run signoff/otter_cre_s32.toml --release`` then passed at commit 92ed272,
+with the record compared:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otter_cre_s32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The configuration includes the derivative's locked limits and adds its design
 description at 1.25 ns, the 64x64 macro's model, and the power and die area goals. The project's own
 checks ran on the same layout (``make s32-checks s32-hold s32-clock-check s32-clock-check-netlist
 s32-handoff``). This record gives the results against release 1.4's 800 MHz part (run r17).

@@ -24,8 +24,8 @@ serve a 900 MHz and an 800 MHz part. Release 1.5 is a derivative for a
 lower-cost part, `otter_cre_s32`: release 1.4's function at `SLOTS` = 32 with
 eight 64x64 register files, in an outline of its own (103.68 um square) at
 800 MHz, with spare flops. A release is signed off only when `signoff run` on
-its configuration in `signoff/` gives **SIGNOFF PASS**. Releases 1.0 to 1.4 did,
-`--release` included, and release 1.5 did with `--record` (run r21). Their builds, reproductions and hand-off are
+its configuration in `signoff/` gives **SIGNOFF PASS**. All six did, `--release`
+included (release 1.5 in run r21). Their builds, reproductions and hand-off are
 given in [doc/releases.rst](doc/releases.rst), and the runs in
 [runs/runs.rst](runs/runs.rst).
 
@@ -34,8 +34,8 @@ given in [doc/releases.rst](doc/releases.rst), and the runs in
 The figures come from the sign-off run named in each column, on the layouts of
 commit 1d0d7ba (1.0), 04a2593 (1.1, signed off at 9024947), 5f63264 (1.2),
 7a49eb6 (1.3, signed off at e38ed4f), dfe861f (1.4, signed off at f2513c4)
-and e2863df (1.5, signed off at 353762c, recorded at bd9283c), or from the
-check that the row names. Release 1.5 has limits of its own where the table
+and e2863df (1.5, signed off at 22dea85 and with `--release` at 92ed272), or
+from the check that the row names. Release 1.5 has limits of its own where the table
 says so. The 800 MHz part's figure is given in
 parentheses where it differs. The workload runs at each part's clock.
 
@@ -159,8 +159,8 @@ Open or known weak:
   survives for the same reason (run r21). Its spare flops (32 on `clk`, 4
   on `ring_clk`) pass scan shift and every proof but no ECO has used one yet.
   Its drop (0.58%) is 1.5 times release 1.4's at the same macro power, since
-  the 64x64 has fewer supply stripes (run r21). Its `--release` run and the
-  clean-clone reproduction are given in Otter-CRE releases, section 2.6 and 4.
+  the 64x64 has fewer supply stripes (run r21). Its clean-clone
+  reproduction is given in Otter-CRE releases, section 4.
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
