@@ -205,8 +205,8 @@ r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps.
      - 0
      - 4,294
    * - `r21 <r21_s32_signoff.rst>`_
-     - e2863df layout, 353762c sign-off
-     - release 1.5 sign-off (PASS with record), hand-off
+     - e2863df layout, 353762c and 22dea85 sign-off, 92ed272 release
+     - release 1.5 sign-off (PASS with record and release bars), hand-off
      - +32.3
      - 0
      - +5.4
