@@ -296,6 +296,12 @@ e38ed4f  1.0-1.3   71 min        ``make handoff`` passed, and a second ``make si
                                  again
 =======  ========  ============  ==========================================================  ======
 
+A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-signoff`` (25 min 30 s),
+``make s32-handoff`` (12 min 28 s) and ``make s32-signoff`` again (18 min 43 s). Each passed, the final
+DEF and GDS of release 1.5 equal those of section 1, and the second sign-off ran no synthesis, no
+layout stage, no copy of the sources and no view, only the sign-off command and the checks on existing
+files (run r21).
+
 Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
 changes take the grade's period from its constraints and touch documents only, built the same six final
 DEF and GDS files of releases 1.0 to 1.2 (run r13).
