@@ -80,87 +80,66 @@ is given in Otter-CRE releases, section 2.
 
 Open or known weak:
 
-- The plan's estimate of about 52,000 cells sized the first outline. Synthesis
-  gives 28,002 at `SLOTS` = 64, the largest allowed value, and the planned size
-  and outline follow that figure, with no function added (run r01, specification
-  sections 9.2 and 11).
-- Mutant 28 (a write enable of the last quarter of output buffer beat 3,
-  mutant 25 of release 1.5's draw) survives. It changes only `m_axis_tdata` in the first cycle of a core reset,
-  with `m_axis_tvalid` at 0, where the interface defines no data (run r08).
-- The worst hold paths, scan connections, lie under the repair margin of 10 ps:
-  +9.2 ps in releases 1.0 and 1.1 (0.6 ps better on the router's extraction, run
-  r10), +8.7 ps in 1.2 and 1.3 (run r13), +8.3 ps in 1.4 (run r17) and +5.4 ps
-  in 1.5, the ring chain's scan input at FF (run r21).
-- The macro has a typical-only Liberty view and no layout, so its paths, power
-  and IR drop are estimates, and DRC and LVS take it as its LEF pins. Release
-  1.4's power comes from the locked workload, whose back-to-back contributions
-  forward most rows. More bank reads draw more, up to the bound of the
-  specification, section 9.7.5.
-- LVS traces the GDS's metal and vias to the cells' pins without extracting
-  devices, since ASAP7 has no LVS deck.
-- Sign-off's `rtl` check rests 6 of 22,658 compare points
-  (`u_slot_table.open_slots`) on 20,000 random cycles. The equivalence checker
-  proves each final netlist equal to its RTL.
-- Each sign-off run's DRC judges 36 of the die's 144 windows. Extra seeds, all
-  without violation, checked 114 windows on release 1.0, 125 on 1.1 (48 of the
-  52 with an ECO change), 126 on 1.2, 116 on 1.3 (all 16 with a changed wire)
-  and 117 on 1.4. The rest, mostly over macros, along the south edge or in two
-  corners, are unchecked, two of them on 1.4 with about 200 logic cells each
-  (10,6 and 11,7). The counts of 1.0 and 1.1 predate a fix of
-  `scripts/drc_windows.py` and may be off by a window or two (runs r11, r15 and
-  r17).
+- The plan's estimate of 52,000 cells sized only the first outline. Synthesis
+  gives 28,002 cells at `SLOTS` = 64 and the outline follows that (run r01,
+  specification sections 9.2 and 11); release 1.5's follows its own netlist.
+- Mutant 28 (mutant 25 of release 1.5's draw), a write enable of the last
+  quarter of output buffer beat 3, survives. It changes `m_axis_tdata` only in a
+  cycle of a core reset with `m_axis_tvalid` at 0, where the interface defines
+  no data (runs r08 and r21).
+- The worst hold paths lie under the repair margin of 10 ps: +9.2 ps in 1.0 and
+  1.1, +8.7 ps in 1.2 and 1.3, +8.3 ps in 1.4 and +5.4 ps in 1.5, the ring
+  chain's scan input at FF (runs r10, r13, r17 and r21).
+- The macros have typical-only Liberty views and no layout, so their paths,
+  power and drop are estimates, and DRC and LVS take them as their LEF pins.
+  Power comes from the locked workload, which forwards most rows; more bank
+  reads draw more, up to the bound of specification section 9.7.5. Release
+  1.5's drop (0.58%) is 1.5 times release 1.4's at the same macro power, since
+  the 64x64 has fewer supply stripes (run r21).
+- LVS traces metal and vias to the cells' pins without extracting devices, since
+  ASAP7 has no LVS deck.
+- Sign-off's `rtl` check rests 5 or 6 compare points (`u_slot_table.open_slots`)
+  on 20,000 random cycles. The equivalence proofs cover them.
+- Each sign-off run's DRC judges 36 windows of the die (144; 121 for release
+  1.5). Extra seeds, all without violation, checked 114 windows on 1.0, 125 on
+  1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included) and
+  103 on 1.5. The rest lie over macros, along the south edge or in corners, or
+  beside a macro, and are listed with their reasons in runs r17 and r21; the
+  counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
-  r11). Release 1.2's 288 spare gates in 18 clusters fit a patch of that size,
-  but only six clusters lie near the output buffer (specification section 9.5).
-  No spare is a flop, so a register change cannot be metal-only on releases 1.2
-  or 1.3. Release 1.3 used 18 spares, leaving 270 and no NOR2 in cluster 6 (run
-  r14).
+  r11). Releases 1.2 to 1.4 carry 288 spare gates (270 left after 1.3, none a
+  flop), and only six clusters lie near the output buffer (runs r13 and r14).
+  Release 1.5's 36 spare flops pass scan shift and every proof, but no ECO has
+  used one (run r21).
 - Release 1.1's ECO goals on cells added and removed count fill, while sign-off
-  counts logic cells only, so they could not catch a stray change of a few
-  cells. The released configuration stands, and a later ECO sets its goals in
-  sign-off's counting, with the margin stated beside each bound.
+  counts logic cells only (run r11).
 - In the patched copies `e5m2_saturate` takes the place of the second random
-  seed among the twelve bench runs. That seed runs as an extra bench for
-  coverage and mutants, outside the `bench` check and the release bars of
-  coverage and mutants (run r11).
-- Counting every counter to 16'hFFFF takes about 683,000 cycles, about three
-  minutes a run at the final netlist's 3,200 to 3,700 cycles a second (measured
-  on release 1.2's netlist, which has the same cells). It runs at RTL alone, as
-  an extra bench (`+test=saturate`) for coverage and mutants outside the `bench`
-  check, and the final netlist's proof against the patched RTL covers the gates
-  (runs r14 and r15).
-- An event in the cycle of a clearing write is checked to the cycle for
-  RESULTS_SENT alone. For the other counters the full-count test slides an event
-  across the write at a low count and requires the same result from 16'hFFFF.
-- The netlist comparison stops at its first witness and can list a change in
-  part. For release 1.3 the final netlist's proof against the patched RTL is the
-  evidence that nothing was missed.
+  seed among the twelve bench runs, and that seed and the full count of every
+  counter (`+test=saturate`) run as extra benches, outside the release bars.
+  The final netlists' proofs cover the counters' gates (runs r11, r14, r15).
+- A counter event in the cycle of a clearing write is checked to the cycle for
+  RESULTS_SENT alone; the other counters are checked at a low count and at
+  16'hFFFF.
+- The netlist comparison stops at its first witness. For release 1.3 the final
+  netlist's proof is the evidence that nothing was missed.
 - The reference model does not count in FRAMING_ERRORS a dropped BF16 chunk
-  whose second beat lacks tlast, as the interface and the bench's scoreboard do.
-  No vector reaches that case.
+  whose second beat lacks tlast, as the interface and the bench do. No vector
+  reaches that case.
 - Release 1.4's tree reaches the stream port registers up to 13.5 ps earlier at
   SS than release 1.3's (8.9 ps at FF), beyond the 10 ps within which a top need
-  not rebalance. A buffer ahead of the root moved the arrival by 21.8 ps and
-  was dropped (run r16). The integration notes, section 11.2, give the new arrivals
-  and the rebalance. `make power-port-clock` fails on this and is not part of
-  `make handoff`.
-- Release 1.4's gated macro clocks (Otter-CRE design review, section 4, P1) are
-  covered by the bound check `tb/macro_clock_check.sv`. Sign-off's bench refuses
-  its bind, so it runs in the project's own simulations
-  (`make power-clock-check` in CI, and on the final netlist in `make signoff`),
-  and sign-off's mutants, whose draw took no gate enable, do not play it. The
-  check counts nine bench runs with a gap between the beats of a BF16 chunk
-  (`+test=random +seed=1`: 113 of 138 chunks), which the review took to be
-  missing, so no run was added. The wrapper assertions
-  (`macro_read_en |-> read_gate_en`, and the same for writes) cannot fire while
-  each gate enable is the access enable itself. They guard only a later early
-  enable.
-- Release 1.5: mutant 25, release 1.0's mutant 28 in the derivative's draw,
-  survives for the same reason (run r21). Its spare flops (32 on `clk`, 4
-  on `ring_clk`) pass scan shift and every proof but no ECO has used one yet.
-  Its drop (0.58%) is 1.5 times release 1.4's at the same macro power, since
-  the 64x64 has fewer supply stripes (run r21). Its clean-clone
-  reproduction is given in Otter-CRE releases, section 4.
+  not rebalance; a buffer ahead of the root moved them by 21.8 ps and was
+  dropped (run r16). The integration notes, section 11.2, give the rebalance.
+  `make power-port-clock` fails on it and is not part of `make handoff`.
+- Release 1.4's gated macro clocks (design review P1) are covered by the bound
+  check `tb/macro_clock_check.sv`, which sign-off's bench refuses, so it runs in
+  the project's own simulations on the RTL (CI) and the final netlist
+  (`make signoff`), and sign-off's mutants do not play it. Nine locked runs
+  already hold a gap between BF16 beats (`+test=random +seed=1`: 113 of 138
+  chunks). The wrapper assertions (`macro_read_en |-> read_gate_en`) cannot
+  fire while the gate enable is the access enable itself; they guard only a
+  later early enable.
+- Release 1.5's residue chunks leave four stuck-at-0 faults of the adders'
+  lowest operand bits unreached, by the model's count (run r21).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
