@@ -158,30 +158,73 @@ interest (enable tied open, enable one cycle late) the macro clock check catches
 DRC windows
 ===========
 
-The layout is new, so every window holds changed wire. ``signoff run signoff/otter_cre_power_900.toml
---only drc --seed N`` ran for the default draw and seeds 2 to 12 on the signed-off GDS, each with 0
-violations (about 15 minutes a run beside the clean rebuild below). ``scripts/drc_windows.py`` counts the
-windows drawn at least once:
+The layout is new, so every window holds changed wire. Each DRC run judges 36 of the die's 144 windows of
+9.54 um, drawn by ``--seed`` and weighted by the signal wire that a window holds. Besides the default draw
+of the record and release runs, ``signoff run signoff/otter_cre_power_900.toml --only drc --seed N -j 4``
+ran on the signed-off GDS for seeds 2 to 53, one run at a time. Every run passed its DRC item with 0
+violations, and the deck ran to its end on each of the 36 window files of every run. A seeded run ends as
+below (seed 53), since ``--only drc`` leaves every other check out:
 
 .. code-block:: text
 
-   union: 117 of 144 windows
-   not checked: 0,0 1,0 2,0 3,0 5,0 6,0 7,0 9,0 10,0 11,0 0,1 10,1 6,3 6,4 1,5 6,5 1,6 2,6 5,6 6,6 10,6
-                5,7 9,7 11,7 10,8 0,11 11,11
+   PASS  drc          3 of 3 items passed, 581 s
+           note: the deck ran on 36 of the die's 144 windows; --seed draws others
+   SIGNOFF PARTIAL otter_cre_power_900 (not signed off): 1 passed; not run: lock, design, bench, ...
 
-The 27 windows left are listed below by reason, with the share of the window under a macro and the logic
-cells it holds, read from the final DEF. They are not checked.
+The runs are summed up below. The union counts the windows drawn at least once up to the last seed of
+each line.
 
-=========================================  ==============================================================
-Reason                                     Windows
-=========================================  ==============================================================
-Over a macro (78 to 91%), which blocks     6,3 6,4 6,5 6,6 (91%, no cell), 2,6 (87%, 43 cells), 5,6 (84%,
-M1 to M4                                   4 cells), 5,7 (84%, 51 cells), 9,7 (78%, 73 cells)
-South edge and corners, little wire        0,0 1,0 2,0 3,0 5,0 6,0 7,0 9,0 10,0 11,0 (0 to 99 cells), 0,1
-                                           (48), 0,11 and 11,11 (no cell)
-Beside a macro column or the east edge,    1,5 (52 cells), 1,6 (78), 10,1 (40), 10,6 (207), 11,7 (172),
-not drawn in twelve runs                   10,8 (6)
-=========================================  ==============================================================
+========================  =====  =============  ==========  ==============  ============
+Seeds                     Runs   DRC item       Violations  Time a run      Union
+========================  =====  =============  ==========  ==============  ============
+Default, 2 to 12          12     3 of 3 pass    0           638 to 980 s    117 of 144
+13 to 24                  12     3 of 3 pass    0           680 to 934 s    125 of 144
+25 to 53                  29     3 of 3 pass    0           352 to 596 s    133 of 144
+========================  =====  =============  ==========  ==============  ============
+
+``scripts/drc_windows.py --die-um 114.48 --grid 12`` counts the windows of all 53 runs:
+
+.. code-block:: text
+
+   union: 133 of 144 windows
+   not checked: 1,0 2,0 7,0 9,0 10,0 6,4 2,6 6,6 10,8 0,11 11,11
+
+Windows 10,6 and 11,7, which hold 207 and 172 logic cells, were drawn and are checked without a violation:
+10,6 by seeds 16, 17, 18, 19, 24, 26, 33, 35, 36, 38 and 50, and 11,7 by seeds 16, 25, 32, 37, 39, 44 and
+49. The 16 windows that the runs after seed 12 added are listed below with the seed that first drew each.
+
+==========  ==========  ===========  =============
+Window      First seed  Logic cells  Under a macro
+==========  ==========  ===========  =============
+0,0         13          8            0%
+6,3         15          0            91%
+10,6        16          207          10%
+11,7        16          172          0%
+5,6         17          4            84%
+3,0         22          99           0%
+10,1        22          40           0%
+0,1         23          48           0%
+11,0        28          1            0%
+5,0         30          36           0%
+6,5         31          0            91%
+1,5         34          52           1%
+1,6         34          78           1%
+5,7         41          51           84%
+6,0         45          20           0%
+9,7         50          73           78%
+==========  ==========  ===========  =============
+
+The 11 windows left are listed below by reason, with the share of the window under a macro and the logic
+cells it holds, read from the final DEF. The draw seldom reaches them, because they hold little signal
+wire. They are not checked.
+
+============================================  ==============================================================
+Reason                                        Windows
+============================================  ==============================================================
+Over a macro (87 to 91%), blocking M1 to M4   6,4 6,6 (91%, no cell), 2,6 (87%, 43 cells)
+South edge and corners, little wire           1,0 2,0 7,0 9,0 10,0 (0 to 8 cells), 0,11 and 11,11 (no cell)
+Beside the east macro column, mostly fill     10,8 (10%, 6 cells)
+============================================  ==============================================================
 
 Clean rebuild and CI
 ====================
@@ -220,5 +263,5 @@ Not checked, or missed
 - The macro clock check cannot run inside sign-off's bench, which refuses a bind, so sign-off's mutants do
   not play it.
 - Every power figure and the drop rest on the typical-only macro model.
-- 27 of the 144 DRC windows were not drawn in twelve runs and are unchecked, two of them (10,6 and 11,7)
-  with about 200 logic cells each.
+- 11 of the 144 DRC windows were not drawn in 53 runs and are unchecked. Of them, window 2,6 holds the
+  most logic cells (43). Windows 10,6 and 11,7 were drawn.
