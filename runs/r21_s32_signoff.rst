@@ -142,6 +142,34 @@ expected bde9, got bde8``), and with the old vectors it passes. The generator's 
 distance files as changed; the workload and the other cases are byte-equal. The second ``--record`` run
 caught it (29 of 30, 96.7%, the same draw).
 
+DRC windows
+===========
+
+The die of 103.68 um is a grid of 11 by 11 windows of 9.43 um, and each run judges 36 of them. Besides
+the default draw of the record and release runs, ``signoff run signoff/otter_cre_s32.toml --only drc
+--seed N`` ran on the signed-off GDS (2ef0d20348bb) for seeds 2 to 18, one run at a time at ``-j 4``
+(seeds 2 to 10) and ``-j 3`` (11 to 18), beside the clean rebuilds. Every run passed its DRC item with 0
+violations. ``scripts/drc_windows.py --die-um 103.68 --grid 11`` counts the windows of the default draw
+and the 17 seeds:
+
+.. code-block:: text
+
+   union: 105 of 121 windows
+   not checked: 0,0 1,0 5,0 9,0 10,0 0,1 2,3 5,3 5,4 5,5 5,6 2,7 5,7 0,10 9,10 10,10
+
+The union grew from 93 windows after seed 6 to 102 after seed 11 and 105 after seed 16. The 16 windows
+left are listed below by reason, with the share under a macro and the logic cells, read from the final
+DEF. They are not checked.
+
+=========================================  ==============================================================
+Reason                                     Windows
+=========================================  ==============================================================
+Over the middle macro columns (95 to 98%)  5,3 5,4 5,5 5,6 5,7, no cell
+Over a west macro column (76 and 77%)      2,3 (114 cells), 2,7 (74 cells)
+South edge and corners, little wire        0,0 1,0 5,0 9,0 10,0 (0 to 60 cells), 0,1 (84 cells), 0,10,
+                                           9,10 and 10,10 (no cell)
+=========================================  ==============================================================
+
 What failed or went unchecked
 =============================
 
@@ -152,7 +180,7 @@ What failed or went unchecked
   the line, ``SLOTS`` and the queue bound changed; it passed in 115 s, and its check input (the same fault
   in beat 0) failed in 2 s. That run is not a make target. No check of the
   specification can catch it, so none was added.
-- DRC ran on 36 of the die's 121 windows in this run; further draws are listed in the DRC section below.
+- DRC checked 105 of the die's 121 windows in 18 draws; the 16 left are listed above with reasons.
 - The residue keys reach bits 0 to 15 of the larger operand stuck at 1 in every lane, but leave bit 0 of
   lanes 1, 3 and 7 and bit 1 of lane 6 stuck at 0 unreached, by the model's count. They are BF16 only.
 - Power and drop rest on the typical-only macro model and are estimates. LVS traced metal and vias to the

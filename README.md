@@ -68,7 +68,7 @@ sections 2 and 3.
 ## What is closed and what is open
 
 Closed in every release: the documents in `doc/`, the reference model and
-vectors, the RTL (frozen at d7db934, changed later by patches in `eco/`), the
+vectors, the RTL (frozen at d7db934, changed later by patches in `eco/` and `s32/`), the
 self-checking testbench, synthesis, scan, the floorplan with its outline frozen
 in the settings, power grid, placement, clock tree, routing, the timing ECO
 stage, GDS, the hand-off views with their own checks, and the whole sign-off in
@@ -103,7 +103,7 @@ Open or known weak:
 - Each sign-off run's DRC judges 36 windows of the die (144; 121 for release
   1.5). Extra seeds, all without violation, checked 114 windows on 1.0, 125 on
   1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included) and
-  103 on 1.5. The rest lie over macros, along the south edge or in corners, or
+  105 on 1.5. The rest lie over macros, along the south edge or in corners, or
   beside a macro, and are listed with their reasons in runs r17 and r21; the
   counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
