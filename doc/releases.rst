@@ -294,6 +294,9 @@ e38ed4f  1.0-1.3   71 min        ``make handoff`` passed, and a second ``make si
 7fec193  1.0-1.4   90 min        ``make handoff`` passed for all five, and a second          r17
                                  ``make signoff`` rebuilt nothing and signed off all five
                                  again
+bd9283c  1.0-1.5   175 min       ``make handoff`` passed for all six (18 min). The second    r21
+                                 ``make signoff`` was stopped for time; the build targets
+                                 of every release made again wrote no file again
 =======  ========  ============  ==========================================================  ======
 
 A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-signoff`` (25 min 30 s),
@@ -301,6 +304,16 @@ A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-
 DEF and GDS of release 1.5 equal those of section 1, and the second sign-off ran no synthesis, no
 layout stage, no copy of the sources and no view, only the sign-off command and the checks on existing
 files (run r21).
+
+The clean clone of bd9283c ran on a machine shared with the derivative's DRC runs and a second clone,
+which made it slower than the earlier rebuilds. Its build inputs of releases 1.0 to 1.4 are those of the
+final commit, which changed only the derivative's patch after it. After its ``make signoff`` and
+``make handoff``, the second ``make signoff`` was stopped before its first step for lack of time. In its
+place ``make synth place final gds lec eco-gds eco-lec g900-final g900-lec counters-gds counters-lec
+power-gds power-lec power-checks s32-gds s32-lec s32-checks`` ran in 14 s: none of the 891 netlists,
+databases, DEF, GDS, Liberty, LEF, SPEF and check stamps was written again, and only the derivative's
+four-state run on its RTL, which ``make signoff`` does not hold, ran for the first time. This is weaker
+evidence than a second full run, because the sign-off runs' own rules were not exercised again.
 
 Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
 changes take the grade's period from its constraints and touch documents only, built the same six final
@@ -310,8 +323,8 @@ DEF and GDS files of releases 1.0 to 1.2 (run r13).
 5 DRC windows
 =============
 
-Each sign-off run's DRC judges 36 of the die's 144 windows, a grid of 12 by 12 windows 9.54 um square,
-drawn by its seed. ``signoff run CONFIG --only drc --seed N`` was run with further seeds on each
+Each sign-off run's DRC judges 36 of the die's 144 windows, a grid of 12 by 12 windows 9.54 um square
+(121 windows of 9.43 um for release 1.5), drawn by its seed. ``signoff run CONFIG --only drc --seed N`` was run with further seeds on each
 signed-off layout, and ``scripts/drc_windows.py`` maps the windows kept by each run to the grid. The runs
 are listed below, and every one of them passed without violation. The windows that they checked, and
 those left unchecked, are given in Otter-CRE README, What is closed and what is open.
@@ -323,7 +336,8 @@ Release  Draws                                  Runs    Run
 1.1      Default and seeds 2 to 24              24      r11
 1.2      Default and seeds 2 to 23              23      r13, r15
 1.3      Default and seeds 2 to 10              10      r15
-1.4      Default and seeds 2 to 12              12      r17
+1.4      Default and seeds 2 to 53              53      r17
+1.5      Default and seeds 2 to 18              18      r21
 =======  =====================================  ======  ======
 
 A seed draws the same windows on releases 1.0 and 1.1, and on releases 1.2 and 1.3. The windows that hold
