@@ -140,6 +140,13 @@ Open or known weak:
   later early enable.
 - Release 1.5's residue chunks leave four stuck-at-0 faults of the adders'
   lowest operand bits unreached, by the model's count (run r21).
+- The clean clone of all six releases (commit bd9283c) signed off every one
+  with every DEF and GDS byte-equal, and its hand-off passed, but its second
+  `make signoff` was stopped for time. The build targets of every release,
+  made again, wrote no file again; a second full run was made for release 1.5
+  alone (Otter-CRE releases, section 4).
+- CI took 23.8 min on a machine loaded by two clean rebuilds, above the aim of
+  20 min (11 min on a quieter machine before release 1.5's six steps).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
