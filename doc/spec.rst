@@ -1055,8 +1055,9 @@ IR report.
 
 The spare gates are release 1.2's plan (section 9.5): clusters of the same sixteen gates and a tie cell,
 shared out over bins of a quarter of the core side by the placed logic, with the send path and the lanes
-weighted three times. The core is 0.85 times release 1.0's, so the derivative has 16 clusters, one a bin on
-average.
+weighted three times. The core is 0.81 times release 1.0's, which would give 14.6 clusters at release
+1.2's density of 18 clusters in 16 bins. The derivative keeps bins of a quarter of its core side, 16 of
+them, and takes one cluster a bin, 16 clusters, so that no bin is left without one.
 
 None of releases 1.2 to 1.4 has a spare flop, so a register change cannot be made metal-only there. Each
 cluster of the derivative therefore also holds two scan flops on ``clk``, and the two clusters nearest the

@@ -56,7 +56,8 @@ set spare_ring_flops    2
 set spare_ring_clusters 2
 set spare_ring_focus    {u_ring_node.*}
 
-# The bins stay a quarter of the core side, and the clusters follow the core
-# area, 0.85 times release 1.0's: 18 x 0.85 gives 16, one a bin on average.
+# The bins stay a quarter of the core side, 16 of them. The core is 0.81 times
+# release 1.0's, which would give 14.6 clusters at release 1.2's density; one
+# cluster a bin keeps every bin served.
 set spare_clusters      16
 set spare_bin_size      24.84
