@@ -953,7 +953,7 @@ a slot of 32 to 63 is answered with status 2 and data 0 and has no effect, as ev
 28.0 um high, against 33.6 um for the 128x64. Its pins are on M4 on its west side as before, with one
 address bit fewer on each port. Its Liberty view has the arcs, pin capacitances and energies of the 128x64
 one: 1.345 pJ on every clock edge and 0.013 pJ per input toggle, with typical figures only. The project's
-own simulation model has the LEF's pins and the behaviour of the 128x64 model (section 7.3): a write
+own simulation model has the LEF's pins and the behaviour of the 128x64 model (Otter-CRE design review, row R6): a write
 overwrites its word, and a read and a write of one word in one cycle return a corrupted word without
 stopping the simulation.
 
@@ -1003,12 +1003,12 @@ the macro columns to the east edge.
 
 The arrangement is release 1.0's at the new size. The four lane-pair tiles form a two by two block at the
 centre, each between macro j of group 0 (pins east) and macro j of group 1 (pins west). A macro column is
-two macros high, 56.2 um with the gap below, and the two middle columns stand back to back. The input and the slot table lie
-west and north, the send path and the output buffer east, and the ring node, the register file, the reset
+two macros high, 56.2 um with the gap below, and the two middle columns stand back to back. The input
+and the slot table lie west and north, the send path and the output buffer east, and the ring node, the register file, the reset
 synchronizers and the clock entry south. The floorplan script places these by query from the data flow as
 in release 1.0, and the floorplan check reads the derivative's arrangement from its own settings.
 
-The macro columns are 56.0 um high in a core of 99.36 um, so about 43 um of height remains for the north
+The macro columns are 56.2 um high in a core of 99.36 um, so about 43 um of height remains for the north
 and south rows, as in release 1.0. The core is 10.8 um narrower than release 1.0's, while the four macro
 columns keep their width, so lane channels of release 1.0's 21.6 um would leave rows of 10.7 um beside
 the block, too short for taps (14 um). The channels are therefore 17.28 um wide, which leaves 15.1 um. The
@@ -1046,9 +1046,8 @@ against 44 at 0.768 um on the 128x64, so straps at release 1.0's pitch would mak
 connections into each macro, while the workload draws about 3.3 mW a macro. The M5 straps over the macros
 are therefore placed at half release 1.0's pitch (1.08 um), where each crosses every M4 stripe of its net.
 The power grid stage then makes 126 M4 to M5 vias of VDD and 133 to 152 of VSS into each macro, against
-129 to 176 of each net on the 128x64 in release 1.0. Each macro counts 2.5 mW
-for the static drop, whose limit is 3% of each rail, and the drop at the macro pins is read from sign-off's
-IR report.
+129 to 176 of each net on the 128x64 in release 1.0. Each macro counts 2.5 mW for the static drop, whose
+limit is 3% of each rail, and the drop at the macro pins is read from sign-off's IR report.
 
 12.8 Spare cells and flops
 --------------------------

@@ -1,6 +1,6 @@
-=======================================================
+===========================================================
 r17 Release 1.4 layout, hold count and sign-off, both parts
-=======================================================
+===========================================================
 
 Release 1.4's layout is trial 4 of record r16, built by the flow of commit dfe861f with
 ``make power-final``. It was signed off as the 900 MHz part (``signoff/otter_cre_power_900.toml``, release

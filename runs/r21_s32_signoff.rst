@@ -12,7 +12,9 @@ with the record compared:
 .. code-block:: text
 
    PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS otter_cre_s32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The configuration includes the derivative's locked limits and adds its design
+   SIGNOFF PASS otter_cre_s32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The configuration includes the derivative's locked limits and adds its design
 description at 1.25 ns, the 64x64 macro's model, and the power and die area goals. The project's own
 checks ran on the same layout (``make s32-checks s32-hold s32-clock-check s32-clock-check-netlist
 s32-handoff``). This record gives the results against release 1.4's 800 MHz part (run r17).
