@@ -145,8 +145,6 @@ Open or known weak:
   `make signoff` was stopped for time. The build targets of every release,
   made again, wrote no file again; a second full run was made for release 1.5
   alone (Otter-CRE releases, section 4).
-- CI took 23.8 min on a machine loaded by two clean rebuilds, above the aim of
-  20 min (11 min on a quieter machine before release 1.5's six steps).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
