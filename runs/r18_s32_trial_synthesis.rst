@@ -12,19 +12,20 @@ Cell count
 ==========
 
 The synthesis summary is given below against release 1.0's netlist at ``SLOTS`` = 64, which was
-synthesized with the same settings at the same clock.
+synthesized with the same settings at the same clock, and against release 1.4's, whose one netlist serves
+its 800 MHz part but was synthesized at 1,111 ps (run r16).
 
-===========================  ===================  ===================  ===============
-Figure                       Release 1.5 (r18)    Release 1.0 (r06)    Difference
-===========================  ===================  ===================  ===============
-Standard cells               22,935               28,002               -5,067
-Flops                        5,751                7,064                -1,313
-Clock gates                  195                  275                  -80
-Logic cells                  16,989               20,663               -3,674
-Standard cell area (um²)     3,480.6              4,309.5              -828.9
-SLVT share                   2.4%                 4.1%
-Macros                       8 of 64x64           8 of 128x64
-===========================  ===================  ===================  ===============
+===========================  ===================  ===================  ===============  ===================
+Figure                       Release 1.5 (r18)    Release 1.0 (r06)    Difference       Release 1.4 (r16)
+===========================  ===================  ===================  ===============  ===================
+Standard cells               22,935               28,002               -5,067           28,333
+Flops                        5,751                7,064                -1,313           7,064
+Clock gates                  195                  275                  -80              291
+Logic cells                  16,989               20,663               -3,674           20,978
+Standard cell area (um²)     3,480.6              4,309.5              -828.9           4,336.5
+SLVT share                   2.4%                 4.1%                                  6.6%
+Macros                       8 of 64x64           8 of 128x64                           8 of 128x64
+===========================  ===================  ===================  ===============  ===================
 
 The plan put the derivative at about 23,500 synthesized cells, release 1.0's 23,186 of run r01 at
 ``SLOTS`` = 32 with about 330 added for release 1.4's function. The count is 22,935, 2.4% below the plan

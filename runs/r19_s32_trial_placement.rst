@@ -39,6 +39,9 @@ Slot table (ps)                      above +217               +163.8
 Worst hold at FF (ps)                +21.3                    +21.6
 ===================================  =======================  =======================
 
+Release 1.4's 800 MHz part (run r17) has a die of 114.48 um square with lane channels of 21.6 um and
+started at 54.3%; it was placed at 1,111 ps, so its placement slacks do not compare with these.
+
 The wide core placed with 3% more wire, and its send path lost at least 168 ps: the send path and its
 output buffer lie at the east edge, which the wide core puts 4.3 um further from the centred macro
 block and its west columns, whose read data they take in the cycle of the read. The lanes' own worst path, the exponent compare in the adder, does not
