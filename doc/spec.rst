@@ -971,8 +971,9 @@ cells at about 4,155 um² at the floorplan (release 1.0's 4,834 um² at placemen
 57 um² for release 1.4's function), and the macros take 8 x 8.36 x 28.0 = 1,873 um². At 54% that is about
 11,160 um², some 105.6 um on a side. The outline is fixed from the derivative's trial netlist at 54%
 starting utilization and an aspect ratio of at most 1.3, on the placement grid, as for release 1.0
-(section 9.2), and frozen with the derivative's RTL. The die area is then a ``die_area_um2`` goal of the
-derivative's sign-off configuration.
+(section 9.2), and frozen with the derivative's RTL. The die area is then a ``die_area_um2`` goal of at
+most 10,750 um²: release 1.5 held it in its own sign-off configuration, and from release 1.6 on the
+derivative's locked limits hold it.
 
 Release 1.0's outline was sized from its synthesized cell area (4,310 um²), not from the area at
 placement that the plan's estimate started from, and the derivative's follows the same rule. Its trial

@@ -107,6 +107,8 @@ max    = 4.0
 figure = "bench_input_stall_cycles"
 max    = 0
 
-# The outline joins these limits as a goal on die_area_um2 once it is fixed
-# by 54% starting utilization of the derivative's trial netlist and frozen
-# with its RTL.
+# Outline fixed at the derivative's RTL freeze by 54% starting utilization
+# of its trial netlist: die 103.68 x 103.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 10750

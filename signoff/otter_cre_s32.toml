@@ -24,11 +24,7 @@ gds   = "build/s32/final/otter_cre_s32.gds"
 figure = "power_mw"
 max    = 30.5
 
-# Outline frozen with the derivative's RTL (Otter-CRE specification, section
-# 12.4)
-[[goal]]
-figure = "die_area_um2"
-max    = 10750
+# The outline's goal, die_area_um2 at most 10,750 um2, is in the locked limits.
 
 # ==============================================================================
 # Macro
