@@ -368,7 +368,8 @@ Address         Name                Access                Reset         Fields
 0x0000          CONFIG              Read only             see below     [15:12] metal revision, [6:0] SLOTS
 0x0001          CONTROL             Read and write        0x0000        [0] enable
 0x0002          ABORT               Write only, reads 0   0x0000        [3:0] collective
-0x0003          STATUS              Read only             0x0000        [6:0] open slots, [8] table full
+0x0003          STATUS              Read only (1)         0x0000        [6:0] open slots, [8] table full,
+                                                                        [15:9] peak (2)
 0x0004          CHUNKS_ACCEPTED     Read, write clears    0x0000        [15:0] count
 0x0005          RESULTS_SENT        Read, write clears    0x0000        [15:0] count
 0x0006          CHUNKS_DROPPED      Read, write clears    0x0000        [15:0] count
@@ -380,6 +381,10 @@ Address         Name                Access                Reset         Fields
 0x0102 + 4s     SLOT_COUNT[s]       Read only             0x0000        [12:8] expected, [4:0] arrived
 0x0103 + 4s     (reserved)          Read only             0x0000        Reads 0
 ==============  ==================  ====================  ============  ===================================
+
+(1) A write to STATUS is answered with status 0 and echoes its data, as a write to any read-only register
+is. From release 1.6 it also sets STATUS.peak (section 10).
+(2) From release 1.6, on ``otter_cre_s32`` only; earlier parts read 0 there.
 
 CONFIG reads ``SLOTS`` in [6:0] and the metal revision of the part in [15:12]; it has no other reset
 value. The metal revision tells software which metal-only change a part carries, and changed in release
@@ -394,6 +399,7 @@ Release  CONFIG[15:12], metal rev.    CONFIG read
 1.3      4'h1                         0x1040
 1.4      4'h1                         0x1040
 1.5      4'h1                         0x1020, with ``SLOTS`` = 32 (the 32-slot derivative)
+1.6      4'h2                         0x2020, with ``SLOTS`` = 32 (the derivative with STATUS.peak)
 =======  ===========================  ==============================================================
 
 Release 1.4 is a new layout, but its RTL is release 1.3's with the clock gates added, so it carries
@@ -412,12 +418,15 @@ The meaning of each field is given below.
 Field                  Meaning
 =====================  =====================================================================================
 CONFIG.SLOTS           Depth of the slot table
-CONFIG.metal revision  Metal-only revision of the part: 0 up to release 1.2, 1 in releases 1.3 and 1.4
+CONFIG.metal revision  Metal-only revision of the part: 0 up to release 1.2, 1 in releases 1.3 to 1.5,
+                       2 in release 1.6
 CONTROL.enable         ``s_axis_tready`` is 0 from the cycle after this bit is cleared
 ABORT.collective       Writing starts an abort of this collective (section 6.3)
 STATUS.open slots      Slots that are not free, including closed slots that wait for or are in send,
                        registered one cycle after the slot table
 STATUS.table full      Inverse of the registered flag that at least one slot is free
+STATUS.peak            Release 1.6: the largest value of STATUS.open slots since the core reset or the
+                       last write to STATUS (section 10)
 COLLECTIVE.expected    Contributions per chunk of the collective, 1 to 31, or 0 to drop its chunks
 SLOT_STATE.open        The slot is allocated and still takes contributions
 SLOT_STATE.closed      The last contribution has arrived, and the slot waits for or is in send
@@ -661,3 +670,46 @@ A ring read of SLOT_STATE, SLOT_OFFSET or SLOT_COUNT of slot 32 to 63 returns da
 answer to any unmapped address, and a write there has no effect. The table fills after 32 open chunks,
 so a 33rd first contribution with no free slot holds ``s_axis_tready`` at 0 until a slot is freed by a
 result that leaves or by an abort, as section 6 states for ``SLOTS`` chunks.
+
+
+10 Release 1.6: peak slot occupancy
+===================================
+
+Release 1.6 is a metal-only change of release 1.5's ``otter_cre_s32``. It adds one field to STATUS and
+reads a new metal revision. Ports, their timing, the streams, the ring protocol, the resets, the counters,
+the slot table and every other register are release 1.5's.
+
+10.1 STATUS.peak
+----------------
+
+STATUS[15:9], ``peak``, is the largest value of STATUS.open slots since the core reset or the last write
+to STATUS, so software can tell how close a workload came to the table's depth.
+
+- Each ``clk`` cycle the peak takes the larger of itself and open slots (STATUS[6:0], which lags the slot
+  table by one cycle). A read of STATUS returns that larger value, the peak's next state, from the cycle in
+  which the register file answers the read, the same cycle that gives the read's open slots. A read
+  therefore never shows open slots above the peak.
+- A core reset clears the peak to 0. Reads during a core reset are answered with status 1 (section 4.1).
+- A write to STATUS, of any data, is answered with status 0 and echoes its data, as before; the peak is not
+  part of the answer. The write also sets the peak to open slots in the ``clk`` cycle in which the register
+  file performs it, and from the next cycle the peak takes the larger value again. Open slots rise by at
+  most one a cycle, so a write in the same cycle as an allocation leaves the peak one below open slots for
+  one cycle, and the next cycle's larger value takes it up to them; no read can fall in that cycle.
+- The peak never falls except by a write to STATUS or a core reset: an abort, a result that leaves and a
+  drained table leave it as it was.
+- With 32 slots the peak is 0 to 32 and STATUS[15] reads 0. A 64-slot part would use all seven bits.
+
+10.2 Differences from release 1.5
+---------------------------------
+
+==============================  ==============================  ==============================================
+Item                            Release 1.5                     Release 1.6
+==============================  ==============================  ==============================================
+Top module, GDS cell, abstract  ``otter_cre_s32``               ``otter_cre_s32``
+CONFIG read                     0x1020                          0x2020 (metal revision 4'h2)
+STATUS[15:9]                    Reads 0                         Peak, 0 to 32
+Write to STATUS                 Echoed, no effect               Echoed; sets the peak to open slots
+==============================  ==============================  ==============================================
+
+Software that masks STATUS with 0x017F reads the same values from both parts. A part tells which it is by
+CONFIG[15:12].
