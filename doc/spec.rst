@@ -1172,3 +1172,197 @@ The top places ``otter_cre_s32`` from its own abstract, outline and pins, and ba
 derivative's own clock arrival at the port registers. The integration notes give the abstract, the pin
 positions, the clock latency, the power and the drop. CONFIG reads 0x1020, and software must keep at most
 32 chunks open in each slice.
+
+
+13 Release 1.6: STATUS.peak as a metal-only ECO
+===============================================
+
+13.1 Function
+-------------
+
+Release 1.6 adds STATUS[15:9], the peak of STATUS.open slots since the core reset or the last write to
+STATUS, to release 1.5's ``otter_cre_s32``, and CONFIG reads the metal revision 2 (0x2020). The interface
+specification, section 10, gives the field, its clear, its reset and its lag. The change is made on release
+1.5's final layout by the scripted ECO stage ``s32/peak_eco.tcl``, which connects spare flops, spare gates
+and existing nets and routes them. No cell is added, removed, moved or resized, fill included, and the
+clock tree and the scan chains stay as they are.
+
+The peak register is six bits, ``u_regs.peak_q[5:0]``, since 32 slots need six. Its next state is
+
+- 0 in a core reset;
+- open slots, when open slots equal the peak plus one (the load) or when the register file performs a
+  write to STATUS (the clear);
+- the peak, otherwise.
+
+Open slots rise by at most one a cycle and the clear sets the peak to open slots, so the peak is never
+below open slots less one. Under that invariant the larger of the two is open slots exactly when they equal
+the peak plus one, so the compare is an equality (flat), not a magnitude compare. A read of STATUS
+answers the next state in bits 9 to 14, and bit 15 stays 0. The RTL is written as the gates build it; the
+testbench binds three assertions into the register file in every RTL run (the peak against its
+definition, the invariant and the rise of at most one a cycle), so the difference from the definition
+outside the invariant is covered by the bench, and the gates equal the RTL by the proof.
+
+13.2 Existing nets
+------------------
+
+The change uses the nets of release 1.5's final netlist below. Every register drives only QN, the
+complement of the value it holds. Each net is found by its register or gate and checked by the stage.
+
+==========================  ===========  ===========  ===============================================
+Signal                      Net          Top layer    Source
+==========================  ===========  ===========  ===============================================
+Core reset, active high     ``_05627_``  M4           QN of ``regs_reset_n_q``
+Write flag, inverted        ``_05558_``  M5           QN of ``u_regs.write_q``
+Write flag                  ``_08435_``  M5           Inverter on the QN of ``u_regs.write_q``
+STATUS select, inverted     ``_00982_``  M4           QN of ``u_regs.select_q[3]``
+STATUS select               ``_09527_``  M3           Inverter on that QN
+CONFIG select, inverted     ``_00979_``  M4           QN of ``u_regs.select_q[0]``
+CONFIG select               ``_09700_``  M3           Inverter on that QN
+Write performed             ``_08436_``  M4           AND2 of the write flag and the response gate's
+                                                      enable (state EXECUTE)
+Open slots 0 to 5,          ``_01185_``  M5, M4, M4,  QN of ``u_slot_table.open_slots[0..5]``
+inverted                    to           M5, M4, M4
+                            ``_01190_``
+Response data 9 to 14       D nets       M3, M4       Their old drivers move to new nets, and each D
+                                                      net takes the new read term's driver
+==========================  ===========  ===========  ===============================================
+
+13.3 Spare flops
+----------------
+
+The peak's loop (open slots and peak flops, compare, load, multiplexer, back to the flops) and the read
+path (the same loop on into the response register) are both single-cycle paths at 1,250 ps built of x1
+spares, so the six flops are the six ``clk`` spare flops nearest to both the open slots register and the
+response register, counted together. That gives the two flops of each of clusters 12, 08 and 04, which lie
+along the west edge. The bits go from north to south, so that the compare's carry passes from one cluster
+to the next once. The stage writes this map, and the equivalence proof reads it (section 13.7).
+
+=======  ===================  =======  =============================================
+Bit      Spare flop           Cluster  Distance from open slots / response register
+=======  ===================  =======  =============================================
+0        ``spare_12_flop_0``  12       14.0 / 44.0 um
+1        ``spare_12_flop_1``  12       17.2 / 47.2 um
+2        ``spare_08_flop_1``  08       13.9 / 16.0 um
+3        ``spare_08_flop_0``  08       15.3 / 14.6 um
+4        ``spare_04_flop_1``  04       41.2 / 13.7 um
+5        ``spare_04_flop_0``  04       42.6 / 12.6 um
+=======  ===================  =======  =============================================
+
+A flop keeps its clock, scan enable and scan input, and its QN still feeds the next flop's scan input. Its
+D leaves the cluster's tie net for the new logic, and the reset reaches it through D.
+
+13.4 Gates
+----------
+
+The logic is written in the polarities that the QN outputs give. With x = open slots XOR peak, the compare
+is true when x[0] is 1 and, for bits 1 to 5, x[i] equals x[i-1] AND peak[i-1] (the carries of peak + 1).
+The gates are grouped below.
+
+==================  ===============================================================================
+Group               Gates
+==================  ===============================================================================
+Compare             XNOR of each open slots bit with its peak bit, a NOR2 carry per bit, an XOR of
+                    carry and XNOR per bit, and two NAND3. An XOR or XNOR takes the nearest of the
+                    XOR2 spare, NOR2 with AOI21, or NAND2 with OAI21, with an inverter for the other
+                    polarity
+Clear               NAND2 of the write performed and the STATUS select
+Load                OAI21 of the two NAND3 and the clear, and in each flop cluster the BUFx2 spare
+                    and an inverter for the load and its inverse
+Multiplexers        In the flops' own clusters. The first bit of a cluster selects with three NAND2,
+                    the second with an inverter, NAND2 and OAI21 on the true open slots bit and an
+                    inverter; each ends in NOR2 with the reset
+Read                NOR2 of the inverted STATUS select and the write flag (a read of STATUS), and per
+                    bit AOI21 with an inverter where an AOI21 lies within 25 um of the response
+                    register, or an inverter and two NAND2 where not
+CONFIG              NAND2 of the CONFIG select and the inverted write flag; NAND2 to mask bit 12 (set
+                    by release 1.3's patch), an inverter and NAND2 to set bit 13
+==================  ===============================================================================
+
+The gates by type and cluster are given below, with each cluster's distance from the response register
+and from the open slots register. Each cluster holds four INV, one BUFx2, four NAND2, three NOR2 and one
+each of NAND3, AOI21, OAI21 and XOR2. Spares are taken type by type, the nearest free spare to the cells
+that a gate connects, in the order multiplexers, clear, read and CONFIG, compare.
+
+========  ============  ===  ===  =====  ====  =====  =====  =====  ====  =====
+Cluster   Distance um   INV  BUF  NAND2  NOR2  NAND3  AOI21  OAI21  XOR2  Total
+========  ============  ===  ===  =====  ====  =====  =====  =====  ====  =====
+00        37.9 / 60.7   0    0    4      0     0      0      0      0     4
+04        16.1 / 46.0   4    1    4      3     0      1      1      1     15
+05        36.0 / 56.0   3    0    4      1     0      1      0      1     10
+08        15.1 / 18.4   4    1    4      3     0      1      1      1     15
+09        32.2 / 34.6   4    0    4      3     1      1      1      1     15
+12        41.5 / 11.6   4    1    4      3     0      1      1      1     15
+13        62.1 / 32.2   3    0    1      3     1      1      1      1     11
+Total                   22   3    25     16    2      6      5      6     85
+In reach                28   7    28     21    7      7      7      7     112
+========  ============  ===  ===  =====  ====  =====  =====  =====  ====  =====
+
+The change takes 85 gates and six flops from the seven clusters within 62 um of the register file, where
+the plan's estimate was about 65 gates: the composite XOR forms and the inverters of the QN polarities take
+the difference. Left are 171 gates (42 INV, 13 BUFx2, 39 NAND2, 32 NOR2, 14 NAND3, 10 AOI21, 11 OAI21,
+10 XOR2), 26 ``clk`` flops and the 4 ``ring_clk`` flops.
+
+13.5 Timing budget and hold
+---------------------------
+
+The budget below is at SS with wires estimated from placement, from a trial of the stage (the endpoints'
+report of ``make peak-timing`` with the estimate). The loop's longest path runs from an open slots register
+through the XNOR, carry, XOR, NAND3, the load's OAI21 and buffer and the multiplexer to a peak flop, 12
+cells; the read path goes on through two or three cells into the response register. The write path from
+``u_regs.write_q`` through the clear into the response register is as long, and is timed though a write
+blocks the read term.
+
+==============================  ============  ============  =========================================
+Path                            Arrival       Required      Slack at SS
+==============================  ============  ============  =========================================
+Loop, worst flop (bit 3)        916 ps        1,348 ps      +431 ps, estimated wire
+Read, worst bit (10)            --            --            +291 ps, estimated wire
+Release 1.5's worst path        --            --            +18 ps, estimated wire (unchanged)
+==============================  ============  ============  =========================================
+
+Hold on the new paths is above the flow's 10 ps margin at FF and SS with estimated wire: the shortest is
+the reset through the last NOR2 into a peak flop, +52.6 ps at FF. The stage estimates it before routing
+and stops if any new path falls below the margin, so that a repair with spare buffers (13 left, and INV
+pairs) is planned here first. None is needed.
+
+13.6 Layers and the frozen check
+--------------------------------
+
+The new nets are routed on M2 to M5, the lowest layers on which the longest of them (the load, about 50 um
+from cluster 09 to clusters 12 and 04) reach their pins. The existing nets that gain a pin keep their old wire and gain
+branches on the same layers; those that lose a pin are drawn again. Four of them already run on M5 (open
+slots bits 0 and 3, the write flag and its inverse). The router moves some neighbours on M1 to M5 to
+make way. M1 to M5 and V1 to V4 may therefore change, and the frozen check holds V5, M6, V6, M7, V7, M8,
+V8, M9 and V9, with the ports, pins, pin order, outline, clock tree, placement and base layers. The stage
+compares its routed DEF with release 1.5's and stops if any wire above M5 changed.
+
+The stage changes 117 nets' pins, 85 of them new nets, and the goal on nets rerouted allows 15 more for the
+neighbours that the router moves: at most 132.
+
+13.7 Checks
+-----------
+
+- Equivalence: the final netlist is proved equal to the patched RTL. The stage writes the map of spare
+  flops to peak bits (``s32/peak_flops.map``, kept in the repository, where it must equal the stage's), and
+  the proof reads a copy of the netlist in which the map gives the flops the register's names.
+- Bench: the directed peak cases and every STATUS read's check of open slots at most peak at most 32 run
+  in the twelve bench runs; the three bound assertions run with every bench run in the project's own
+  simulation, as release 1.4's macro clock check does, and the runs also play on the final netlist.
+- Scan shift: the chains are release 1.5's, the six flops now in function among them.
+
+13.8 Targets
+------------
+
+The release's targets are listed below, each from the derivative's locked limits.
+
+==========================================  ===========================================================
+Item                                        Target
+==========================================  ===========================================================
+Sign-off                                    SIGNOFF PASS with ``signoff/otter_cre_s32_peak.toml``
+Cells added, removed, moved or resized      0
+Nets rerouted                               At most 132 (section 13.6)
+Setup and hold, both modes                  Above zero at every corner
+Power at the sustained workload             At most 30.5 mW
+Insertion delay and skew, SS and FF         Release 1.5's tree, within 350 ps and 80 ps
+Coverage and mutants                        Sign-off's bars
+==========================================  ===========================================================
