@@ -212,3 +212,33 @@ s32-picture: scripts/floorplan_picture.py s32-final
 	  --design $(S32_TOP) --run r20 --mark-list $(S32_LAYOUT)/spare_flops.txt --mark-label "SPARE FLOPS" \
 	  --out $(S32_PICTURE) > $(S32_FINAL)/picture.txt 2>&1 || { tail -n 20 $(S32_FINAL)/picture.txt; exit 1; }
 	@tail -n 2 $(S32_FINAL)/picture.txt
+
+# ==============================================================================
+# Mutant 25, release 1.0's mutant 28
+# ==============================================================================
+
+# Sign-off's mutant 25 of the derivative is release 1.0's mutant 28 (run r08),
+# at line 295 of the copy's send path. Its proof must pass, and the same fault
+# in quarter 0 of beat 0, which writes while idle, must fail it.
+S32_SLOTS           = 32
+S32_MUTANT28        = $(S32_DIR)/mutant28
+S32_MUTANT28_LINE   = 295
+S32_MUTANT28_SCRIPT = scripts/mutant28/prove.sh --rtl $(S32_SRC)/rtl --line $(S32_MUTANT28_LINE) --slots $(S32_SLOTS)
+
+$(S32_MUTANT28)/passed: $(S32_SRC)/design.json $(wildcard scripts/mutant28/*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(S32_MUTANT28_SCRIPT) --out $(S32_MUTANT28)/proof
+	@if $(S32_MUTANT28_SCRIPT) --out $(S32_MUTANT28)/check --mutation '(e == 0) && (q == 0)' \
+	     > $(S32_MUTANT28)/check.log 2>&1; then \
+	  echo "mutant 28: the proof passed with beat 0, quarter 0 mutated, see $(S32_MUTANT28)/check.log" >&2; exit 1; \
+	fi
+	@grep -q 'are not proved equal' $(S32_MUTANT28)/check.log \
+	  || { tail -n 20 $(S32_MUTANT28)/check.log; echo "mutant 28: the check input stopped before its proof" >&2; exit 1; }
+	@grep -E '^prove:' $(S32_MUTANT28)/check.log | sed 's/^/check /'
+	@echo "mutant 28: beat 0, quarter 0 is rejected"
+	@touch $@
+
+.PHONY: s32-mutant28
+
+s32-mutant28: $(S32_MUTANT28)/passed

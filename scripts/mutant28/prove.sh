@@ -5,7 +5,7 @@
 
 set -u -o pipefail
 
-usage="usage: $0 [--out DIR] [--mutation EXPRESSION]"
+usage="usage: $0 [--out DIR] [--mutation EXPRESSION] [--rtl DIR] [--line N] [--slots N]"
 
 fail() {
   echo "mutant 28: $*" >&2
@@ -18,10 +18,18 @@ out="build/mutant28"
 # Quarter that loses the rounding valid term. Beat 3, quarter 3 is mutant 28;
 # another quarter gives a mutant that the proof must reject.
 mutation='(e == 3) && (q == 3)'
+# Release 1.0's send path. A derivative names its own copy of the RTL, the
+# line of the write enable in it and its slot count.
+rtl="rtl"
+line=294
+slots=64
 while [ $# -gt 0 ]; do
   case "$1" in
     --out)      out="${2:-}"; shift 2 ;;
     --mutation) mutation="${2:-}"; shift 2 ;;
+    --rtl)      rtl="${2:-}"; shift 2 ;;
+    --line)     line="${2:-}"; shift 2 ;;
+    --slots)    slots="${2:-}"; shift 2 ;;
     *)          fail "unknown option $1"$'\n'"$usage" ;;
   esac
 done
@@ -31,12 +39,16 @@ case "$out" in
   build/?*) ;;
   *) fail "--out must name a folder under build/, not '$out'" ;;
 esac
+[[ "$line" =~ ^[1-9][0-9]*$ ]] || fail "--line must be a line number, not '$line'"
+[[ "$slots" =~ ^[1-9][0-9]*$ ]] || fail "--slots must be a number, not '$slots'"
 
 for tool in yosys sby yices-smt2 python3; do
   command -v "$tool" > /dev/null || fail "missing on this machine: $tool"
 done
 
 cd "$root" || fail "cannot enter $root"
+rtl="$(cd "$rtl" 2> /dev/null && pwd)" || fail "no RTL folder $rtl"
+[ -f "$rtl/cre_send.sv" ] && [ -f "$rtl/cre_round.sv" ] || fail "no cre_send.sv and cre_round.sv in $rtl"
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"
 cd "$out" || fail "cannot enter $out"
@@ -46,15 +58,15 @@ cd "$out" || fail "cannot enter $out"
 # ==============================================================================
 
 # The send path with the rounding valid term of one write enable stuck at 1, as
-# sign-off's mutant 28 has it. Exactly the module name and line 294 must change.
+# sign-off's mutant 28 has it. Exactly the module name and that line must change.
 replacement="${mutation//&/\\&}"
 sed -e 's/^module cre_send #(/module cre_send_mutant28 #(/' \
-    -e "294s/assign write_here\[q\] = round_valid_q & /assign write_here[q] = (round_valid_q | ($replacement)) \& /" \
-    "$root/rtl/cre_send.sv" > cre_send_mutant28.sv || fail "sed failed"
-changed=$(diff "$root/rtl/cre_send.sv" cre_send_mutant28.sv | grep -c '^>')
-[ "$changed" -eq 2 ] || fail "the mutant differs from rtl/cre_send.sv in $changed lines, not 2"
+    -e "${line}s/assign write_here\[q\] = round_valid_q & /assign write_here[q] = (round_valid_q | ($replacement)) \& /" \
+    "$rtl/cre_send.sv" > cre_send_mutant28.sv || fail "sed failed"
+changed=$(diff "$rtl/cre_send.sv" cre_send_mutant28.sv | grep -c '^>')
+[ "$changed" -eq 2 ] || fail "the mutant differs from $rtl/cre_send.sv in $changed lines, not 2"
 grep -q '^module cre_send_mutant28 #($' cre_send_mutant28.sv || fail "module not renamed"
-sed -n 294p cre_send_mutant28.sv | grep -qF "(round_valid_q | ($mutation))" || fail "line 294 not mutated"
+sed -n "${line}p" cre_send_mutant28.sv | grep -qF "(round_valid_q | ($mutation))" || fail "line $line not mutated"
 
 # ==============================================================================
 # Formal models
@@ -77,7 +89,7 @@ EOF
 prepare() {
   local name="$1" defines="$2"
   yosys -q -l "$name.log" -p "
-    read_slang $defines --top send_miter clock_gate_box.sv $root/rtl/cre_round.sv $root/rtl/cre_send.sv cre_send_mutant28.sv $here/send_miter.sv;
+    read_slang $defines -G SLOTS=$slots --top send_miter clock_gate_box.sv $rtl/cre_round.sv $rtl/cre_send.sv cre_send_mutant28.sv $here/send_miter.sv;
     hierarchy -top send_miter;
     proc;
     chformal -remove t:\$check a:src=*cre_send* %i;

@@ -2,7 +2,9 @@
 // send_miter.sv : send path against its mutant 28, for formal proof
 // -----------------------------------------------------------------------------
 
-module send_miter (
+module send_miter #(
+  parameter int SLOTS = 64
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         complete_valid,
@@ -30,7 +32,9 @@ module send_miter (
   logic         original_tlast,      mutant_tlast;
   logic [21:0]  original_tuser,      mutant_tuser;
 
-  cre_send u_original (
+  cre_send #(
+    .SLOTS (SLOTS)
+  ) u_original (
     .clk            (clk),
     .scan_en        (1'b0),
     .rst_n          (rst_n),
@@ -54,7 +58,9 @@ module send_miter (
     .m_axis_tuser   (original_tuser)
   );
 
-  cre_send_mutant28 u_mutant (
+  cre_send_mutant28 #(
+    .SLOTS (SLOTS)
+  ) u_mutant (
     .clk            (clk),
     .scan_en        (1'b0),
     .rst_n          (rst_n),
@@ -196,7 +202,7 @@ module send_miter (
     assert (u_original.round_format_q == u_mutant.round_format_q);
   end
 
-  for (genvar e = 0; e < 64; e++) begin : g_queue
+  for (genvar e = 0; e < SLOTS; e++) begin : g_queue
     always_comb begin
       assert (u_original.g_queue[e].entry_slot_q == u_mutant.g_queue[e].entry_slot_q);
     end
