@@ -17,6 +17,10 @@ CLOCK_CHECK_BENCH   ?= tb/macro_clock_check.sv
 # Runs beyond the copy's bench, separated by semicolons
 CLOCK_CHECK_EXTRA_RUNS ?= +test=random +seed=2;+test=saturate
 
+# A line that every RTL run's log must also hold, as an extended regular
+# expression, for a further bound check in CLOCK_CHECK_BENCH
+CLOCK_CHECK_RTL_REQUIRED ?=
+
 # ==============================================================================
 # Runs and sources of the copy
 # ==============================================================================
@@ -32,7 +36,7 @@ clock_check_design = $(shell python3 -c 'import json, sys; design = json.load(op
 CLOCK_CHECK_RTL    := $(call clock_check_design,design["files"])
 CLOCK_CHECK_TOP    := $(call clock_check_design,[design["bench"]["top"]])
 CLOCK_CHECK_PERIOD := $(call clock_check_design,[str(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "clk"])
-CLOCK_CHECK_TB     := $(filter-out %/$(notdir $(CLOCK_CHECK_BENCH)),$(call clock_check_design,design["bench"]["files"])) \
+CLOCK_CHECK_TB     := $(filter-out $(addprefix %/,$(notdir $(CLOCK_CHECK_BENCH))),$(call clock_check_design,design["bench"]["files"])) \
                       $(CLOCK_CHECK_BENCH)
 
 # One word a run, its name and plusargs joined by bars, such as
@@ -86,9 +90,10 @@ endef
 # Summary
 # ==============================================================================
 
-# $(call clock_check_summary,run names): one line a run, and the passed file
-# when every run passed its bench, exited cleanly and reported no missed or
-# stray macro clock edge. A line missing from a log fails its run.
+# $(call clock_check_summary,run names,required line): one line a run, and
+# the passed file when every run passed its bench, exited cleanly, reported no
+# missed or stray macro clock edge and holds the required line, if one is
+# given. A line missing from a log fails its run.
 define clock_check_summary
 @rm -f $@
 @failed=0; \
@@ -101,7 +106,8 @@ for run in $(1); do \
   result=passed; \
   if [ "$$status" != 0 ] || [ "$$verdict" != 'BENCH PASS' ] || grep -q '^BENCH FAIL' $$log \
      || ! grep -qE '^macro clocks: .*missed reads 0, stray read edges 0, .*missed writes 0, stray write edges 0$$' $$log \
-     || ! grep -q '^BF16 chunks with a gap between beats: [0-9]* of [0-9]*$$' $$log; then \
+     || ! grep -q '^BF16 chunks with a gap between beats: [0-9]* of [0-9]*$$' $$log \
+     || { [ -n '$(2)' ] && ! grep -qE '$(2)' $$log; }; then \
     result=FAILED; failed=$$((failed + 1)); \
   fi; \
   printf '%-16s %-7s %-11s exit %-4s %s  %s\n' "$$run" "$$result" "$$verdict" "$${status:-none}" "$$clocks" "$$gaps"; \
@@ -130,7 +136,7 @@ $(CLOCK_CHECK_RTL_LOGS): $(CLOCK_CHECK_RTL_DIR)/%.log: $(CLOCK_CHECK_SRC)/design
 
 $(CLOCK_CHECK_RTL_DIR)/passed: $(CLOCK_CHECK_RTL_LOGS)
 	$(clock_check_inputs)
-	$(call clock_check_summary,$(CLOCK_CHECK_NAMES))
+	$(call clock_check_summary,$(CLOCK_CHECK_NAMES),$(CLOCK_CHECK_RTL_REQUIRED))
 
 # ==============================================================================
 # Netlist

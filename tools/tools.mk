@@ -14,6 +14,10 @@ EQUIVALENCE := eqcheck
 
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1) $(shell $(EQUIVALENCE) --version 2>/dev/null | head -1)
 
+# The router's own commands that an ECO stage needs, as procedures
+ROUTE_HOOKS := tools/route_hooks.tcl
+export ROUTE_HOOKS
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
