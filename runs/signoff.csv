@@ -119,3 +119,18 @@ otter_cre_s32,setup_slack_ns,0.032326
 otter_cre_s32,synth_cells,22935
 otter_cre_s32,timed_endpoints,24654
 otter_cre_s32,wire_length_um,162546
+otter_cre_s32_peak,bench_chunk_interval_cycles,4
+otter_cre_s32_peak,bench_input_stall_cycles,0
+otter_cre_s32_peak,cell_area_um2,4293.74
+otter_cre_s32_peak,core_area_um2,9872.41
+otter_cre_s32_peak,die_area_um2,10749.5
+otter_cre_s32_peak,excepted_endpoints,588
+otter_cre_s32_peak,exceptions,15
+otter_cre_s32_peak,hold_slack_ns,0.005435
+otter_cre_s32_peak,max_delays_ns,11.25
+otter_cre_s32_peak,period_ns,1.25
+otter_cre_s32_peak,power_mw,29.9402
+otter_cre_s32_peak,setup_slack_ns,0.0323
+otter_cre_s32_peak,synth_cells,23051
+otter_cre_s32_peak,timed_endpoints,24666
+otter_cre_s32_peak,wire_length_um,165283
