@@ -121,6 +121,21 @@ $(PEAK_TIMING)/%_timing.rpt: s32/peak_timing.tcl $(S32_SCRIPTS) $(LAYOUT_SCRIPTS
 	@echo "timing $*: $@"
 	@grep -E 'WNS|^endpoint' $@
 
+# The same endpoints with the parasitics of the last sign-off run
+PEAK_SIGNOFF_SPEF = $(BUILD)/signoff/$(S32_TOP)_peak/parasitics
+
+$(PEAK_TIMING)/signoff_timing.rpt: s32/peak_timing.tcl $(PEAK_ODB) $(PEAK_MAP) $(PEAK_SIGNOFF_SPEF)/SS.spef $(PEAK_SIGNOFF_SPEF)/FF.spef
+	@mkdir -p $(PEAK_TIMING)
+	@LAYOUT_DIR=$(PEAK_TIMING) FUNC_SDC=$(S32_SDC_FUNC) GRADE_SETTINGS=$(S32_SETTINGS) MACRO_MASTER=$(S32_MACRO) \
+	  TIMING_ODB=$(PEAK_ODB) TIMING_NAME=signoff TIMING_MAP=$(PEAK_MAP) TIMING_SPEF_DIR=$(PEAK_SIGNOFF_SPEF) \
+	  $(PNR) -no_init -exit s32/peak_timing.tcl > $(PEAK_TIMING)/signoff.log 2>&1 \
+	  || { tail -n 20 $(PEAK_TIMING)/signoff.log; exit 1; }
+	@grep -E 'WNS|^endpoint' $@
+
+.PHONY: peak-timing-signoff
+
+peak-timing-signoff: $(PEAK_TIMING)/signoff_timing.rpt
+
 $(PEAK_GDS): flow/gds.py $(PEAK_DEF) FORCE
 	@$(peak_make) gds
 

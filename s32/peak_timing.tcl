@@ -15,9 +15,17 @@ set block [ord::get_db_block]
 
 # The extraction goes to a file of this stage, so a kept layout is never
 # touched. With TIMING_ESTIMATE set, the wires are estimated from placement
-# instead, as the specification's budget is.
+# instead, as the specification's budget is, and with TIMING_SPEF_DIR the
+# sign-off run's parasitics are read.
 set ::clock_tree_built 1
-if {[info exists ::env(TIMING_ESTIMATE)] && $::env(TIMING_ESTIMATE) ne ""} {
+if {[info exists ::env(TIMING_SPEF_DIR)] && $::env(TIMING_SPEF_DIR) ne ""} {
+  # Sign-off's own extraction, one file a corner
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $timing_corners {
+    read_spef -corner $corner $::env(TIMING_SPEF_DIR)/[string toupper $corner].spef
+  }
+} elseif {[info exists ::env(TIMING_ESTIMATE)] && $::env(TIMING_ESTIMATE) ne ""} {
   read_constraints $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
