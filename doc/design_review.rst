@@ -365,3 +365,69 @@ into the plan and are listed below with the test or run that covers each.
      - The two clusters nearest the ring node also get two ``ring_clk`` flops each.
      - The spare list in the specification (section 12.8), the layout picture and scan shift through
        every chain (runs r20 and r21)
+
+
+6 Peak slot occupancy as a metal-only ECO
+=========================================
+
+The plan of release 1.6, STATUS.peak on the derivative as a metal-only change of release 1.5's layout
+with its spare flops, was reviewed once by reading, in ordinary operation, at limits and mode changes, and
+against the budgets. Its five findings (E1 to E5) were folded into the plan and are listed below with the
+test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The response register loads in the cycle of a write to STATUS with the STATUS select and the write
+       flag at 1, and the peak flops still hold the old peak. A read term of select and peak alone puts
+       the peak into the echo of the write (0x0A00 with a peak of 5), against the echo rule.
+     - High
+     - The read term is the STATUS select, not the write flag, and the peak's next state, as release 1.3
+       gated CONFIG[12]. The RTL adds the field to the read data after the register mux.
+     - A directed write to STATUS with a nonzero peak whose echo is checked, on the RTL and the final
+       netlist (run r23)
+   * - E2
+     - With five slots open and the peak at 5, an allocation makes open slots 6 a cycle before the peak
+       follows, so a read in that cycle shows open slots 6 and peak 5, and a check of open slots at most
+       peak fails on a correct design, by the ring's phase.
+     - Medium
+     - A read returns the peak's next state, the larger of the peak and open slots in the cycle of the
+       read.
+     - The check of open slots at most peak at most 32 on every STATUS read of every run (run r23)
+   * - E3
+     - A write to STATUS with ten slots open and the peak at 12 should set the peak to 10 at once. A gate
+       design that loads only when open slots equal the peak plus one, with a clear to 0, would stay at
+       0 until open slots fall to 0 and rise again, and the proof would still pass against RTL written
+       the same way.
+     - Medium
+     - A write to STATUS sets the peak to open slots, so the peak is never below open slots less one;
+       the testbench asserts that invariant and the rise of at most one slot a cycle on the RTL.
+     - The directed write with slots in use, and the bound assertion of the peak's definition in every
+       RTL run (run r23)
+   * - E4
+     - About 65 spare gates from about seven clusters 45 to 55 um from the register file, with one AOI21
+       and one OAI21 a cluster, so one nearest cluster a group cannot serve, and a loop of about 11 x1
+       levels with no budget at 1,250 ps.
+     - Medium
+     - The specification counts the gates by type against the clusters within reach and budgets the loop
+       and the read path at SS with estimated wire before the patch (section 13 of the specification);
+       the compare is an equality under E3's invariant; the multiplexers come from the flops' clusters,
+       and the spares are taken type by type from the nearest clusters.
+     - The spares used and left by type and cluster, and the worst new setup and hold paths at sign-off
+       (runs r22 and r23)
+   * - E5
+     - Releases 1.4 and 1.5 were laid out again from release 1.3's RTL, so CONFIG[12] is synthesized
+       logic there and the revision cannot move from 1 to 2 by an added OR term alone. Each cluster also
+       holds one XOR2, which the plan left out of the mix.
+     - Low
+     - The change masks CONFIG[12] and sets CONFIG[13], and the RTL changes the revision; the XOR2 is
+       counted with the other spares.
+     - The equivalence proof of the final netlist, and a ring read of CONFIG (0x2020) on the final netlist
+       (run r23)

@@ -630,3 +630,68 @@ Every chain has an odd number of flops, each of which shifts through its inverti
 output is inverted. The lengths of chains 0 to 7 are 705, 713, 705, 711, 709, 707, 707 and 709.
 
 The spare gates and flops for later metal-only changes are listed in the specification, section 12.8.
+
+
+13 Release 1.6, STATUS.peak
+===========================
+
+Release 1.6 is release 1.5's ``otter_cre_s32`` with STATUS.peak, made as a metal-only change of its layout
+(run r22) and signed off in run r23. The block keeps its name, GDS cell, outline, pins, clock tree, scan
+chains and placement, and its abstract equals release 1.5's. A top that places release 1.5 takes release
+1.6 in the same place with the same views of pins, power and clock. The views are in ``build/peak/final/``
+and ``build/peak/handoff/``.
+
+13.1 Register change
+--------------------
+
+STATUS[15:9] reads the peak of STATUS.open slots since the core reset or the last write to STATUS, 0 to
+32, and bit 15 reads 0. A write to STATUS is answered with status 0 and echoes its data as before, and it
+now also sets the peak to the slots in use. CONFIG reads 0x2020, metal revision 2. The interface
+specification, section 10, gives the field in full. Software that masks STATUS with 0x017F reads the same
+values from releases 1.5 and 1.6, and tells the two apart by CONFIG[15:12].
+
+13.2 Spares left
+----------------
+
+The change takes six of the 32 ``clk`` spare flops and 85 of the 256 spare gates. What is left for later
+metal-only changes is listed below by cluster; the ``ring_clk`` flops of clusters 00 and 04 are all left.
+
+=======  =====================================================  ==========  ===============
+Cluster  Gates left                                             clk flops   ring_clk flops
+=======  =====================================================  ==========  ===============
+00       12: all but the four NAND2                             2           2
+04       1: the NAND3                                           0           2
+05       6: INV, BUFx2, two NOR2, NAND3, OAI21                  2           0
+08       1: the NAND3                                           0           0
+09       1: the BUFx2                                           2           0
+12       1: the NAND3                                           0           0
+13       5: INV, BUFx2, three NAND2                             2           0
+Others   16 each, clusters 01 to 03, 06, 07, 10, 11, 14 and 15  2 each      0
+=======  =====================================================  ==========  ===============
+
+The gates left are 42 INV, 13 BUFx2, 39 NAND2, 32 NOR2, 14 NAND3, 10 AOI21, 11 OAI21 and 10 XOR2. The
+clusters along the west edge near the register file and the slot table (04, 08, 12) have only their
+NAND3 left, so a further change there reaches clusters 05, 09, 13 and 00, 25 to 60 um away.
+
+13.3 Power, clock and timing
+----------------------------
+
+The figures below come from release 1.6's sign-off (run r23) against release 1.5's (run r21). The clock
+tree, the pins and the port registers are release 1.5's, so a top keeps release 1.5's balance and
+constraints (section 12.3).
+
+====================================  ====================  ====================
+Figure                                1.5 (r21)             1.6 (r23)
+====================================  ====================  ====================
+Power at the workload (estimate)      30.13 mW              29.94 mW
+Static drop, VDD / VSS                0.58% / 0.58%         0.58% / 0.58%
+Largest insertion delay, SS / FF      192.3 / 121.0 ps      192.3 / 121.0 ps
+Skew, SS / FF                         36.6 / 28.2 ps        36.4 / 28.2 ps
+Worst setup, func, SS                 +32.3 ps              +32.3 ps
+Worst hold, FF                        +5.4 ps               +5.4 ps
+====================================  ====================  ====================
+
+Release 1.6's workload run is 104 cycles longer, since its bench ends it with a read of STATUS, and its
+power is averaged over them; over release 1.5's window the part draws about release 1.5's power. The new
+paths into the peak flops and the response register have over 290 ps of setup slack at SS and over 50 ps
+of hold slack at FF (run r23), and none reaches a port.
