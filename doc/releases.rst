@@ -6,7 +6,7 @@ Otter-CRE is hardened as the flat block ``otter_cre`` on ASAP7, in a die of 114.
 (13,106 um²) whose outline was frozen with the RTL at d7db934. Releases 1.0 to 1.4 keep that outline
 and release 1.0's pins and supply pins, and each later abstract equals release 1.0's byte for byte.
 Release 1.5 is the 32-slot derivative ``otter_cre_s32``, a block of its own in a die of 103.68 x 103.68 um
-(10,750 um²) frozen with its RTL at e2863df. A
+(10,750 um²) frozen with its RTL at e2863df, and release 1.6 is a metal-only change of its layout. A
 release is signed off only when the sign-off command gives SIGNOFF PASS on its configuration. The
 targets against each release's results are given in Otter-CRE README, Targets and results, and the
 items left open in Otter-CRE README, What is closed and what is open.
@@ -30,6 +30,8 @@ Release  Function                            Layout                  Sign-off co
          and fewer hold buffers                                      and ``otter_cre_power_800.toml``
 1.5      1.4's function at ``SLOTS`` = 32,   New, own outline,       ``otter_cre_s32.toml``               r18 to r21
          ``otter_cre_s32``, 800 MHz          spare flops
+1.6      1.5's function with STATUS.peak,    Metal-only ECO of 1.5   ``otter_cre_s32_peak.toml``          r22, r23
+         metal revision 2                    on its spare flops
 =======  ==================================  ======================  ===================================  ========
 
 The commits at which each layout was built and signed off are listed below, with the first 12 hex digits
@@ -45,6 +47,7 @@ Release  Layout built  Signed off  Released as          Final DEF       GDS
 1.3      7a49eb6       e38ed4f     Not tagged           2e913f35f94b    43fc33d06393
 1.4      dfe861f       f2513c4     Not tagged           f5d264805cdb    80d6bf99d291
 1.5      e2863df       22dea85     Not tagged           743caa2dce7f    2ef0d20348bb
+1.6      f1023d4       f1023d4     Not tagged           806525129039    0693f7463140
 =======  ============  ==========  ===================  ==============  ==============
 
 2 Build and sign-off of each release
@@ -203,6 +206,29 @@ with the spare flops, four-state runs, the macro clock check on the RTL and the 
 count and the hand-off views with the derivative's own port-register arrival (``make s32-port-clock``).
 The targets are given in Otter-CRE specification, section 12.11.
 
+2.7 Release 1.6
+---------------
+
+Release 1.6 adds STATUS.peak, the largest number of slots in use since the core reset or the last write
+to STATUS, to the derivative, and CONFIG reads the metal revision 2 (0x2020). It is a metal-only change
+of release 1.5's final layout, planned at gate level in Otter-CRE specification, section 13, before the
+patch was written. make copies the sources into ``build/peak/src`` and applies the four patches of release
+1.5 and ``s32/otter_cre_s32_peak.patch`` (the peak register and read term written as the gates build them,
+the revision, the model's peak, the peak's directed cases in the ring run and its bound checks in
+``tb/peak_check.sv``, and residue chunks of the distance case that reach every adder stuck-at fault). The
+layout is made by ``s32/peak_eco.tcl`` from release 1.5's final database (``make peak-layout``): six
+``clk`` spare flops and 85 spare gates are connected and the changed nets routed on M2 to M5, with every
+cell, the clock tree and the scan chains as they were. The stage writes the map of spare flops to peak bits,
+which ``s32/peak_flops.map`` keeps and the equivalence proof reads (run r22).
+
+The layout was signed off with ``--record`` at commit f1023d4, the record committed at 078343e, and with
+``--release`` at 078343e (run r23): 0 cells added, removed, moved or resized, 125 nets rerouted against
+132, every layer above M5 unchanged, +32.3 ps setup at SS and +5.4 ps hold at FF (release 1.5's paths), the
+new paths' worst slacks given in run r23, and 29.94 mW at the workload. Its own checks are release 1.5's on
+the final netlist, the proof against the patched RTL through the map, the bound checks with every RTL run
+and the bench on the final netlist (``make peak-clock-check`` and ``-netlist``), the mutant 28 proof on the
+copy (``make peak-mutant28``) and the adder fault count of the distance case (``make peak-adder-faults``).
+
 
 3 Hand-off views
 ================
@@ -324,7 +350,7 @@ DEF and GDS files of releases 1.0 to 1.2 (run r13).
 =============
 
 Each sign-off run's DRC judges 36 of the die's 144 windows, a grid of 12 by 12 windows 9.54 um square
-(121 windows of 9.43 um for release 1.5), drawn by its seed. ``signoff run CONFIG --only drc --seed N`` was run with further seeds on each
+(121 windows of 9.43 um for releases 1.5 and 1.6), drawn by its seed. ``signoff run CONFIG --only drc --seed N`` was run with further seeds on each
 signed-off layout, and ``scripts/drc_windows.py`` maps the windows kept by each run to the grid. The runs
 are listed below, and every one of them passed without violation. The windows that they checked, and
 those left unchecked, are given in Otter-CRE README, What is closed and what is open.
@@ -338,9 +364,11 @@ Release  Draws                                  Runs    Run
 1.3      Default and seeds 2 to 10              10      r15
 1.4      Default and seeds 2 to 53              53      r17
 1.5      Default and seeds 2 to 18              18      r21
+1.6      Default and seeds 2 to 9               9       r23
 =======  =====================================  ======  ======
 
-A seed draws the same windows on releases 1.0 and 1.1, and on releases 1.2 and 1.3. The windows that hold
+A seed draws the same windows on releases 1.0 and 1.1, on releases 1.2 and 1.3, and on releases 1.5
+and 1.6. The windows that hold
 a change of an ECO are found by ``scripts/drc_windows.py --changed`` from both final DEFs.
 
 
@@ -387,6 +415,22 @@ Release  Target                                  Work
 1.5      ``make s32-paths PATH_STAGE=stage``     Worst setup and hold slack by path family of one layout stage
 1.5      ``make s32-signoff``                    Sign-off with the own checks
 1.5      ``make s32-picture``                    ``doc/s32_layout.png``
+1.5      ``make s32-mutant28``                   Mutant 28's proof and its check input on the derivative's copy
+1.6      ``make peak-sources``, ``peak-synth``   The copy with five patches in ``build/peak/src``, and its synthesis
+1.6      ``make peak-layout``                    The ECO stage on release 1.5's final database, in ``build/peak/``
+1.6      ``make peak-timing``                    The patch's endpoints on release 1.5's and the final database
+1.6      ``make peak-timing-signoff``            The same with the last sign-off run's parasitics
+1.6      ``make peak-lec``                       Proofs of the synthesized netlist and of the final one, named by
+                                                 ``s32/peak_flops.map``
+1.6      ``make peak-checks``                    Its own checks, with the map's comparison
+1.6      ``make peak-bench``                     Bench of the copy
+1.6      ``make peak-clock-check``               The bound checks and the macro clock check with every RTL run
+                                                 (``-netlist``: the bench on the final netlist)
+1.6      ``make peak-mutant28``                  Mutant 28's proof on the copy
+1.6      ``make peak-adder-faults``              Adder stuck-at faults that the distance case reaches, all 256
+1.6      ``make peak-signoff``                   Sign-off with the own checks
+1.6      ``make peak-handoff``                   Views, their checks, and the abstract against release 1.5's
+1.6      ``make peak-picture``                   ``doc/peak_layout.png``
 =======  ======================================  ===================================================================
 
 The folders of the repository are listed below.
@@ -405,7 +449,8 @@ Folder             Contents
 ``tools/``         Everything that names the team's tools
 ``eco/``           Releases 1.1, 1.3 and 1.4: the source patches, the ECO scripts and their make rules
 ``grade/``         Releases 1.2 and 1.4: the make rules and layout settings of the two layouts at 900 MHz
-``s32/``           Release 1.5: the derivative's patch, make rules and layout settings
+``s32/``           Releases 1.5 and 1.6: the derivative's patches, make rules, layout settings and release
+                   1.6's ECO stage with its map of spare flops
 ``doc/``           Specification, interface, design review, integration notes, releases, pictures
 ``runs/``          Run log and records
 =================  ===========================================================================================

@@ -10,7 +10,8 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
 1,250 ps. Runs r14 and r15 are of release 1.3, whose one layout is timed at
 1,111 ps, and r15 also gives its 800 MHz figures. Runs r16 and r17 are of release
 1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures. Runs r18 to
-r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps.
+r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps, and runs r22 and r23 of
+release 1.6, its metal-only ECO.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,24 @@ r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps.
    * - `r21 <r21_s32_signoff.rst>`_
      - e2863df layout, 353762c and 22dea85 sign-off, 92ed272 release
      - release 1.5 sign-off (PASS with record and release bars), hand-off
+     - +32.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,294
+   * - `r22 <r22_peak_eco.rst>`_
+     - f1023d4
+     - metal-only ECO on release 1.5's layout (router extraction)
+     - +14.9 (new paths +252.8)
+     - 0
+     - +7.1 (new paths +53.3)
+     - 0
+     - 0
+     - 4,294
+   * - `r23 <r23_peak_signoff.rst>`_
+     - f1023d4 layout and record, 078343e release
+     - release 1.6 sign-off (PASS with record and release bars), hand-off
      - +32.3
      - 0
      - +5.4

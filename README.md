@@ -14,7 +14,9 @@ outline and pins.
 The picture, made by `make floorplan-picture`, shows the final layout of run r10
 with cells coloured by unit (inferred through the nets they drive for unnamed
 logic) and macros labelled by group and index. The routed signal layers are in
-[doc/layout.png](doc/layout.png).
+[doc/layout.png](doc/layout.png), the derivative's layout in
+[doc/s32_layout.png](doc/s32_layout.png), and the spares that release 1.6 uses
+in [doc/peak_layout.png](doc/peak_layout.png).
 
 Release 1.0 is the RTL frozen at d7db934. Release 1.1 saturates E5M2 results as
 an ECO of its layout, release 1.2 lays that function out at 900 MHz with spare
@@ -23,9 +25,11 @@ release 1.4 lays it out again with gated macro clocks. Releases 1.3 and 1.4
 serve a 900 MHz and an 800 MHz part. Release 1.5 is a derivative for a
 lower-cost part, `otter_cre_s32`: release 1.4's function at `SLOTS` = 32 with
 eight 64x64 register files, in an outline of its own (103.68 um square) at
-800 MHz, with spare flops. A release is signed off only when `signoff run` on
-its configuration in `signoff/` gives **SIGNOFF PASS**. All six did, `--release`
-included (release 1.5 in run r21). Their builds, reproductions and hand-off are
+800 MHz, with spare flops. Release 1.6 adds the peak of open slots to STATUS on
+the derivative as a metal-only ECO of 1.5 that uses six of those spare flops
+and 85 spare gates. A release is signed off only when `signoff run` on its
+configuration in `signoff/` gives **SIGNOFF PASS**. All seven did, `--release`
+included (release 1.6 in run r23). Their builds, reproductions and hand-off are
 given in [doc/releases.rst](doc/releases.rst), and the runs in
 [runs/runs.rst](runs/runs.rst).
 
@@ -33,34 +37,35 @@ given in [doc/releases.rst](doc/releases.rst), and the runs in
 
 The figures come from the sign-off run named in each column, on the layouts of
 commit 1d0d7ba (1.0), 04a2593 (1.1, signed off at 9024947), 5f63264 (1.2),
-7a49eb6 (1.3, signed off at e38ed4f), dfe861f (1.4, signed off at f2513c4)
-and e2863df (1.5, signed off at 22dea85 and with `--release` at 92ed272), or
-from the check that the row names. Release 1.5 has limits of its own where the table
-says so. The 800 MHz part's figure is given in
+7a49eb6 (1.3, signed off at e38ed4f), dfe861f (1.4, signed off at f2513c4),
+e2863df (1.5, signed off at 22dea85 and with `--release` at 92ed272) and
+f1023d4 (1.6, signed off with `--record` there and with `--release` at
+078343e), or from the check that the row names. Releases 1.5 and 1.6 have
+limits of their own where the table says so. The 800 MHz part's figure is given in
 parentheses where it differs. The workload runs at each part's clock.
 
-| Target | Limit | 1.0 (r10) | 1.1 (r11) | 1.2 (r13) | 1.3 (r15) | 1.4 (r17) | 1.5 (r21) |
-|---|---|---|---|---|---|---|---|
-| Setup slack, func, SS (ps, sign-off) | 1,250 ps (900 MHz: 1,111 ps), 40 ps uncertainty, 5% OCV | +33.4 | +33.2 | +40.1 | +40.1 (+179.1) | +54.3 (+193.3) | +32.3 |
-| Hold slack, SS and FF (ps) | 10 ps uncertainty | +9.2 | +9.2 | +8.7 | +8.7 | +8.3 | +5.4 |
-| Scan shift, setup / hold (ps) | 10 ns on both clocks | +4,446 / +9.2 | +4,446 / +9.2 | +4,548 / +8.7 | +4,548 / +8.7 | +4,497 / +8.3 | +4,415 / +5.4 |
-| Chunk interval, workload (bench) | at most 4.0 cycles | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
-| Input stall cycles, workload (bench) | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Clock insertion delay, SS / FF (ps, clock report) | at most 350 | 201.1 / 126.7 | 201.2 / 126.8 | 195.9 / 123.1 | 195.9 / 123.1 | 186.4 / 117.5 | 192.3 / 121.0 |
-| Clock skew, SS / FF (ps) | at most 80 | 35.3 / 20.9 | 35.3 / 20.9 | 24.8 / 16.0 | 24.8 / 16.0 | 24.6 / 22.0 | 36.6 / 28.2 |
-| Static IR drop, VDD / VSS (%) | at most 3 (900 MHz: 2.82 mW per macro) | 0.69 / 0.75 | 0.69 / 0.75 | 0.77 / 0.84 | 0.77 / 0.84 (0.69 / 0.75) | 0.43 / 0.40 (0.39 / 0.36) | 0.58 / 0.58 |
-| Die area | at most 13,106 um² (frozen with the RTL) | 13,106 um² | same | same | same | same | 10,750 um² (own outline, goal 10,750) |
-| Aspect ratio (layout target check) | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
-| Utilization, start / final (%, floorplan, sign-off) | 54 at the start | 54.03 / 64.7 | 1.0's / 64.8 | 54.1 / 65.1 | 1.2's / 65.1 | 54.3 / 63.1 | 54.22 / 63.1 |
-| SLVT share (%, layout target check) | at most 32 of cells | 6.8 | 7.1 | 8.7 | 8.7 | 9.5 | 3.0 |
-| Signal layers | M1 to M7 | M2 to M7 | same | same | same | same | same |
-| Cells, synthesized / placed | 56,000 locked (twice the 28,000 synthesized at the freeze), 1.5 times that at most | 28,002 / 35,714 | 28,071 / 35,843 | 28,224 / 36,174 | 28,214 / 36,174 | 28,333 / 33,370 | 22,935 / 26,606 (1.5: 47,000 locked, 23,500 planned) |
-| Hold buffers (`make power-hold`) | 1.4: at most 2,400 | | | 5,071 (r16) | 5,071 (r16) | 1,830 | 1,625 (`make s32-hold`, at most 1,830) |
-| Power at the workload, estimate (mW) | 1.4: at most 52.0 (46.5) | 59.86 | 59.87 | 67.23 | 67.23 (60.05) | 33.58 (30.47) | 30.13 (at most 30.5) |
-| DRC, LVS and routing errors | none | 0 | 0 | 0 | 0 | 0 | 0 |
-| Coverage, lines / branches (%) | 90 | 99.5 / 99.3 | same | same | same | same | 99.5 / 99.3 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | same | same | same | 29 of 30, 20 of 20 |
-| Hand-off views (`make handoff`) | each view agrees with the layout | passed | passed | passed | passed | passed | passed |
+| Target | Limit | 1.0 (r10) | 1.1 (r11) | 1.2 (r13) | 1.3 (r15) | 1.4 (r17) | 1.5 (r21) | 1.6 (r23) |
+|---|---|---|---|---|---|---|---|---|
+| Setup slack, func, SS (ps, sign-off) | 1,250 ps (900 MHz: 1,111 ps), 40 ps uncertainty, 5% OCV | +33.4 | +33.2 | +40.1 | +40.1 (+179.1) | +54.3 (+193.3) | +32.3 | +32.3 |
+| Hold slack, SS and FF (ps) | 10 ps uncertainty | +9.2 | +9.2 | +8.7 | +8.7 | +8.3 | +5.4 | +5.4 |
+| Scan shift, setup / hold (ps) | 10 ns on both clocks | +4,446 / +9.2 | +4,446 / +9.2 | +4,548 / +8.7 | +4,548 / +8.7 | +4,497 / +8.3 | +4,415 / +5.4 | +4,415 / +5.4 |
+| Chunk interval, workload (bench) | at most 4.0 cycles | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| Input stall cycles, workload (bench) | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Clock insertion delay, SS / FF (ps, clock report) | at most 350 | 201.1 / 126.7 | 201.2 / 126.8 | 195.9 / 123.1 | 195.9 / 123.1 | 186.4 / 117.5 | 192.3 / 121.0 | 192.3 / 121.0 (1.5's tree) |
+| Clock skew, SS / FF (ps) | at most 80 | 35.3 / 20.9 | 35.3 / 20.9 | 24.8 / 16.0 | 24.8 / 16.0 | 24.6 / 22.0 | 36.6 / 28.2 | 36.4 / 28.2 |
+| Static IR drop, VDD / VSS (%) | at most 3 (900 MHz: 2.82 mW per macro) | 0.69 / 0.75 | 0.69 / 0.75 | 0.77 / 0.84 | 0.77 / 0.84 (0.69 / 0.75) | 0.43 / 0.40 (0.39 / 0.36) | 0.58 / 0.58 | 0.58 / 0.58 |
+| Die area | at most 13,106 um² (frozen with the RTL) | 13,106 um² | same | same | same | same | 10,750 um² (own outline, goal 10,750) | 10,750 um² (1.5's outline) |
+| Aspect ratio (layout target check) | at most 1.3 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Utilization, start / final (%, floorplan, sign-off) | 54 at the start | 54.03 / 64.7 | 1.0's / 64.8 | 54.1 / 65.1 | 1.2's / 65.1 | 54.3 / 63.1 | 54.22 / 63.1 | 1.5's / 63.1 |
+| SLVT share (%, layout target check) | at most 32 of cells | 6.8 | 7.1 | 8.7 | 8.7 | 9.5 | 3.0 | 3.0 |
+| Signal layers | M1 to M7 | M2 to M7 | same | same | same | same | same | same; the ECO changes M1 to M5 |
+| Cells, synthesized / placed | 56,000 locked (twice the 28,000 synthesized at the freeze), 1.5 times that at most | 28,002 / 35,714 | 28,071 / 35,843 | 28,224 / 36,174 | 28,214 / 36,174 | 28,333 / 33,370 | 22,935 / 26,606 (1.5: 47,000 locked, 23,500 planned) | 23,051 / 26,606 (0 added, removed, moved or resized) |
+| Hold buffers (`make power-hold`) | 1.4: at most 2,400 | | | 5,071 (r16) | 5,071 (r16) | 1,830 | 1,625 (`make s32-hold`, at most 1,830) | 1,625 (1.5's) |
+| Power at the workload, estimate (mW) | 1.4: at most 52.0 (46.5) | 59.86 | 59.87 | 67.23 | 67.23 (60.05) | 33.58 (30.47) | 30.13 (at most 30.5) | 29.94 (at most 30.5; see r23) |
+| DRC, LVS and routing errors | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage, lines / branches (%) | 90 | 99.5 / 99.3 | same | same | same | same | 99.5 / 99.3 | 99.5 / 99.3 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | same | same | same | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Hand-off views (`make handoff`) | each view agrees with the layout | passed | passed | passed | passed | passed | passed | passed |
 
 Each release's own goals and the views' figures are given in Otter-CRE releases,
 sections 2 and 3.
@@ -83,13 +88,15 @@ Open or known weak:
 - The plan's estimate of 52,000 cells sized only the first outline. Synthesis
   gives 28,002 cells at `SLOTS` = 64 and the outline follows that (run r01,
   specification sections 9.2 and 11); release 1.5's follows its own netlist.
-- Mutant 28 (mutant 25 of release 1.5's draw), a write enable of the last
+- Mutant 28 (mutant 25 of the derivative's draws), a write enable of the last
   quarter of output buffer beat 3, survives. It changes `m_axis_tdata` only in a
   cycle of a core reset with `m_axis_tvalid` at 0, where the interface defines
-  no data (runs r08 and r21).
+  no data. Its proof reruns on the derivative's copies with `make s32-mutant28`
+  and `make peak-mutant28`; release 1.0's proof is run by hand (runs r08, r21
+  and r23).
 - The worst hold paths lie under the repair margin of 10 ps: +9.2 ps in 1.0 and
-  1.1, +8.7 ps in 1.2 and 1.3, +8.3 ps in 1.4 and +5.4 ps in 1.5, the ring
-  chain's scan input at FF (runs r10, r13, r17 and r21).
+  1.1, +8.7 ps in 1.2 and 1.3, +8.3 ps in 1.4 and +5.4 ps in 1.5 and 1.6, the
+  ring chain's scan input at FF (runs r10, r13, r17, r21 and r23).
 - The macros have typical-only Liberty views and no layout, so their paths,
   power and drop are estimates, and DRC and LVS take them as their LEF pins.
   Power comes from the locked workload, which forwards most rows; more bank
@@ -102,15 +109,33 @@ Open or known weak:
   on 20,000 random cycles. The equivalence proofs cover them.
 - Each sign-off run's DRC judges 36 windows of the die (144; 121 for release
   1.5). Extra seeds, all without violation, checked 114 windows on 1.0, 125 on
-  1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included) and
-  105 on 1.5. The rest lie over macros, along the south edge or in corners, or
+  1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included),
+  105 on 1.5 and 96 on 1.6, where 44 of the 48 windows that the ECO changed
+  were checked (2,3, 2,7, 3,7 and 0,9 were not; run r23). The rest lie over macros, along the south edge or in corners, or
   beside a macro, and are listed with their reasons in runs r17 and r21; the
   counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
   r11). Releases 1.2 to 1.4 carry 288 spare gates (270 left after 1.3, none a
   flop), and only six clusters lie near the output buffer (runs r13 and r14).
-  Release 1.5's 36 spare flops pass scan shift and every proof, but no ECO has
-  used one (run r21).
+  Release 1.6 took six of the derivative's spare flops and 85 of its gates; the
+  clusters next to the register file and slot table (04, 08, 12) have only a
+  NAND3 each left, so a further change there reaches 25 to 60 um (runs r22 and
+  r23, integration notes section 13.2).
+- Release 1.6's ECO took 85 gates against the plan's estimate of about 65, from
+  seven clusters, since XOR and XNOR take two or three gates where no XOR2 spare
+  is near and the flops give only inverted outputs (specification section
+  13.4). The router moved 8 neighbouring nets on M1 to M5; the stage stops if a
+  wire above M5 changes (run r22). Its per-net layer range needs the router's
+  own command, given through `tools/route_hooks.tcl`; release 1.3's ECO script
+  calls that command directly.
+- A review draw of release 1.6's mutants (`--seed 2`) left four survivors and
+  one control survivor, none in the peak logic: two terms of row issue, the
+  register file's ring reset synchronizer, a lane adder's count-valid term and
+  the ring node's state after a response with the core inactive. They are
+  release 1.0's logic and bench and have no better test yet (run r23).
+- Release 1.6's power at the workload (29.94 mW) is averaged over a workload
+  run 104 cycles longer than release 1.5's, since the bench ends it with a
+  STATUS read; the spare cells add 0.3 uW (run r23).
 - Release 1.1's ECO goals on cells added and removed count fill, while sign-off
   counts logic cells only (run r11).
 - In the patched copies `e5m2_saturate` takes the place of the second random
@@ -139,7 +164,9 @@ Open or known weak:
   fire while the gate enable is the access enable itself; they guard only a
   later early enable.
 - Release 1.5's residue chunks leave four stuck-at-0 faults of the adders'
-  lowest operand bits unreached, by the model's count (run r21).
+  lowest operand bits unreached, by the model's count (run r21). Release 1.6's
+  distance case reaches all 256 (`make peak-adder-faults`); release 1.5's
+  vectors stay as released, since its patch is locked (run r23).
 - The clean clone of all six releases (commit bd9283c) signed off every one
   with every DEF and GDS byte-equal, and its hand-off passed, but its second
   `make signoff` was stopped for time. The build targets of every release,
@@ -157,11 +184,11 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the CI checks: bench of the six releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 1.2 and 1.5, four-state check, scan shift, and release 1.4's macro clock check on its RTL |
+| `make ci` | the CI checks: bench of the seven releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 1.2 and 1.5, four-state check, scan shift, release 1.4's macro clock check on its RTL, and release 1.6's bound checks with every run on its RTL |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
 | `make signoff` | every release from a clean checkout to GDS, its sign-off runs and the project's own checks on its final netlist |
-| `make handoff` | the hand-off views and their checks of the six releases |
+| `make handoff` | the hand-off views and their checks of the seven releases |
 
 The test command is `make ci`; CI runs it through `.ci/run`. The make targets of
 each release and the folders are listed in Otter-CRE releases, section 6.
