@@ -95,7 +95,10 @@ Check                                       Result
 ==========================================  ===========================================================
 Equivalence, patched synthesis and final    Both EQUIVALENT; the final netlist's copy names the six
 netlist against the patched RTL             spare flops by ``s32/peak_flops.map`` (``make peak-lec``)
-Map of spare flops                          The stage's map equals ``s32/peak_flops.map``
+Map of spare flops                          The stage's map equals ``s32/peak_flops.map``. A map with
+                                            bits 4 and 5 swapped fails the comparison, and the proof
+                                            through it ends without an answer (exit 2) and fails; a map
+                                            naming a flop that is not there stops the renaming
 Scan shift, final netlist                   9 chains of 5,787 flops, 0 mismatches; the six flops shift
                                             as before and now load the peak in function
 Four-state runs, synthesized and final      Passed, 195 clock gates, 0 unknown enables
