@@ -364,7 +364,7 @@ Release  Draws                                  Runs    Run
 1.3      Default and seeds 2 to 10              10      r15
 1.4      Default and seeds 2 to 53              53      r17
 1.5      Default and seeds 2 to 18              18      r21
-1.6      Default and seeds 2 to 9               9       r23
+1.6      Default and seeds 2 to 15              15      r23
 =======  =====================================  ======  ======
 
 A seed draws the same windows on releases 1.0 and 1.1, on releases 1.2 and 1.3, and on releases 1.5

@@ -147,17 +147,17 @@ DRC windows
 
 Each sign-off run's DRC judges 36 of the die's 121 windows. ``scripts/drc_windows.py --changed`` counts
 48 windows that hold a change of the ECO, 21 of them in the release run's draw. Extra draws (``signoff run
-signoff/otter_cre_s32_peak.toml --only drc --seed N``) ran for seeds 2 to 9, two at a time at ``-j 3``
-(460 to 591 s each), and every one passed its DRC item:
+signoff/otter_cre_s32_peak.toml --only drc --seed N``) ran for seeds 2 to 15, two at a time at ``-j 3``
+(305 to 591 s each), and every one passed its DRC item:
 
 .. code-block:: text
 
-   union: 96 of 121 windows
-   changed: 48 windows hold a change, 44 of them checked
-   changed and not checked: 2,3 2,7 3,7 0,9
+   union: 103 of 121 windows
+   changed: 48 windows hold a change, 45 of them checked
+   changed and not checked: 2,3 2,7 3,7
 
 Windows 2,3 and 2,7 lie over the west macro column, which no draw of release 1.5 reached either (run
-r21); 3,7 and 0,9 lie beside it and at the west edge.
+r21), and 3,7 lies beside its upper macro. They are not checked.
 
 Mutants of another draw
 =======================

@@ -110,8 +110,9 @@ Open or known weak:
 - Each sign-off run's DRC judges 36 windows of the die (144; 121 for release
   1.5). Extra seeds, all without violation, checked 114 windows on 1.0, 125 on
   1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included),
-  105 on 1.5 and 96 on 1.6, where 44 of the 48 windows that the ECO changed
-  were checked (2,3, 2,7, 3,7 and 0,9 were not; run r23). The rest lie over macros, along the south edge or in corners, or
+  105 on 1.5 and 103 on 1.6, where 45 of the 48 windows that the ECO changed
+  were checked (2,3, 2,7 and 3,7, over and beside a west macro, were not; run
+  r23). The rest lie over macros, along the south edge or in corners, or
   beside a macro, and are listed with their reasons in runs r17 and r21; the
   counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
