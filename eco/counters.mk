@@ -102,6 +102,11 @@ $(CTR_COMPARE)/registers.txt $(CTR_COMPARE)/gates.txt &: $(G900_SYNTH) $(CTR_SYN
 # Metal-only ECO on the release 1.2 layout
 # ==============================================================================
 
+# Release 1.2's final layout comes from its own rules. Here it is only made
+# when absent, so that a release 1.3 target can start from a clean checkout.
+$(CTR_START) &:
+	@$(MAKE) --no-print-directory g900-final
+
 CTR_INPUTS = $(CTR_SCRIPT) eco/wire_changes.py $(LAYOUT_SCRIPTS) $(G900_SETTINGS) $(CTR_START) \
              $(CTR_COMPARE)/registers.txt $(CTR_COMPARE)/gates.txt
 

@@ -80,6 +80,11 @@ peak-lec-synth: $(PEAK_SYNTH)
 # Metal-only ECO on the release 1.5 layout
 # ==============================================================================
 
+# Release 1.5's final layout comes from its own rules. Here it is only made
+# when absent, so that a release 1.6 target can start from a clean checkout.
+$(PEAK_START) $(S32_DEF) &:
+	@$(MAKE) --no-print-directory s32-final
+
 PEAK_INPUTS = $(PEAK_SCRIPT) $(ROUTE_HOOKS) eco/wire_changes.py $(S32_SCRIPTS) $(LAYOUT_SCRIPTS) $(S32_SDC_FUNC) $(PEAK_START) $(S32_DEF)
 
 $(PEAK_ODB) $(PEAK_DEF) $(PEAK_NETLIST) &: $(PEAK_INPUTS)
