@@ -190,7 +190,7 @@ peak-signoff: peak-lec $(PEAK_DEF) $(PEAK_GDS) peak-checks peak-timing
 	@$(MAKE) --no-print-directory peak-clock-check peak-clock-check-netlist peak-mutant28 peak-adder-faults
 
 # ==============================================================================
-# Bound checks and the mutant proof
+# Bound checks and the mutant proofs
 # ==============================================================================
 
 # The peak's bound assertions run with every bench run of the copy on the RTL,
@@ -228,6 +228,32 @@ $(PEAK_MUTANT28)/passed: $(PEAK_SRC)/design.json $(wildcard scripts/mutant28/*)
 	@touch $@
 
 peak-mutant28: $(PEAK_MUTANT28)/passed
+
+# Release 1.6's mutant survivor 1 of the --seed 2 draw, the A2 valid term of
+# row issue's busy held at 0. The A3 term, which the pipeline needs, is the
+# check input that the proof must reject with a trace from reset.
+PEAK_BUSY_PROOF      = $(PEAK_DIR)/busy_term
+PEAK_BUSY_LINE       = 105
+PEAK_BUSY_CHECK_TERM = a3_valid
+PEAK_BUSY_SCRIPT     = scripts/busy_term/prove.sh --rtl $(PEAK_SRC)/rtl --line $(PEAK_BUSY_LINE) --slots $(S32_SLOTS)
+
+$(PEAK_BUSY_PROOF)/passed: $(PEAK_SRC)/design.json $(wildcard scripts/busy_term/*) scripts/mutant28/fold_gates.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(PEAK_BUSY_SCRIPT) --out $(PEAK_BUSY_PROOF)/proof
+	@if $(PEAK_BUSY_SCRIPT) --out $(PEAK_BUSY_PROOF)/check --term $(PEAK_BUSY_CHECK_TERM) \
+	     > $(PEAK_BUSY_PROOF)/check.log 2>&1; then \
+	  echo "busy term: the proof passed with $(PEAK_BUSY_CHECK_TERM) held at 0, see $(PEAK_BUSY_PROOF)/check.log" >&2; exit 1; \
+	fi
+	@grep -q 'differ from reset at step [0-9]' $(PEAK_BUSY_PROOF)/check.log \
+	  || { tail -n 20 $(PEAK_BUSY_PROOF)/check.log; echo "busy term: the check input stopped before a trace from reset" >&2; exit 1; }
+	@grep -E '^(mutant:|  assign|reveal:)' $(PEAK_BUSY_PROOF)/check.log | sed 's/^/check /'
+	@echo "busy term: $(PEAK_BUSY_CHECK_TERM) held at 0 is rejected"
+	@touch $@
+
+.PHONY: peak-busy-proof
+
+peak-busy-proof: $(PEAK_BUSY_PROOF)/passed
 
 # The residue chunks of the distance case reach every stuck-at fault of the
 # adders' larger operand, bits 0 to 15 in eight lanes, by the model's count.
