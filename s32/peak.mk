@@ -187,7 +187,7 @@ peak-bench: $(PEAK_SRC)/design.json
 
 peak-signoff: peak-lec $(PEAK_DEF) $(PEAK_GDS) peak-checks peak-timing
 	signoff run $(PEAK_CFG) -j $(SIGNOFF_J)
-	@$(MAKE) --no-print-directory peak-clock-check peak-clock-check-netlist peak-mutant28 peak-adder-faults
+	@$(MAKE) --no-print-directory peak-clock-check peak-clock-check-netlist peak-mutant28 peak-busy-proof peak-adder-faults
 
 # ==============================================================================
 # Bound checks and the mutant proofs
