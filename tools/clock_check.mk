@@ -17,9 +17,11 @@ CLOCK_CHECK_BENCH   ?= tb/macro_clock_check.sv
 # Runs beyond the copy's bench, separated by semicolons
 CLOCK_CHECK_EXTRA_RUNS ?= +test=random +seed=2;+test=saturate
 
-# A line that every RTL run's log must also hold, as an extended regular
-# expression, for a further bound check in CLOCK_CHECK_BENCH
+# Lines that the logs must also hold, as extended regular expressions, for
+# further bound checks in CLOCK_CHECK_BENCH: one in every RTL run, and one in
+# every run on the RTL and on the netlist
 CLOCK_CHECK_RTL_REQUIRED ?=
+CLOCK_CHECK_REQUIRED     ?=
 
 # ==============================================================================
 # Runs and sources of the copy
@@ -90,10 +92,10 @@ endef
 # Summary
 # ==============================================================================
 
-# $(call clock_check_summary,run names,required line): one line a run, and
-# the passed file when every run passed its bench, exited cleanly, reported no
-# missed or stray macro clock edge and holds the required line, if one is
-# given. A line missing from a log fails its run.
+# $(call clock_check_summary,run names,required line,required line): one line
+# a run, and the passed file when every run passed its bench, exited cleanly,
+# reported no missed or stray macro clock edge and holds each required line
+# that is given. A line missing from a log fails its run.
 define clock_check_summary
 @rm -f $@
 @failed=0; \
@@ -107,7 +109,8 @@ for run in $(1); do \
   if [ "$$status" != 0 ] || [ "$$verdict" != 'BENCH PASS' ] || grep -q '^BENCH FAIL' $$log \
      || ! grep -qE '^macro clocks: .*missed reads 0, stray read edges 0, .*missed writes 0, stray write edges 0$$' $$log \
      || ! grep -q '^BF16 chunks with a gap between beats: [0-9]* of [0-9]*$$' $$log \
-     || { [ -n '$(2)' ] && ! grep -qE '$(2)' $$log; }; then \
+     || { [ -n '$(2)' ] && ! grep -qE '$(2)' $$log; } \
+     || { [ -n '$(3)' ] && ! grep -qE '$(3)' $$log; }; then \
     result=FAILED; failed=$$((failed + 1)); \
   fi; \
   printf '%-16s %-7s %-11s exit %-4s %s  %s\n' "$$run" "$$result" "$$verdict" "$${status:-none}" "$$clocks" "$$gaps"; \
@@ -136,7 +139,7 @@ $(CLOCK_CHECK_RTL_LOGS): $(CLOCK_CHECK_RTL_DIR)/%.log: $(CLOCK_CHECK_SRC)/design
 
 $(CLOCK_CHECK_RTL_DIR)/passed: $(CLOCK_CHECK_RTL_LOGS)
 	$(clock_check_inputs)
-	$(call clock_check_summary,$(CLOCK_CHECK_NAMES),$(CLOCK_CHECK_RTL_REQUIRED))
+	$(call clock_check_summary,$(CLOCK_CHECK_NAMES),$(CLOCK_CHECK_RTL_REQUIRED),$(CLOCK_CHECK_REQUIRED))
 
 # ==============================================================================
 # Netlist
@@ -152,7 +155,7 @@ $(CLOCK_CHECK_NETLIST_LOGS): $(CLOCK_CHECK_NETLIST_DIR)/%.log: $(CLOCK_CHECK_SRC
 $(CLOCK_CHECK_NETLIST_DIR)/passed: $(CLOCK_CHECK_NETLIST_LOGS)
 	$(clock_check_inputs)
 	$(clock_check_netlist)
-	$(call clock_check_summary,$(CLOCK_CHECK_NETLIST_RUNS))
+	$(call clock_check_summary,$(CLOCK_CHECK_NETLIST_RUNS),,$(CLOCK_CHECK_REQUIRED))
 
 # ==============================================================================
 # Targets
