@@ -1348,6 +1348,13 @@ neighbours that the router moves: at most 132.
 - Bench: the directed peak cases and every STATUS read's check of open slots at most peak at most 32 run
   in the twelve bench runs; the three bound assertions run with every bench run in the project's own
   simulation, as release 1.4's macro clock check does, and the runs also play on the final netlist.
+- Bank reads: a first contribution makes no bank read, and the send path reads only a slot that has
+  closed (sections 3.4 and 4.2). The testbench opens a window when a vector case starts on an idle block
+  and keeps it open while every accepted chunk allocates a slot that stays open. A check bound to the
+  register files by their pins (``tb/bank_read_check.sv``) fails any read enable in the window. The
+  window closes one edge after any other first beat is accepted, and at a ring write or a core reset.
+  The check runs with the bound checks on the RTL and on the final netlist, and full_table_fill keeps
+  the window open over its first 32 chunks.
 - Scan shift: the chains are release 1.5's, the six flops now in function among them.
 
 13.8 Targets

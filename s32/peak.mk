@@ -195,11 +195,13 @@ peak-signoff: peak-lec $(PEAK_DEF) $(PEAK_GDS) peak-checks peak-timing
 
 # The peak's bound assertions run with every bench run of the copy on the RTL,
 # beside release 1.4's macro clock check, and each run must report them. The
-# netlist runs play the same bench on the final netlist, where the bound file
-# finds no register file and only the macro clock check acts.
+# netlist runs play the same bench on the final netlist, where the peak's bound
+# file finds no register file. The bank read check binds to the eight macros
+# by their pins, so it acts on both, and every run must report all eight.
 peak_clock_check = $(MAKE) --no-print-directory CLOCK_CHECK_SRC=$(PEAK_SRC) CLOCK_CHECK_DIR=$(PEAK_DIR)/clock_check \
-                   CLOCK_CHECK_BENCH='$(PEAK_SRC)/tb/macro_clock_check.sv $(PEAK_SRC)/tb/peak_check.sv' \
-                   CLOCK_CHECK_RTL_REQUIRED='^peak check: .*, 0 faults$$' MACRO_MASTER=$(S32_MACRO)
+                   CLOCK_CHECK_BENCH='$(PEAK_SRC)/tb/macro_clock_check.sv $(PEAK_SRC)/tb/peak_check.sv $(PEAK_SRC)/tb/bank_read_check.sv' \
+                   CLOCK_CHECK_RTL_REQUIRED='^peak check: .*, 0 faults$$' \
+                   CLOCK_CHECK_REQUIRED='^bank read check: 8 macros, .*, 0 reads in windows$$' MACRO_MASTER=$(S32_MACRO)
 
 .PHONY: peak-clock-check peak-clock-check-netlist peak-mutant28
 
