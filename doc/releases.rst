@@ -364,7 +364,7 @@ Release  Draws                                  Runs    Run
 1.3      Default and seeds 2 to 10              10      r15
 1.4      Default and seeds 2 to 53              53      r17
 1.5      Default and seeds 2 to 18              18      r21
-1.6      Default and seeds 2 to 15              15      r23
+1.6      Default and seeds 2 to 17              17      r23, r24
 =======  =====================================  ======  ======
 
 A seed draws the same windows on releases 1.0 and 1.1, on releases 1.2 and 1.3, and on releases 1.5
@@ -424,9 +424,11 @@ Release  Target                                  Work
                                                  ``s32/peak_flops.map``
 1.6      ``make peak-checks``                    Its own checks, with the map's comparison
 1.6      ``make peak-bench``                     Bench of the copy
-1.6      ``make peak-clock-check``               The bound checks and the macro clock check with every RTL run
-                                                 (``-netlist``: the bench on the final netlist)
+1.6      ``make peak-clock-check``               The bound checks, the bank read check and the macro clock check
+                                                 with every RTL run (``-netlist``: the bench on the final netlist)
 1.6      ``make peak-mutant28``                  Mutant 28's proof on the copy
+1.6      ``make peak-busy-proof``                Proof that row issue's A2 term of ``busy`` is redundant, and its check
+                                                 input
 1.6      ``make peak-adder-faults``              Adder stuck-at faults that the distance case reaches, all 256
 1.6      ``make peak-signoff``                   Sign-off with the own checks
 1.6      ``make peak-handoff``                   Views, their checks, and the abstract against release 1.5's

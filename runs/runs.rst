@@ -10,7 +10,7 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
 1,250 ps. Runs r14 and r15 are of release 1.3, whose one layout is timed at
 1,111 ps, and r15 also gives its 800 MHz figures. Runs r16 and r17 are of release
 1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures. Runs r18 to
-r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps, and runs r22 and r23 of
+r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps, and runs r22 to r24 of
 release 1.6, its metal-only ECO.
 
 .. list-table::
@@ -226,6 +226,15 @@ release 1.6, its metal-only ECO.
    * - `r23 <r23_peak_signoff.rst>`_
      - f1023d4 layout and record, 078343e release
      - release 1.6 sign-off (PASS with record and release bars), hand-off
+     - +32.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,294
+   * - `r24 <r24_peak_mutants.rst>`_
+     - 6c9e7bc
+     - release 1.6 bench, proof and bound check for a second mutant draw, clean rebuild of seven releases
      - +32.3
      - 0
      - +5.4

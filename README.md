@@ -110,9 +110,9 @@ Open or known weak:
 - Each sign-off run's DRC judges 36 windows of the die (144; 121 for release
   1.5). Extra seeds, all without violation, checked 114 windows on 1.0, 125 on
   1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included),
-  105 on 1.5 and 103 on 1.6, where 45 of the 48 windows that the ECO changed
-  were checked (2,3, 2,7 and 3,7, over and beside a west macro, were not; run
-  r23). The rest lie over macros, along the south edge or in corners, or
+  105 on 1.5 and 103 on 1.6, where 46 of the 48 windows that the ECO changed
+  were checked (2,3 and 2,7, over a west macro, were not; runs r23 and
+  r24). The rest lie over macros, along the south edge or in corners, or
   beside a macro, and are listed with their reasons in runs r17 and r21; the
   counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
@@ -129,11 +129,16 @@ Open or known weak:
   wire above M5 changes (run r22). Its per-net layer range needs the router's
   own command, given through `tools/route_hooks.tcl`; release 1.3's ECO script
   calls that command directly.
-- A review draw of release 1.6's mutants (`--seed 2`) left four survivors and
-  one control survivor, none in the peak logic: two terms of row issue, the
-  register file's ring reset synchronizer, a lane adder's count-valid term and
-  the ring node's state after a response with the core inactive. They are
-  release 1.0's logic and bench and have no better test yet (run r23).
+- A second draw of release 1.6's mutants (`--seed 2`) left five survivors
+  outside the peak logic. Three are caught by new bench cases (a release of
+  `rst_n` swept over a write, an ABORT write cut by `ring_rst_n` and met by
+  the next read, and cancelling sums at the bottom of the adders'
+  leading-zero count). Row issue's `busy` term is proved redundant
+  (`make peak-busy-proof`). An extra bank read by a first contribution is
+  caught by the bound check `tb/bank_read_check.sv` in the project's own runs
+  on the RTL and the final netlist, but sign-off's bench refuses bound
+  modules, so its draw still counts that mutant. The new cases are in release
+  1.6's bench alone; the earlier releases' benches stay as released (run r24).
 - Release 1.6's power at the workload (29.94 mW) is averaged over a workload
   run 104 cycles longer than release 1.5's, since the bench ends it with a
   STATUS read; the spare cells add 0.3 uW (run r23).
@@ -184,7 +189,7 @@ OpenSTA and KLayout, and the four team tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make ci` | the CI checks: bench of the seven releases, coverage and mutants, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 1.2 and 1.5, four-state check, scan shift, release 1.4's macro clock check on its RTL, and release 1.6's bound checks with every run on its RTL |
 | `make synth` | synthesis into `build/synth/otter_cre.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/layout/` |
