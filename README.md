@@ -40,7 +40,8 @@ commit 1d0d7ba (1.0), 04a2593 (1.1, signed off at 9024947), 5f63264 (1.2),
 7a49eb6 (1.3, signed off at e38ed4f), dfe861f (1.4, signed off at f2513c4),
 e2863df (1.5, signed off at 22dea85 and with `--release` at 92ed272) and
 f1023d4 (1.6, signed off with `--record` there and with `--release` at
-078343e), or from the check that the row names. Releases 1.5 and 1.6 have
+078343e; its bench grew at 6c9e7bc and passed sign-off again on the same
+layout, run r24), or from the check that the row names. Releases 1.5 and 1.6 have
 limits of their own where the table says so. The 800 MHz part's figure is given in
 parentheses where it differs. The workload runs at each part's clock.
 
