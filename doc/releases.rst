@@ -323,6 +323,9 @@ e38ed4f  1.0-1.3   71 min        ``make handoff`` passed, and a second ``make si
 bd9283c  1.0-1.5   175 min       ``make handoff`` passed for all six (18 min). The second    r21
                                  ``make signoff`` was stopped for time; the build targets
                                  of every release made again wrote no file again
+6c9e7bc  1.0-1.6   175 min       The second ``make signoff`` signed off releases 1.0 to      r24
+                                 1.3 again and wrote no file outside the sign-off folders
+                                 before it was stopped for time in release 1.4
 =======  ========  ============  ==========================================================  ======
 
 A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-signoff`` (25 min 30 s),
@@ -340,6 +343,13 @@ power-gds power-lec power-checks s32-gds s32-lec s32-checks`` ran in 14 s: none 
 databases, DEF, GDS, Liberty, LEF, SPEF and check stamps was written again, and only the derivative's
 four-state run on its RTL, which ``make signoff`` does not hold, ran for the first time. This is weaker
 evidence than a second full run, because the sign-off runs' own rules were not exercised again.
+
+The clean clone of 6c9e7bc, the final sources of all seven releases, ran ``make signoff SIGNOFF_J=12``
+(sign-off's own parallel jobs; the layout stages keep their pinned thread counts) beside a CI run and two
+mutant draws. All nine sign-off runs passed, with the project's own checks, and the fourteen final DEF
+and GDS files equal those of section 1. The second ``make signoff`` started at once in the same clone.
+In 70 min it signed off releases 1.0 to 1.3 again (five sign-off runs, both parts of 1.3, each SIGNOFF PASS) and was stopped for time in release 1.4's first run. Of the 17,808 files under ``build/`` after the first pass, none outside the sign-off runs' own folders was written again or added: the 9,353 files with a new date all lie in ``build/signoff/``, which each run empties and fills. A full second pass takes about as long as the sign-off runs of the first, some 2.5 hours
+at this parallelism, so the two passes together take close to six hours on this machine.
 
 Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
 changes take the grade's period from its constraints and touch documents only, built the same six final

@@ -48,8 +48,8 @@ No.    Mutant                                        Answer
                                                      reset at step 11.
 93     ``~chunk_first`` stuck at 1 in row issue's    Bound check ``tb/bank_read_check.sv`` on the
        ``issue_read``: a first contribution also     register files' pins: in a window in which every
-       reads its bank, and the lane ignores the data accepted chunk is a first contribution whose slot
-                                                     stays open, no read enable may rise (specification
+       reads its bank, and the lane ignores the      accepted chunk is a first contribution whose slot
+       data                                          stays open, no read enable may rise (specification
                                                      sections 3.4 and 13.7). 8 of the 14 runs fail on
                                                      the mutant. Sign-off's bench refuses bound modules,
                                                      so sign-off's draw still counts it as a survivor.
@@ -106,12 +106,23 @@ Reproduction and CI
 on a machine that also ran the clean clone below at ``-j 12``. A fresh clone of ac023b6 had passed the
 same 27 steps in 17 min 0 s beside one other run.
 
-A clean clone of 6c9e7bc runs ``make signoff SIGNOFF_J=12`` for all seven releases, and then a second
-``make signoff``. Its results are given in Otter-CRE releases, section 4.
+A clean clone of 6c9e7bc ran ``make signoff SIGNOFF_J=12`` for all seven releases in 175 min. All nine
+sign-off runs gave SIGNOFF PASS, the own checks passed, and every final DEF and GDS equals section 1 of
+Otter-CRE releases, release 1.6's among them:
+
+.. code-block:: text
+
+   806525129039 build/peak/final/otter_cre_s32.def
+   0693f7463140 build/peak/final/otter_cre_s32.gds
+   SIGNOFF PASS otter_cre_s32_peak: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock is not applicable there, since a clone has no locked limits beside it. In 70 min it signed off releases 1.0 to 1.3 again (five sign-off runs, both parts of 1.3, each SIGNOFF PASS) and was stopped for time in release 1.4's first run. Of the 17,808 files under ``build/`` after the first pass, none outside the sign-off runs' own folders was written again or added: the 9,353 files with a new date all lie in ``build/signoff/``, which each run empties and fills.
 
 What failed or went unchecked
 =============================
 
+- The clean clone's second ``make signoff`` was stopped for time in release 1.4, after five runs that signed off releases 1.0 to 1.3 again (see Reproduction
+  and CI).
 - Survivor 93 stays a survivor of sign-off's own draw, since the bank read check is a bound module that
   sign-off's bench refuses. It checks only the first-contribution half of the rule: forwarded rows, and
   the rule that an issued row claims its bank group without a read, are not checked. Outside the

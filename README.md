@@ -174,11 +174,11 @@ Open or known weak:
   lowest operand bits unreached, by the model's count (run r21). Release 1.6's
   distance case reaches all 256 (`make peak-adder-faults`); release 1.5's
   vectors stay as released, since its patch is locked (run r23).
-- The clean clone of all six releases (commit bd9283c) signed off every one
-  with every DEF and GDS byte-equal, and its hand-off passed, but its second
-  `make signoff` was stopped for time. The build targets of every release,
-  made again, wrote no file again; a second full run was made for release 1.5
-  alone (Otter-CRE releases, section 4).
+- A clean clone of commit 6c9e7bc signed off all seven releases with
+  `make signoff`, every final DEF and GDS byte-equal to the released ones.
+  Its second `make signoff` signed off releases 1.0 to 1.3 again without writing a file
+  outside the sign-off folders, and was stopped for time before the rest
+  (Otter-CRE releases, section 4).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
