@@ -205,14 +205,17 @@ held until enable is set again.
 
 With enable at 1 and a free slot, a first beat is accepted at least 4 cycles after the previous first beat,
 and any beat at least 2 cycles after the previous beat, so a BF16 second beat comes 2 cycles after its
-first beat at the earliest. A sender that offers beats back to back therefore gets one chunk every 4
-cycles in either format, with no input stall.
+first beat at the earliest. With enable at 1, no abort pending and a slot free, each for at least 3
+cycles, ``s_axis_tready`` is 1 at the first edge that these spacings allow, so an offered beat is accepted
+there. A sender that offers beats back to back therefore gets one chunk every 4 cycles in either format,
+with no input stall.
 
 When no slot is free, the offered first beat is searched without an update (a probe). The probe result is
-registered, so ``s_axis_tready`` rises one cycle after the probe. The probe lets the beat in when it hits
-an open slot, when the slot table would drop it, when it has a framing error or when its format is 3, and
-the last three are then dropped or discarded (sections 2.3 and 2.4). A hit is kept until that beat is
-accepted. A probe that misses holds the beat until a slot is freed.
+registered, so ``s_axis_tready`` rises one cycle after the probe. With enable at 1 and no abort pending, a
+beat that the probe lets in is accepted at most 3 cycles after the first edge that the spacings allow. The
+probe lets the beat in when it hits an open slot, when the slot table would drop it, when it has a framing
+error or when its format is 3, and the last three are then dropped or discarded (sections 2.3 and 2.4). A
+hit is kept until that beat is accepted. A probe that misses holds the beat until a slot is freed.
 
 2.3 Lookup and drops
 --------------------
@@ -344,11 +347,12 @@ a request off the ring and drop it without a response.
 4.3 Access timing
 -----------------
 
-An access crosses into the ``clk`` domain by a four-phase handshake. The header of the response leaves
-``ring_out`` about 10 ``ring_clk`` cycles after the header of the request entered ``ring_in``. A write to
-ABORT is answered only after the abort has completed (section 6.3). A new access can meet a pending abort
-only after a ring reset has discarded the ABORT write, and it then waits in the core until the abort is
-done.
+An access crosses into the ``clk`` domain by a four-phase handshake. Outside a core reset and a pending
+abort, the header of the response leaves ``ring_out`` 10 ``ring_clk`` cycles after the header of the
+request entered ``ring_in``. A write to ABORT is answered only after the abort has completed (section 6.3).
+A new access can meet a pending abort only after a ring reset has discarded the ABORT write, and it then
+waits in the core until the abort is done. A write to ABORT, and an access that waits for a pending abort,
+is answered within 6 ``ring_clk`` cycles of the abort's completion.
 
 A read has no side effect. A write with status 0 echoes the written data. A write to a read-only register
 is answered with status 0, has no effect and also echoes the data.
@@ -458,7 +462,8 @@ the table is full.
 
 The four counters are 16 bits wide and, from release 1.3, saturate: a counter at 16'hFFFF stays at
 16'hFFFF when further events come, so a full count is never mistaken for a small one after a wrap. A ring
-write of any value clears a counter. The events they count are given below.
+write of any value clears a counter. Each counter takes its event at most 2 ``clk`` cycles after the
+transfer at the port. The events they count are given below.
 
 ===================  ========================================================================================
 Counter              Event
@@ -516,14 +521,16 @@ samples it, so a frame that starts in the first ``ring_clk`` cycle after ``ring_
 chunks and results in the block. During the reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and
 ``m_axis_tlast`` is reset to 0. A BF16 result of which one beat has been sent is cut off. After the reset,
 ``s_axis_tready`` stays 0 until CONTROL.enable is written to 1. A ring access that is in flight in the core
-ends with a response of status 1. An access that arrives while the core is in reset is answered at once
-with status 1 and has no effect. The ring node keeps passing other frames.
+ends with a response of status 1. An access that arrives while the core is in reset is answered with
+status 1, its response header leaving ``ring_out`` 7 ``ring_clk`` cycles after the request header entered
+``ring_in``, and has no effect. The ring node keeps passing other frames.
 
 ``ring_rst_n`` alone resets the ring node and holds the core end of the handshake in reset. The node
-discards any frame it holds and any pending access without a response, ignores ``ring_in_valid`` and drives
-``ring_out_valid`` to 0. The master must be reset with the ring or abandon the access. A read that is
-discarded has no effect, and a write that had reached the core may have taken effect. A pending abort is
-kept and completes as usual. The streams, the slots and the registers are not affected.
+discards any frame it holds and any pending access without a response, ignores ``ring_in_valid`` and
+drives ``ring_out_valid`` to 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls. The master
+must be reset with the ring or abandon the access. A read that is discarded has no effect, and a write
+that had reached the core may have taken effect. A pending abort is kept and completes as usual. The
+streams, the slots and the registers are not affected.
 
 
 8 Concurrent requests
@@ -590,11 +597,12 @@ freed by a send or by an abort, and it then takes the lowest free slot.
 8.7 Slot readback and counters during traffic
 ---------------------------------------------
 
-A read of a SLOT register or of STATUS returns the state of one cycle during the access. Each register is
-read by a separate access, so SLOT_STATE[s] and SLOT_COUNT[s] can come from different cycles. STATUS lags
-the slot table by one cycle. A clearing write crosses from ``ring_clk``, so an event close to it may fall
-before or after it, and the counter then reads 0 or 1 (section 6.2). The slot number that a chunk allocates
-depends on the cycle in which other slots are freed and is visible only in the readback.
+A read of a SLOT register, of STATUS or of a counter returns the state of one cycle during the access.
+Each register is read by a separate access, so SLOT_STATE[s] and SLOT_COUNT[s] can come from different
+cycles. STATUS lags the slot table by one cycle. A clearing write crosses from ``ring_clk``, so an event
+close to it may fall before or after it, and the counter then reads 0 or 1 (section 6.2). The slot number
+that a chunk allocates depends on the cycle in which other slots are freed and is visible only in the
+readback.
 
 8.8 Resets in mid-traffic and during a ring access
 --------------------------------------------------
@@ -619,7 +627,7 @@ ends when its pin rises.
      - Answered with status 1
      - Discarded without a response. A write that had reached the core may have taken effect.
    * - Ring access that arrives during the reset
-     - Answered at once with status 1, no effect
+     - Answered with status 1 (section 7), no effect
      - Ignored
    * - Ring access in the first cycle after the reset ends
      - Served normally after the synchronizer delay
