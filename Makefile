@@ -104,6 +104,8 @@ include eco/counters.mk
 include grade/power.mk
 include s32/s32.mk
 include s32/peak.mk
+include eco/repair.mk
+include s32/repair.mk
 
 # ==============================================================================
 # Stamp rules
@@ -133,8 +135,8 @@ help:
 	@echo "make bench      sign-off lock, design and testbench checks"
 	@echo "make mutants    sign-off coverage and mutant runs of the testbench"
 	@echo "make ci         every check that CI runs"
-	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade), 1.3 (metal ECO), 1.4 (both parts of the last two), 1.5 (32-slot derivative) and 1.6 (its metal ECO)"
-	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the seven releases"
+	@echo "make signoff    the full sign-off runs of releases 1.0, 1.1 (ECO), 1.2 (900 MHz grade), 1.3 (metal ECO), 1.4 (both parts of the last two), 1.5 (32-slot derivative), 1.6 (its metal ECO), 1.7 (1.4 with the input unit repaired, both parts) and 1.8 (1.6 with the same repair)"
+	@echo "make handoff    GDS, abstract, timing views, SDC and clock reports of the nine releases"
 	@echo "make eco-bench  sign-off lock, design and testbench checks of the patched sources"
 
 synth: $(SYNTH_NETLIST)
@@ -158,7 +160,8 @@ mutants:
 CI_STEPS := bench eco-bench mutants synth place lec early check-floorplan xcheck-rtl scan-shift \
             g900-bench g900-place g900-lec g900-early g900-check-floorplan counters-bench \
             power-bench power-clock-check s32-bench s32-synth s32-place s32-lec s32-early s32-check-floorplan \
-            peak-bench peak-clock-check
+            peak-bench peak-clock-check repair-bench repair-clock-check repair-faults \
+            repair32-bench repair32-clock-check repair32-faults
 
 ci:
 	@passed=0; failed=0; \
@@ -181,7 +184,8 @@ release-signoff: lec $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_PREREQUISITES)
 # Release 1.0, then release 1.1 (the ECO on its layout), release 1.2 (the
 # 900 MHz grade), release 1.3 (the metal-only ECO on release 1.2's layout)
 # and release 1.4 (gated macro clocks, laid out again, both parts), then the
-# 32-slot derivative of release 1.5 and its metal-only ECO of release 1.6
+# 32-slot derivative of release 1.5 and its metal-only ECO of release 1.6,
+# and the input unit repair of both parts in releases 1.7 and 1.8
 signoff: release-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g900-signoff
@@ -189,6 +193,8 @@ signoff: release-signoff
 	$(MAKE) --no-print-directory power-signoff
 	$(MAKE) --no-print-directory s32-signoff
 	$(MAKE) --no-print-directory peak-signoff
+	$(MAKE) --no-print-directory repair-signoff
+	$(MAKE) --no-print-directory repair32-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LEC_DIR) $(RTL_STAMP) $(BUILD)/signoff
