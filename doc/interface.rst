@@ -199,9 +199,11 @@ payload (tdata, tlast and tuser) stable until the beat is accepted. The sender m
 
 ``s_axis_tready`` comes from a register. It is held high while no beat is offered and the block can take
 one, and it falls in the cycle after each acceptance. ``s_axis_tready`` is 0 while the core is in reset
-and from the cycle after CONTROL.enable is cleared. A beat can still be accepted in the cycle in which enable
-falls, and it is handled like any other. Enable at 0 blocks every beat, including an owed BF16 second beat, which is
-held until enable is set again.
+and from the cycle after CONTROL.enable is cleared. A beat can still be accepted in the cycle in which
+enable falls, and it is handled like any other. Enable at 0 blocks every beat, including an owed BF16
+second beat, which is held until enable is set again. A pending abort is the exception. It takes an owed
+BF16 second beat and a held first beat that its probe has let in, whatever the value of enable, so that
+it can complete (section 6.3).
 
 With enable at 1 and a free slot, a first beat is accepted at least 4 cycles after the previous first beat,
 and any beat at least 2 cycles after the previous beat, so a BF16 second beat comes 2 cycles after its
@@ -214,8 +216,12 @@ When no slot is free, the offered first beat is searched without an update (a pr
 registered, so ``s_axis_tready`` rises one cycle after the probe. With enable at 1 and no abort pending, a
 beat that the probe lets in is accepted at most 3 cycles after the first edge that the spacings allow. The
 probe lets the beat in when it hits an open slot, when the slot table would drop it, when it has a framing
-error or when its format is 3, and the last three are then dropped or discarded (sections 2.3 and 2.4). A
-hit is kept until that beat is accepted. A probe that misses holds the beat until a slot is freed.
+error or when its format is 3, and the last three are then dropped or discarded (sections 2.3 and 2.4). The
+probe searches the tuser and tlast of the offered beat, which are registered in every cycle, also while
+enable is 0. Its result is kept until that beat is accepted and still holds at the lookup. A beat let in
+because its collective has an expected count of 0 is dropped at its lookup when no slot is free then, also
+when a write to COLLECTIVE has changed the count in between. A probe that misses holds the beat until a
+slot is freed.
 
 2.3 Lookup and drops
 --------------------
@@ -227,10 +233,11 @@ later chunk with the same key then opens a new slot. The sums follow the order i
 accepted.
 
 A chunk is dropped when its format is 3, when it would open a new slot and its collective has an expected
-count of 0, or when its format differs from that of the open slot that it hits. A hit on an open slot
-continues with the expected count captured at allocation, even after the collective's count has been set
-to 0. All beats of a dropped chunk are accepted and discarded, CHUNKS_DROPPED counts the chunk once, and
-no slot changes. The beats after the first are handled as below.
+count of 0, when it would open a new slot and none is free, which only a first beat that the probe let in
+for a count of 0 can meet (section 2.2), or when its format differs from that of the open slot that it
+hits. A hit on an open slot continues with the expected count captured at allocation, even after the
+collective's count has been set to 0. All beats of a dropped chunk are accepted and discarded,
+CHUNKS_DROPPED counts the chunk once, and no slot changes. The beats after the first are handled as below.
 
 * A chunk of format 3 counts only in CHUNKS_DROPPED. If its first beat has tlast at 0, the following beats
   are discarded through the next beat with tlast at 1, with no count in FRAMING_ERRORS.
@@ -273,6 +280,9 @@ Release  E5M2 result that overflows, or that comes from an FP32 infinity
 1.3      As release 1.1
 1.4      As release 1.1
 1.5      As release 1.1 (the 32-slot derivative)
+1.6      As release 1.1 (the derivative with STATUS.peak)
+1.7      As release 1.1
+1.8      As release 1.1 (the derivative with STATUS.peak)
 =======  ==============================================================================================
 
 Results leave in the order in which their slots completed, which is the order in which the last
@@ -404,10 +414,14 @@ Release  CONFIG[15:12], metal rev.    CONFIG read
 1.4      4'h1                         0x1040
 1.5      4'h1                         0x1020, with ``SLOTS`` = 32 (the 32-slot derivative)
 1.6      4'h2                         0x2020, with ``SLOTS`` = 32 (the derivative with STATUS.peak)
+1.7      4'h1                         0x1040
+1.8      4'h2                         0x2020, with ``SLOTS`` = 32 (the derivative with STATUS.peak)
 =======  ===========================  ==============================================================
 
 Release 1.4 is a new layout, but its RTL is release 1.3's with the clock gates added, so it carries
-release 1.3's change and reads the same revision as release 1.3.
+release 1.3's change and reads the same revision as release 1.3. Releases 1.7 and 1.8 are new layouts of
+releases 1.4 and 1.6 with the input unit repaired, which is no metal-only change, and they read the
+revisions of releases 1.4 and 1.6.
 
 Here c is 0 to 15 and s is 0 to ``SLOTS`` - 1. An access to a slot s of ``SLOTS`` or more, or to any other
 address, is answered with status 2 and data 0 and has no effect. A free slot reads 0 in SLOT_STATE,
@@ -470,8 +484,8 @@ Counter              Event
 ===================  ========================================================================================
 CHUNKS_ACCEPTED      A first beat that updated the slot table (a hit or an allocation)
 RESULTS_SENT         The transfer of a result's last beat on the output, counted one cycle later
-CHUNKS_DROPPED       A first beat dropped by the slot table (format 3, a format mismatch, or an expected
-                     count of 0 where it would open a slot)
+CHUNKS_DROPPED       A first beat dropped by the slot table (format 3, a format mismatch, an expected
+                     count of 0 where it would open a slot, or no free slot where it would open one)
 FRAMING_ERRORS       A first beat whose tlast does not fit its format, or a BF16 second beat with tlast at 0
                      (whether its chunk was added or dropped)
 ===================  ========================================================================================
@@ -491,6 +505,9 @@ Release  Event that finds a counter at 16'hFFFF
 1.3      The counter stays at 16'hFFFF (saturation); release 1.3 serves both grades
 1.4      As release 1.3; release 1.4 serves both grades
 1.5      As release 1.3 (the 32-slot derivative)
+1.6      As release 1.3 (the derivative with STATUS.peak)
+1.7      As release 1.3; release 1.7 serves both grades
+1.8      As release 1.3 (the derivative with STATUS.peak)
 =======  ==========================================================================================
 
 6.3 Abort
@@ -499,11 +516,13 @@ Release  Event that finds a counter at 16'hFFFF
 A write of collective c to ABORT frees the slots of c that cannot complete, for example after a
 contributor has failed or after a dropped contribution. From the moment the write reaches the core, no new
 first beat and no beat of a chunk that is being discarded is accepted. An owed BF16 second beat is still
-taken, and so is a held first beat whose probe has already hit. All open slots of c are freed once no beat
-can be accepted, no second beat is owed, and no row is scheduled or in flight. The abort is done in the
-same cycle. Acceptance then resumes, and only then is the write answered. If the sender never sends an
-owed second beat, the abort waits. Slots of c that had already closed are sent normally. A pending abort
-survives a ring reset, because the core keeps the request until the abort is done.
+taken, and so is a held first beat whose probe has already let it in. Both are taken whatever the value of
+CONTROL.enable, so an abort written while enable is 0 completes as well. All open slots of c are freed
+once no beat can be accepted, no second beat is owed, and no row is scheduled or in flight. The abort is
+done in the same cycle. Acceptance then resumes if enable is 1, and only then is the write answered. If
+the sender never sends an owed second beat, the abort waits. Slots of c that had already closed are sent
+normally. A pending abort survives a ring reset, because the core keeps the request until the abort is
+done.
 
 
 7 Resets
@@ -577,22 +596,27 @@ change.
 8.5 Abort with rows in flight
 -----------------------------
 
-An abort waits until all accepted chunks have had their rows written, so no contribution in the pipeline is
-lost or added to a freed slot. A chunk that was accepted before the abort reached the core is added
+An abort waits until all accepted chunks have had their rows written, so no contribution in the pipeline
+is lost or added to a freed slot. A chunk that was accepted before the abort reached the core is added
 normally, and its slot is freed if it is still open. A first beat that is held on a full table and has
-already been found to hit is accepted and written before the abort takes effect. An owed BF16 second beat is
-accepted during the abort, and the abort waits for it. Under full traffic the input is held while the abort
-drains and frees, and a chunk of c accepted after that opens a new slot. The ring write and the stream are
-in different clock domains, so a chunk offered close to the write may fall on either side and the order is
-free. For an exact check, the testbench stops the traffic of c before the write.
+already been let in by its probe is accepted and handled before the abort takes effect. An owed BF16
+second beat is accepted during the abort, and the abort waits for it. Both hold with CONTROL.enable at 0
+as well. Under full traffic the input is held while the abort drains and frees, and a chunk of c accepted
+after that opens a new slot. The ring write and the stream are in different clock domains, so a chunk
+offered close to the write may fall on either side and the order is free. For an exact check, the
+testbench stops the traffic of c before the write.
 
 8.6 Full table
 --------------
 
 A new chunk that finds no free slot is held with ``s_axis_tready`` at 0 and is not accepted. A chunk that
-hits an open slot is still accepted, and so is a chunk that is to be dropped or discarded, so contributions
-that close slots can pass once they reach the head of the input. The held chunk is accepted after a slot is
-freed by a send or by an abort, and it then takes the lowest free slot.
+hits an open slot is still accepted, and so is a chunk that is to be dropped or discarded, so
+contributions that close slots can pass once they reach the head of the input. The held chunk is accepted
+after a slot is freed by a send or by an abort, and it then takes the lowest free slot. The probe reads
+the offered beat's own tuser and tlast, also in the first cycle after CONTROL.enable is set to 1. A chunk
+let in to be dropped for a count of 0 is dropped at its lookup even when a write to COLLECTIVE sets the
+count in between, unless a slot has been freed by then, and then it opens that slot with the new count
+(section 8.4).
 
 8.7 Slot readback and counters during traffic
 ---------------------------------------------
@@ -721,3 +745,31 @@ Write to STATUS                 Echoed, no effect               Echoed; sets the
 
 Software that masks STATUS with 0x017F reads the same values from both parts. A part tells which it is by
 CONFIG[15:12].
+
+
+11 Releases 1.7 and 1.8: input unit repair
+==========================================
+
+Releases 1.7 and 1.8 are releases 1.4 and 1.6 laid out again with the input unit repaired, so that it
+behaves as sections 2.2, 2.3, 6.3, 8.5 and 8.6 state. Everything else is release 1.4's and release 1.6's.
+Releases 1.0 to 1.6 differ in the three cases below, which a sender and a driver of those releases must
+avoid.
+
+===============================================  ================================  ================================
+Case                                             Releases 1.0 to 1.6               Releases 1.7 and 1.8
+===============================================  ================================  ================================
+A first beat of collective c is let in by the    The lookup can allocate with no   The beat is dropped, or takes a
+probe on a full table while COLLECTIVE[c] is 0,  free slot, over the partials of   slot freed in between with the
+and a write of COLLECTIVE[c] takes effect        slot 0                            new count
+before its lookup
+The first probe after CONTROL.enable returns to  It searches the tuser that was    It searches the offered beat
+1, on a full table                               on the bus before the disable,
+                                                 and a miss can be accepted over
+                                                 slot 0
+ABORT written with enable at 0 while a BF16      The write is never answered, and  The abort takes the beat,
+second beat is owed, or while a first beat       only ``rst_n`` frees the block    completes and is answered
+that its probe let in is held
+===============================================  ================================  ================================
+
+The first two cases need a full table. A driver that writes ABORT only with CONTROL.enable at 1 never
+meets the third.

@@ -85,8 +85,8 @@ at most and leaves the other group's read port to the send path.
 take one, and it falls in the cycle after each acceptance. ``s_axis_tvalid`` reaches the ready register
 through one gate, which lets the ready fall at once, and it is the one stream input that is not registered
 first (section 6.2). Every other input goes straight to a register. The sideband (tuser and tlast) is
-registered in each cycle while CONTROL.enable is 1, and the beat registers load on the registered ready.
-The block therefore sees an acceptance one cycle after its edge.
+registered in every cycle, with tvalid, and the beat registers load on the registered ready. The block
+therefore sees an acceptance one cycle after its edge.
 
 While at least one slot is free, the first beat of a chunk is accepted before its lookup. The free-slot
 flag is a register, and it is correct at each acceptance because first beats are accepted at least 4
@@ -97,11 +97,17 @@ cycle, and their result is registered at E1. A miss on this path always finds a 
 When no slot is free, the registered sideband of the offered first beat is searched without an update.
 This search is the probe. Its result is registered, so ``s_axis_tready`` rises one cycle after the probe
 and the beat is accepted at the next edge. The probe lets the beat in when it hits an open slot, and also
-when the beat needs no slot because the table would drop it, because it has a framing error or because
-its format is 3. Such a beat is accepted and then dropped or discarded (section 4.1). The hit is kept until
+when the beat needs no slot because the table would drop it, because it has a framing error or because its
+format is 3. Such a beat is accepted and then dropped or discarded (section 4.1). The result is kept until
 that beat is accepted. AXI4-Stream holds an offered beat stable, nothing else is accepted in between and
-an abort waits for the beat, so the hit still holds at the lookup. A probe that misses keeps the ready low
-and is repeated until a slot is freed. An accepted beat is therefore not held for a slot.
+an abort takes the beat before it frees slots, so a hit, a format mismatch, a framing error and format 3
+still hold at the lookup. The probe reads the sideband register, which holds the offered beat's tuser from
+the first cycle after CONTROL.enable rises, because it loads in every cycle. A count of 0 can change in
+between, when a write to COLLECTIVE takes effect after the probe. The lookup therefore drops a miss that
+finds no free slot, which only a beat let in for a count of 0 can be. The free-slot flag and the
+registered lowest free slot come from the same cycle, so a lookup allocates only when a slot is free, and
+a slot freed in between is opened with the count of the lookup's cycle. A probe that misses keeps the
+ready low and is repeated until a slot is freed. An accepted beat is therefore not held for a slot.
 
 Two beat registers are used alternately, because a beat must be kept until its last row issues. A first
 beat is accepted at least 4 cycles after the previous first beat, and any beat at least 2 cycles after
@@ -231,14 +237,16 @@ then grow until the table filled and stalled the input.
 A miss with no free slot holds ``s_axis_tready`` low until a slot is freed. The sender must therefore keep
 at most ``SLOTS`` chunks open, or the input stops until an abort frees slots.
 
-An abort of one collective is requested by a ring write. While it is pending, no new first beat and no beat
-of a chunk being discarded is accepted, and no probe runs. An owed BF16 second beat is still accepted, and
-so is a first beat whose probe hit was registered before the abort. The open slots of the collective are
-freed, and the abort is reported done in the same cycle, once no beat can be accepted at the next edge, no
-second beat is owed, no probe hit is held, and no row is scheduled or in flight. If the sender never sends
-an owed second beat, the abort waits. Acceptance then resumes. Slots that have already closed are sent
-normally. A pending abort survives a ring reset, because the register file keeps the request until the
-abort is done.
+An abort of one collective is requested by a ring write. While it is pending, no new first beat and no
+beat of a chunk being discarded is accepted, and no probe runs. An owed BF16 second beat is still
+accepted, and so is a first beat whose probe result was registered before the abort. The ready register
+takes a pending abort in place of CONTROL.enable for these two beats, because the abort waits for them and
+enable at 0 would otherwise hold them, and the ring with the ABORT write, for ever. The open slots of the
+collective are freed, and the abort is reported done in the same cycle, once no beat can be accepted at
+the next edge, no second beat is owed, no probe result is held, and no row is scheduled or in flight. If
+the sender never sends an owed second beat, the abort waits. Acceptance then resumes if CONTROL.enable is
+1. Slots that have already closed are sent normally. A pending abort survives a ring reset, because the
+register file keeps the request until the abort is done.
 
 
 5 Arithmetic
