@@ -53,7 +53,7 @@ FILL_MASTERS = re.compile(r"FILLER")
 # Synthesized logic has no path in its name, and neither have the buffers of
 # timing repair, so both are attributed through their nets. A name of any
 # other form stops the script rather than go unattributed.
-NET_ATTRIBUTED_NAMES = re.compile(r"_\d+_$|(hold|rebuffer|input|output|remap|load_slew)\d+$")
+NET_ATTRIBUTED_NAMES = re.compile(r"_\d+_(_\d+)?$|(hold|rebuffer|input|output|remap|load_slew)\d+$")
 
 
 def name_unit(name, rules):
