@@ -149,8 +149,35 @@ repair-clock-check-netlist: $(REP_SRC)/design.json repair-final
 
 repair-signoff: repair-synth $(REP_SRC_800)/design.json
 	@$(repair_make) release-signoff check-floorplan
-	@$(MAKE) --no-print-directory repair-hold repair-clock-check repair-clock-check-netlist repair-faults
+	@$(MAKE) --no-print-directory repair-hold repair-clock-check repair-clock-check-netlist repair-faults repair-mutant28
 	signoff run $(REP_CFG_800) -j $(SIGNOFF_J)
+
+# ==============================================================================
+# Mutant 28
+# ==============================================================================
+
+# Sign-off's survivor 28 is release 1.0's mutant 28 (run r08), at line 294 of
+# the copy's send path, which the repair leaves as it is. Its proof must pass,
+# and the same fault in quarter 0 of beat 0 must fail it.
+REP_MUTANT28        = $(REP_DIR)/mutant28
+REP_MUTANT28_SCRIPT = scripts/mutant28/prove.sh --rtl $(REP_SRC)/rtl --line 294 --slots 64
+
+$(REP_MUTANT28)/passed: $(REP_SRC)/design.json $(wildcard scripts/mutant28/*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(REP_MUTANT28_SCRIPT) --out $(REP_MUTANT28)/proof
+	@if $(REP_MUTANT28_SCRIPT) --out $(REP_MUTANT28)/check --mutation '(e == 0) && (q == 0)' \
+	     > $(REP_MUTANT28)/check.log 2>&1; then \
+	  echo "mutant 28: the proof passed with beat 0, quarter 0 mutated, see $(REP_MUTANT28)/check.log" >&2; exit 1; \
+	fi
+	@grep -q 'are not proved equal' $(REP_MUTANT28)/check.log \
+	  || { tail -n 20 $(REP_MUTANT28)/check.log; echo "mutant 28: the check input stopped before its proof" >&2; exit 1; }
+	@echo "mutant 28: beat 0, quarter 0 is rejected"
+	@touch $@
+
+.PHONY: repair-mutant28
+
+repair-mutant28: $(REP_MUTANT28)/passed
 
 # ==============================================================================
 # Faults of the released input unit
