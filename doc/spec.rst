@@ -1381,3 +1381,66 @@ Power at the sustained workload             At most 30.5 mW
 Insertion delay and skew, SS and FF         Release 1.5's tree, within 350 ps and 80 ps
 Coverage and mutants                        Sign-off's bars
 ==========================================  ===========================================================
+
+
+14 Releases 1.7 and 1.8: input unit repair
+==========================================
+
+14.1 Function
+-------------
+
+Releases 1.7 and 1.8 are releases 1.4 and 1.6 with three changes to the input unit and the slot table,
+made by one patch (``eco/input_repair.patch``) that both parts apply after their released patches. The
+rules that they serve are given in sections 3.1 and 4.3.
+
+- The sideband registers (tuser and tlast) load in every cycle. Their clock gate, which followed
+  CONTROL.enable, is removed, so 23 flops take every edge.
+- The lookup's drop term also covers a miss when the registered free-slot flag is 0.
+- The ready register's enable term is CONTROL.enable or a pending abort.
+
+Nothing else changes at the ports or in the registers, and CONFIG reads the revisions of releases 1.4 and
+1.6.
+
+14.2 Layout
+-----------
+
+Each part is laid out again by its own flow and settings, release 1.4's for release 1.7 at 1,111 ps and
+release 1.5's for release 1.8 at 1,250 ps, in the frozen outlines and pins. The floorplans, grids and
+spare plans are the released ones, and the spare cells are all unused again. The placement and the clock
+tree are new, so the arrival at the port registers is compared with the previous release, as for release
+1.4. A metal-only change was not taken, because removing a clock gate and moving its flops to the tree's
+clock needs a change of the clock net as well as spare gates, while the flows rebuild each layout in
+minutes and repeat byte for byte.
+
+14.3 Checks
+-----------
+
+The releases keep every own check of releases 1.4 and 1.6. Four directed cases are added to each bench,
+three in the full_table run and one in the ring run: a first beat swept over a write of COLLECTIVE on a
+full table, a miss offered with enable at 0 after the idle bus was left with a format-3 sideband, a
+probed hit held when enable falls with an ABORT that must be answered, and an ABORT with enable at 0 and
+a BF16 second beat owed. ``scripts/input_faults.sh`` runs each case on the released sources of releases 1.4
+and 1.6, where it must fail with its own message, and on the repaired sources, where it must pass.
+
+14.4 Targets
+------------
+
+The targets of the two releases are listed below.
+
+==========================================  ===========================================================
+Item                                        Target
+==========================================  ===========================================================
+Sign-off                                    SIGNOFF PASS with ``signoff/otter_cre_repair_900.toml``,
+                                            ``otter_cre_repair_800.toml`` and
+                                            ``otter_cre_s32_repair.toml``, with ``--release``
+Setup and hold, both modes                  Above zero at every corner, for each part
+Power at the sustained workload             At most 52.0 mW and 46.5 mW (release 1.4's goals), at most
+                                            30.5 mW (release 1.5's)
+Hold buffers                                At most 2,400 and 1,830, as in releases 1.4 and 1.5
+Abstract                                    Equal to release 1.0's and release 1.5's
+Arrival at the port registers               Within 10 ps of releases 1.4 and 1.5, or new figures in
+                                            Otter-CRE integration notes
+Input faults                                Each of the four cases fails on the released sources and
+                                            passes on the repaired ones
+Coverage and mutants                        Sign-off's bars
+==========================================  ===========================================================
