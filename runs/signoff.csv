@@ -104,6 +104,36 @@ otter_cre_power_900,setup_slack_ns,0.054346
 otter_cre_power_900,synth_cells,28333
 otter_cre_power_900,timed_endpoints,30046
 otter_cre_power_900,wire_length_um,212634
+otter_cre_repair_800,bench_chunk_interval_cycles,4
+otter_cre_repair_800,bench_input_stall_cycles,0
+otter_cre_repair_800,cell_area_um2,5275.01
+otter_cre_repair_800,core_area_um2,12135.2
+otter_cre_repair_800,die_area_um2,13105.7
+otter_cre_repair_800,excepted_endpoints,588
+otter_cre_repair_800,exceptions,15
+otter_cre_repair_800,hold_slack_ns,0.009354
+otter_cre_repair_800,max_delays_ns,11.25
+otter_cre_repair_800,period_ns,1.25
+otter_cre_repair_800,power_mw,30.6104
+otter_cre_repair_800,setup_slack_ns,0.160663
+otter_cre_repair_800,synth_cells,28022
+otter_cre_repair_800,timed_endpoints,30044
+otter_cre_repair_800,wire_length_um,220838
+otter_cre_repair_900,bench_chunk_interval_cycles,4
+otter_cre_repair_900,bench_input_stall_cycles,0
+otter_cre_repair_900,cell_area_um2,5275.01
+otter_cre_repair_900,core_area_um2,12135.2
+otter_cre_repair_900,die_area_um2,13105.7
+otter_cre_repair_900,excepted_endpoints,588
+otter_cre_repair_900,exceptions,15
+otter_cre_repair_900,hold_slack_ns,0.009354
+otter_cre_repair_900,max_delays_ns,11.111
+otter_cre_repair_900,period_ns,1.111
+otter_cre_repair_900,power_mw,33.7372
+otter_cre_repair_900,setup_slack_ns,0.021663
+otter_cre_repair_900,synth_cells,28022
+otter_cre_repair_900,timed_endpoints,30044
+otter_cre_repair_900,wire_length_um,220838
 otter_cre_s32,bench_chunk_interval_cycles,4
 otter_cre_s32,bench_input_stall_cycles,0
 otter_cre_s32,cell_area_um2,4293.74
@@ -134,3 +164,18 @@ otter_cre_s32_peak,setup_slack_ns,0.0323
 otter_cre_s32_peak,synth_cells,23051
 otter_cre_s32_peak,timed_endpoints,24666
 otter_cre_s32_peak,wire_length_um,165283
+otter_cre_s32_repair,bench_chunk_interval_cycles,4
+otter_cre_s32_repair,bench_input_stall_cycles,0
+otter_cre_s32_repair,cell_area_um2,4290.41
+otter_cre_s32_repair,core_area_um2,9872.41
+otter_cre_s32_repair,die_area_um2,10749.5
+otter_cre_s32_repair,excepted_endpoints,588
+otter_cre_s32_repair,exceptions,15
+otter_cre_s32_repair,hold_slack_ns,0.007083
+otter_cre_s32_repair,max_delays_ns,11.25
+otter_cre_s32_repair,period_ns,1.25
+otter_cre_s32_repair,power_mw,30.0567
+otter_cre_s32_repair,setup_slack_ns,0.042076
+otter_cre_s32_repair,synth_cells,22949
+otter_cre_s32_repair,timed_endpoints,24680
+otter_cre_s32_repair,wire_length_um,168217
