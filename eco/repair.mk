@@ -218,7 +218,16 @@ $(REP_HANDOFF)/abstract_equal.passed: $(FINAL_LEF) $(REP_FINAL)/$(TOP).lef
 	@touch $@
 
 # The arrival at the port registers is compared with release 1.4's, as
-# release 1.4's was with release 1.3's.
+# release 1.4's was with release 1.3's. Both releases' parasitics come from
+# their views stages, which run here when the files are absent.
+$(PWR_FINAL)/$(TOP)_SS.spef $(PWR_FINAL)/$(TOP)_FF.spef &:
+	@$(MAKE) --no-print-directory power-final
+	@$(power_make) views
+
+$(REP_FINAL)/$(TOP)_SS.spef $(REP_FINAL)/$(TOP)_FF.spef &:
+	@$(MAKE) --no-print-directory repair-final
+	@$(repair_make) views
+
 REP_PORT_REPORTS = $(REP_HANDOFF)/port_clock
 
 $(REP_PORT_REPORTS)/release_1.7_%.rpt: scripts/port_clock_arrival.tcl $(VIEW_SEQ_LIBS) $(G900_SDC_FUNC) $(REP_DEF) $(REP_FINAL)/$(TOP)_%.spef

@@ -233,6 +233,16 @@ $(R32_HANDOFF)/abstract_equal.passed: $(S32_FINAL)/$(S32_TOP).lef $(R32_FINAL)/$
 	@echo "abstract: release 1.8 equals release 1.5"
 	@touch $@
 
+# Both releases' parasitics come from their views stages, which run here
+# when the files are absent.
+$(S32_FINAL)/$(S32_TOP)_SS.spef $(S32_FINAL)/$(S32_TOP)_FF.spef &:
+	@$(MAKE) --no-print-directory s32-final
+	@$(s32_make) views
+
+$(R32_FINAL)/$(S32_TOP)_SS.spef $(R32_FINAL)/$(S32_TOP)_FF.spef &:
+	@$(MAKE) --no-print-directory repair32-final
+	@$(repair32_make) views
+
 $(R32_PORT_REPORTS)/release_1.8_%.rpt: scripts/port_clock_arrival.tcl $(S32_SDC_FUNC) $(R32_DEF) $(R32_FINAL)/$(S32_TOP)_%.spef
 	@mkdir -p $(@D)
 	@$(repair32_make) $(R32_HANDOFF)/liberty/asap7sc7p5t_SEQ_LVT_$*_nldm_220123.lib > /dev/null
