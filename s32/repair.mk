@@ -54,18 +54,25 @@ repair32-sources: $(R32_SRC)/design.json
 # Build of the release
 # ==============================================================================
 
-# Release 1.5's rules and settings in a build folder of their own
+# Release 1.5's rules and settings in a build folder of their own. The pin
+# placer spreads the south pins by the netlist, so they are taken from release
+# 1.5's floorplan, which the release's abstract must equal.
+R32_PIN_REFERENCE = $(S32_LAYOUT)/floorplan.def
+
+$(R32_PIN_REFERENCE):
+	@$(s32_make) $(R32_PIN_REFERENCE)
+
 repair32_make = $(MAKE) --no-print-directory BUILD=$(R32_DIR) TOP=$(S32_TOP) RTL_FILES='$(R32_RTL)' \
                 MACRO_MASTER=$(S32_MACRO) MACRO_MODELS=$(R32_SRC)/tb/$(S32_MACRO).v \
                 SDC_FUNC=$(S32_SDC_FUNC) SDC_SOURCES='$(S32_SDC_FUNC)' \
                 LAYOUT_DIR=$(R32_LAYOUT) FINAL_DIR=$(R32_FINAL) \
                 GRADE_SETTINGS=$(S32_SETTINGS) LAYOUT_SCRIPTS='$(S32_SCRIPTS)' \
                 SIGNOFF_CFG=$(R32_CFG) LIMITS_FILE=$(S32_LIMITS) IN_GRADE=$(R32_NAME) \
-                LAYOUT_PICTURE=$(R32_LAYOUT)/layout_small.png
+                PIN_REFERENCE=$(R32_PIN_REFERENCE) LAYOUT_PICTURE=$(R32_LAYOUT)/layout_small.png
 
 .PHONY: repair32-synth repair32-place repair32-final repair32-gds repair32-early repair32-lec repair32-check-floorplan
 
-repair32-synth: $(R32_SRC)/design.json
+repair32-synth: $(R32_SRC)/design.json $(R32_PIN_REFERENCE)
 	@$(repair32_make) synth
 
 repair32-place: repair32-synth
@@ -260,10 +267,18 @@ $(R32_HANDOFF)/port_clock_%.passed: scripts/compare_port_arrival.py $(S32_PORT_R
 
 .PHONY: repair32-handoff repair32-port-clock
 
-repair32-port-clock: $(foreach corner,SS FF,$(R32_HANDOFF)/port_clock_$(corner).passed)
+# The arrival script reads the sequential Liberty of every flavour from each
+# release's hand-off folder, so those copies are made first.
+R32_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT SLVT RVT,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+repair32-port-clock:
+	@$(s32_make) $(addprefix $(S32_DIR)/handoff/liberty/,$(R32_SEQ_LIBS)) > /dev/null
+	@$(repair32_make) $(addprefix $(R32_HANDOFF)/liberty/,$(R32_SEQ_LIBS)) > /dev/null
+	@$(MAKE) --no-print-directory $(foreach corner,SS FF,$(R32_HANDOFF)/port_clock_$(corner).passed)
 
 repair32-handoff: repair32-gds
 	@$(repair32_make) handoff
+	@$(s32_make) $(S32_FINAL)/$(S32_TOP).lef > /dev/null
 	@$(MAKE) --no-print-directory $(R32_HANDOFF)/abstract_equal.passed
 
 ifeq ($(FINAL_FROM_ECO)$(IN_GRADE),)
