@@ -59,7 +59,7 @@ repair32-sources: $(R32_SRC)/design.json
 # 1.5's floorplan, which the release's abstract must equal.
 R32_PIN_REFERENCE = $(S32_LAYOUT)/floorplan.def
 
-$(R32_PIN_REFERENCE):
+$(R32_PIN_REFERENCE): | $(S32_SRC)/design.json
 	@$(s32_make) $(R32_PIN_REFERENCE)
 
 repair32_make = $(MAKE) --no-print-directory BUILD=$(R32_DIR) TOP=$(S32_TOP) RTL_FILES='$(R32_RTL)' \
