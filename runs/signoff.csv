@@ -166,16 +166,16 @@ otter_cre_s32_peak,timed_endpoints,24666
 otter_cre_s32_peak,wire_length_um,165283
 otter_cre_s32_repair,bench_chunk_interval_cycles,4
 otter_cre_s32_repair,bench_input_stall_cycles,0
-otter_cre_s32_repair,cell_area_um2,4290.41
+otter_cre_s32_repair,cell_area_um2,4293.5
 otter_cre_s32_repair,core_area_um2,9872.41
 otter_cre_s32_repair,die_area_um2,10749.5
 otter_cre_s32_repair,excepted_endpoints,588
 otter_cre_s32_repair,exceptions,15
-otter_cre_s32_repair,hold_slack_ns,0.007083
+otter_cre_s32_repair,hold_slack_ns,0.009342
 otter_cre_s32_repair,max_delays_ns,11.25
 otter_cre_s32_repair,period_ns,1.25
-otter_cre_s32_repair,power_mw,30.0567
-otter_cre_s32_repair,setup_slack_ns,0.042076
+otter_cre_s32_repair,power_mw,30.0728
+otter_cre_s32_repair,setup_slack_ns,0.072425
 otter_cre_s32_repair,synth_cells,22949
 otter_cre_s32_repair,timed_endpoints,24680
-otter_cre_s32_repair,wire_length_um,168217
+otter_cre_s32_repair,wire_length_um,165079
