@@ -321,12 +321,13 @@ the pin shapes.
 8 Releases
 ==========
 
-Six releases of the block are delivered. Releases 1.0 to 1.4 have the same outline, pins and supply pins,
-and each has its own set of views. Release 1.5 is a derivative with a top name, outline and views of its
-own (section 12). Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
+Nine releases of the block are delivered. Releases 1.0 to 1.4 and 1.7 have the same outline, pins and
+supply pins, and each has its own set of views. Release 1.5 is a derivative with a top name, outline and
+views of its own (section 12), and releases 1.6 and 1.8 keep its outline and pins (sections 13 and 15). Releases 1.0 and 1.1 also share the clock tree and constraints, release 1.2 is the
 900 MHz grade of section 9, release 1.3 is a metal-only change of release 1.2 that serves both the
 800 MHz and the 900 MHz part (section 10), and release 1.4 is release 1.3's function laid out again with
-gated macro clocks, for both parts (section 11).
+gated macro clocks, for both parts (section 11). Releases 1.7 and 1.8 repair the input unit of releases 1.4
+and 1.6 on new layouts (sections 14 and 15).
 
 =======  =========================  ==============================  ==========================================
 Release  Views                      Signed off                      Function
@@ -339,6 +340,10 @@ Release  Views                      Signed off                      Function
 1.4      ``build/power/final/``     run r17, commit dfe861f layout  As 1.3, macro clocks gated
 1.5      ``build/s32/final/``       run r21                         ``otter_cre_s32``: as 1.4 at ``SLOTS`` =
                                                                     32, in an outline of its own (section 12)
+1.6      ``build/peak/final/``      run r23, ECO of 1.5             ``otter_cre_s32``: as 1.5, STATUS.peak
+1.7      ``build/repair/final/``    run r25, commit c4c2bf2 layout  As 1.4, input unit repaired, both parts
+1.8      ``build/repair32/final/``  run r26, commit c4c2bf2 layout  ``otter_cre_s32``: as 1.6, input unit
+                                                                    repaired
 =======  =========================  ==============================  ==========================================
 
 For the top, release 1.1 changes the function alone. An E5M2 result that overflows, or that comes from an
@@ -695,3 +700,122 @@ Release 1.6's workload run is 104 cycles longer, since its bench ends it with a 
 power is averaged over them; over release 1.5's window the part draws about release 1.5's power. The new
 paths into the peak flops and the response register have over 290 ps of setup slack at SS and over 50 ps
 of hold slack at FF (run r23), and none reaches a port.
+
+
+14 Release 1.7, input unit repair
+=================================
+
+Release 1.7 is release 1.4's function with the input unit repaired, laid out again with release 1.4's
+flow and settings and signed off in run r25 as both the 900 MHz and the 800 MHz part. Releases 1.0 to 1.6
+keep three faults of the input unit, which the interface specification, section 11, lists with the rules
+that avoid them. At the ports and in the registers nothing else changes, and CONFIG reads 0x1040 as in
+release 1.4, so a part is known by the views that the top was built with, not by a register. The
+abstract is byte for byte release 1.0's. The views are in ``build/repair/final/``, with the 800 MHz part's
+functional constraints as ``otter_cre_func_800_<corner>.sdc``. The 306 spare cells of release 1.2's plan
+are all unused.
+
+14.1 Clock latency
+------------------
+
+The tree is new. Its figures from the clock reports (router extraction) are given below.
+
+===============================  ============  ============  ===========
+Figure                           SS (ps)       FF (ps)       Limit (ps)
+===============================  ============  ============  ===========
+Mean at the registers            179.3         111.7
+Smallest insertion delay         168.4         105.7
+Largest insertion delay          190.8         120.5         350
+Skew                             22.3          14.8          80
+Macro pins after lane registers  +6.8          +0.2
+===============================  ============  ============  ===========
+
+The arrival at the stream port registers against release 1.4's is given below (late, with sign-off's 5%
+derate, hand-off parasitics, ``make repair-port-clock``). The ``s_axis_tready`` register comes 12.7 ps
+later at SS, beyond the 10 ps within which a top need not rebalance, and every other group moves by less
+than 10 ps. A top that takes release 1.7 in place of release 1.4 rebalances the receive parser's ready
+input to this figure, which the hand-off constraints and timing models also carry.
+
+=====================================  ============  ============  ============  ============
+Port registers (late arrival, mean)    1.4, SS       1.7, SS       1.4, FF       1.7, FF
+=====================================  ============  ============  ============  ============
+Chunk input (536 registers)            188.9 ps      192.7 ps      117.6 ps      118.9 ps
+``s_axis_tready`` (1 register)         191.9 ps      204.6 ps      121.7 ps      127.9 ps
+Result output (280 registers)          186.4 ps      190.5 ps      115.6 ps      118.9 ps
+``m_axis_tready`` (7 registers)        194.7 ps      195.6 ps      123.0 ps      124.3 ps
+=====================================  ============  ============  ============  ============
+
+The hand-off constraints count the port delays from the register nearest the mean arrival, whose
+figures are listed below.
+
+==========================  ========  ========  ========
+Figure                      SS (ps)   TT (ps)   FF (ps)
+==========================  ========  ========  ========
+Mean arrival, ``clk``       179.3     135.3     111.7
+Reference register, early   163.4     123.9     103.0
+Reference register, late    195.1     146.7     120.5
+Mean arrival, ``ring_clk``  98.7      74.6      61.6
+==========================  ========  ========  ========
+
+14.2 Timing, power and scan
+---------------------------
+
+The worst setup slack inside the block is +21.7 ps at SS for the 900 MHz part and +160.7 ps for the
+800 MHz part, and the worst hold slack +9.4 ps at FF, under the 10 ps that the repair keeps in hand. The
+power at the workload is 33.74 mW at 900 MHz and 30.61 mW at 800 MHz (estimates), and the static drop
+0.37% and 0.40% on VDD and VSS. The timing models agree with the flat netlist within 0.6 ps on every port
+group. The scan chains keep release 1.4's ports and lengths (869, 869, 869 and five of 868 flops on
+``clk``, 117 on ``ring_clk``), with chains 0 to 2 and 8 inverted.
+
+
+
+15 Release 1.8, input unit repair of the derivative
+===================================================
+
+Release 1.8 is release 1.6's ``otter_cre_s32``, STATUS.peak included, with the input unit repair of
+section 14, laid out again with release 1.5's flow and settings and signed off in run r26. At the ports and
+in the registers nothing else changes, and CONFIG reads 0x2020 as in release 1.6. The abstract is byte for
+byte release 1.5's, the south pins included, so a top that places release 1.5 or 1.6 takes release 1.8 in
+the same place. The views are in ``build/repair32/final/`` and ``build/repair32/handoff/``. The peak logic
+is now synthesized, so all 32 ``clk`` and 4 ``ring_clk`` spare flops and all 256 spare gates of the
+specification, section 12.8, are unused again.
+
+15.1 Clock latency
+------------------
+
+The tree is new. The arrival at the port registers stays within 7.4 ps of release 1.5's at SS and 5.1 ps
+at FF for every group (``make repair32-port-clock``), so a top balanced to section 12.3 stays balanced.
+The figures below come from the clock reports and the port arrival with the hand-off parasitics (router
+extraction).
+
+======================================  ============  ============  ===========
+Figure                                  SS (ps)       FF (ps)       Limit (ps)
+======================================  ============  ============  ===========
+Mean at the registers                   176.8         110.4
+Largest insertion delay                 186.5         117.8         350
+Skew                                    31.2          26.8          80
+Macro pins after lane registers         +2.6          -3.2
+Chunk input registers, late, mean       193.6         120.4
+``s_axis_tready`` register, late        199.1         126.0
+Result output registers, late, mean     192.8         119.9
+``m_axis_tready`` registers, late mean  198.0         123.0
+Reference register, early and late      161.8, 191.7  101.8, 119.0
+Mean arrival, ``ring_clk``              94.8          59.5
+======================================  ============  ============  ===========
+
+15.2 Timing, power and scan
+---------------------------
+
+The worst setup slack inside the block is +72.4 ps at SS and the worst hold slack +9.3 ps at FF, under the
+10 ps that the repair keeps in hand. The power at the workload is 30.07 mW (estimate), and the static drop
+0.58% on both rails. The timing models agree with the flat netlist within 0.6 ps on every port group. The
+nine scan chains keep their ports, but their lengths are new, and three ``clk`` chains now have an even
+number of flops, so their outputs are true, as listed below.
+
+=======  ============  ===============  ================  ==========================  ==========
+Chains   Clock         In               Out               Flops                       Output
+=======  ============  ===============  ================  ==========================  ==========
+0, 2, 3  ``clk``       ``scan_in[k]``   ``scan_out[k]``   706, 706, 712               True
+1, 4 to  ``clk``       ``scan_in[k]``   ``scan_out[k]``   713, 707, 713, 707, 709     Inverted
+7
+8        ``ring_clk``  ``scan_in[8]``   ``scan_out[8]``   121                         Inverted
+=======  ============  ===============  ================  ==========================  ==========

@@ -6,8 +6,10 @@ Otter-CRE is hardened as the flat block ``otter_cre`` on ASAP7, in a die of 114.
 (13,106 um²) whose outline was frozen with the RTL at d7db934. Releases 1.0 to 1.4 keep that outline
 and release 1.0's pins and supply pins, and each later abstract equals release 1.0's byte for byte.
 Release 1.5 is the 32-slot derivative ``otter_cre_s32``, a block of its own in a die of 103.68 x 103.68 um
-(10,750 um²) frozen with its RTL at e2863df, and release 1.6 is a metal-only change of its layout. A
-release is signed off only when the sign-off command gives SIGNOFF PASS on its configuration. The
+(10,750 um²) frozen with its RTL at e2863df, and release 1.6 is a metal-only change of its layout.
+Releases 1.7 and 1.8 are releases 1.4 and 1.6 with the input unit repaired, each laid out again in its
+part's outline. A release is signed off only when the sign-off command gives SIGNOFF PASS on its
+configuration. The
 targets against each release's results are given in Otter-CRE README, Targets and results, and the
 items left open in Otter-CRE README, What is closed and what is open.
 
@@ -16,7 +18,7 @@ items left open in Otter-CRE README, What is closed and what is open.
 ==========
 
 Each release is listed below with its function, its layout and its sign-off configurations in
-``signoff/``. Releases 1.3 and 1.4 serve both the 900 MHz and the 800 MHz part from one layout.
+``signoff/``. Releases 1.3, 1.4 and 1.7 serve both the 900 MHz and the 800 MHz part from one layout.
 
 =======  ==================================  ======================  ===================================  ========
 Release  Function                            Layout                  Sign-off configuration               Runs
@@ -32,6 +34,10 @@ Release  Function                            Layout                  Sign-off co
          ``otter_cre_s32``, 800 MHz          spare flops
 1.6      1.5's function with STATUS.peak,    Metal-only ECO of 1.5   ``otter_cre_s32_peak.toml``          r22, r23
          metal revision 2                    on its spare flops
+1.7      1.4's function, input unit          New, 1.4's settings     ``otter_cre_repair_900.toml``        r25
+         repaired                                                    and ``otter_cre_repair_800.toml``
+1.8      1.6's function, input unit          New, 1.5's settings     ``otter_cre_s32_repair.toml``        r26
+         repaired
 =======  ==================================  ======================  ===================================  ========
 
 The commits at which each layout was built and signed off are listed below, with the first 12 hex digits
@@ -48,6 +54,8 @@ Release  Layout built  Signed off  Released as          Final DEF       GDS
 1.4      dfe861f       f2513c4     Not tagged           f5d264805cdb    80d6bf99d291
 1.5      e2863df       22dea85     Not tagged           743caa2dce7f    2ef0d20348bb
 1.6      f1023d4       f1023d4     Not tagged           806525129039    0693f7463140
+1.7      c4c2bf2       7607fb4     Not tagged           d9be9c51aed0    7492b31b3d61
+1.8      1fcc26a       0e6b3ae     Not tagged           dc78e1513434    0e1cd6eb6810
 =======  ============  ==========  ===================  ==============  ==============
 
 2 Build and sign-off of each release
@@ -229,6 +237,44 @@ the final netlist, the proof against the patched RTL through the map, the bound 
 and the bench on the final netlist (``make peak-clock-check`` and ``-netlist``), the mutant 28 proof on the
 copy (``make peak-mutant28``) and the adder fault count of the distance case (``make peak-adder-faults``).
 
+2.8 Release 1.7
+---------------
+
+Release 1.7 is release 1.4's function with the input unit repaired, for both parts. Releases 1.0 to 1.6
+let a chunk allocate with no free slot when a write of COLLECTIVE meets a held first beat or when
+CONTROL.enable returns to 1 on a full table, and never answer an ABORT written with enable at 0 while a
+BF16 second beat or a probed first beat is held (Otter-CRE interface specification, section 11). make
+copies the sources into ``build/repair/src`` (and ``src_800``), applies release 1.4's three patches,
+``eco/input_repair.patch`` (the repair in ``cre_in`` and ``cre_slot_table``) and ``eco/input_bench.patch``
+(four directed cases in the full_table and ring runs), and lays the copy out again with release 1.4's flow
+and settings at 1,111 ps in release 1.0's outline and pins (``make repair-final``).
+
+The layout was built from the sources of commit c4c2bf2 and signed off as both parts with ``--record``
+(committed at 7607fb4) and ``--release`` at 7607fb4 (run r25): +21.7 ps setup at SS for the 900 MHz part
+and +160.7 ps for the 800 MHz part, +9.4 ps hold at FF, 33.74 and 30.61 mW at the workload against the
+goals of 52.0 and 46.5 mW, and 1,748 hold buffers against 2,400. Its own checks are release 1.4's, with
+mutant 28's proof on the copy (``make repair-mutant28``) and the four cases run on release 1.4's sources,
+where each must fail, and on the repaired ones (``make repair-faults``). The targets are given in
+Otter-CRE specification, section 14.4.
+
+2.9 Release 1.8
+---------------
+
+Release 1.8 is release 1.6's function, ``otter_cre_s32`` with STATUS.peak, with the same repair. make
+copies the sources into ``build/repair32/src``, applies release 1.6's five patches,
+``eco/input_repair.patch`` and ``s32/otter_cre_s32_input.patch`` (the four cases in the derivative's bench),
+and lays the copy out again with release 1.5's flow and settings at 1,250 ps in its outline, with the
+south pins taken from release 1.5's floorplan (``make repair32-final``). The peak logic is synthesized with
+the rest, so every spare cell and flop of release 1.5's plan is unused again.
+
+The layout was built from the sources of commit 1fcc26a and signed off with ``--record`` (committed at
+0e6b3ae) and ``--release`` at 0e6b3ae (run r26): +72.4 ps setup at SS, +9.3 ps hold at FF, 30.07 mW at the
+workload against the goal of 30.5 mW, and 1,639 hold buffers against 1,830. The abstract equals release
+1.5's, and the port registers' clock arrival is within 7.4 ps of release 1.5's. Its own checks are release
+1.6's that do not depend on the ECO (the bound checks, the bank read check, mutant 28, the busy term and
+the adder faults on the copy), release 1.5's layout checks, and the four cases on release 1.6's sources
+(``make repair32-faults``).
+
 
 3 Hand-off views
 ================
@@ -238,8 +284,9 @@ copy (``make peak-mutant28``) and the adder fault count of the distance case (``
 
 ``make handoff`` builds the views below for each release, release 1.0's into ``build/final/``, release
 1.1's into ``build/eco/final/``, release 1.2's into ``build/g900/final/``, release 1.3's into
-``build/counters/final/`` and release 1.4's into ``build/power/final/``, and fails when any of their
-checks fails. The views read the router's extraction in a clean build, and sign-off's with
+``build/counters/final/``, release 1.4's into ``build/power/final/``, release 1.5's into
+``build/s32/final/``, release 1.6's into ``build/peak/final/``, release 1.7's into ``build/repair/final/``
+and release 1.8's into ``build/repair32/final/``, and fails when any of their checks fails. The views read the router's extraction in a clean build, and sign-off's with
 ``VIEW_PARASITICS=build/signoff/otter_cre/parasitics`` after a sign-off run. How the top uses them, and
 what changes for it in each release, is described in Otter-CRE integration notes.
 
@@ -257,7 +304,8 @@ Constraints, func and      ``otter_cre_<mode>_<corner>.sdc``    Plain SDC, port 
 shift at each corner                                            ``constraints/``
 Constraints of the         ``otter_cre_func_800_<corner>.sdc``  Plain SDC, port slacks within 1 ps of
 800 MHz part, func at                                           ``constraints/func.sdc``
-each corner (1.3, 1.4)
+each corner (1.3, 1.4,
+1.7)
 Clock latency, SS, FF      ``otter_cre_clock_<corner>.rpt``     Insertion delay and skew limits
 =========================  ===================================  ===================================================
 
@@ -443,6 +491,32 @@ Release  Target                                  Work
 1.6      ``make peak-signoff``                   Sign-off with the own checks
 1.6      ``make peak-handoff``                   Views, their checks, and the abstract against release 1.5's
 1.6      ``make peak-picture``                   ``doc/peak_layout.png``
+1.7      ``make repair-sources``                 Both copies, in ``build/repair/src`` and ``src_800``
+1.7      ``make repair-final``                   Its layout, in ``build/repair/``
+1.7      ``make repair-bench``                   Bench of its copy at 1.111 ns
+1.7      ``make repair-checks``                  Its own checks
+1.7      ``make repair-hold``                    Hold buffers by class and cause, at most 2,400
+1.7      ``make repair-clock-check``             The macro clock check on the RTL (``-netlist``: final netlist)
+1.7      ``make repair-faults``                  The four input cases on release 1.4's and release 1.7's sources
+1.7      ``make repair-mutant28``                Mutant 28's proof on the copy
+1.7      ``make repair-port-clock``              Stream port registers' clock arrival against release 1.4's
+1.7      ``make repair-signoff``                 Sign-off of both parts with the own checks
+1.7      ``make repair-handoff``                 Views, their checks, and the abstract against release 1.0's
+1.7      ``make repair-picture``                 ``doc/repair_layout.png``
+1.8      ``make repair32-final``                 Its layout, in ``build/repair32/``
+1.8      ``make repair32-bench``                 Bench of its copy at 1.25 ns
+1.8      ``make repair32-checks``                Its own checks
+1.8      ``make repair32-hold``                  Hold buffers by class and cause, at most 1,830
+1.8      ``make repair32-clock-check``           Release 1.6's bound checks with every RTL run (``-netlist``: the
+                                                 bench on the final netlist)
+1.8      ``make repair32-faults``                The four input cases on release 1.6's and release 1.8's sources
+1.8      ``make repair32-mutant28``,             Mutant 28's proof, the busy term proof and the adder faults on
+         ``repair32-busy-proof``,                the copy
+         ``repair32-adder-faults``
+1.8      ``make repair32-port-clock``            Stream port registers' clock arrival against release 1.5's
+1.8      ``make repair32-signoff``               Sign-off with the own checks
+1.8      ``make repair32-handoff``               Views, their checks, and the abstract against release 1.5's
+1.8      ``make repair32-picture``               ``doc/repair32_layout.png``
 =======  ======================================  ===================================================================
 
 The folders of the repository are listed below.
@@ -459,10 +533,10 @@ Folder             Contents
 ``scripts/``       Own checks
 ``signoff/``       Sign-off configuration and locked limits
 ``tools/``         Everything that names the team's tools
-``eco/``           Releases 1.1, 1.3 and 1.4: the source patches, the ECO scripts and their make rules
+``eco/``           Releases 1.1, 1.3, 1.4 and 1.7: the source patches, the ECO scripts and their make rules
 ``grade/``         Releases 1.2 and 1.4: the make rules and layout settings of the two layouts at 900 MHz
-``s32/``           Releases 1.5 and 1.6: the derivative's patches, make rules, layout settings and release
-                   1.6's ECO stage with its map of spare flops
+``s32/``           Releases 1.5, 1.6 and 1.8: the derivative's patches, make rules, layout settings and
+                   release 1.6's ECO stage with its map of spare flops
 ``doc/``           Specification, interface, design review, integration notes, releases, pictures
 ``runs/``          Run log and records
 =================  ===========================================================================================

@@ -11,7 +11,8 @@ r13 are of the 900 MHz grade, at a period of 1,111 ps, and every earlier run is 
 1,111 ps, and r15 also gives its 800 MHz figures. Runs r16 and r17 are of release
 1.4, laid out at 1,111 ps, and r17 also gives its 800 MHz figures. Runs r18 to
 r21 are of release 1.5, the 32-slot derivative ``otter_cre_s32``, at 1,250 ps, and runs r22 to r24 of
-release 1.6, its metal-only ECO.
+release 1.6, its metal-only ECO. Run r25 is of release 1.7, laid out at 1,111 ps with its 800 MHz figures,
+and run r26 of release 1.8 at 1,250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +239,24 @@ release 1.6, its metal-only ECO.
      - +32.3
      - 0
      - +5.4
+     - 0
+     - 0
+     - 4,294
+   * - `r25 <r25_input_repair.rst>`_
+     - c4c2bf2 layout, 7607fb4 record and release
+     - release 1.7 input repair, layout and sign-off of both parts (PASS with record and release bars)
+     - +21.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,275
+   * - `r26 <r26_s32_input_repair.rst>`_
+     - 1fcc26a layout, 0e6b3ae record and release
+     - release 1.8 input repair of the derivative, layout and sign-off (PASS with record and release bars)
+     - +72.4
+     - 0
+     - +9.3
      - 0
      - 0
      - 4,294
