@@ -423,6 +423,8 @@ Release  Draws                                  Runs    Run
 1.4      Default and seeds 2 to 53              53      r17
 1.5      Default and seeds 2 to 18              18      r21
 1.6      Default and seeds 2 to 17              17      r23, r24
+1.7      Default and seeds 2 to 5               5       r25
+1.8      Default and seeds 2 to 5               5       r26
 =======  =====================================  ======  ======
 
 A seed draws the same windows on releases 1.0 and 1.1, on releases 1.2 and 1.3, and on releases 1.5

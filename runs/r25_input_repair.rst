@@ -170,4 +170,5 @@ What failed or went unchecked
   SS than release 1.4's, beyond the 10 ps within which a top need not rebalance. As for release 1.4, the
   comparison is not part of ``make handoff``, and the integration notes give the new arrivals.
 - CONFIG reads 0x1040 as in release 1.4, so software cannot tell the parts apart by register.
-- DRC ran on the default draw of windows only.
+- DRC ran on the default draw and seeds 2 to 5 (``--only drc --seed N``), all without violation, which
+  together checked 92 of the 144 windows.

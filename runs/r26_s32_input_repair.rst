@@ -114,4 +114,5 @@ What failed or went unchecked
 - The mutant 28, busy term, adder fault and input fault checks depend on the sources alone and were not
   run again on the second layout.
 - CONFIG reads 0x2020 as in release 1.6.
-- DRC ran on the default draw of windows only.
+- DRC ran on the default draw and seeds 2 to 5 (``--only drc --seed N``) of the second layout, all
+  without violation, which together checked 87 of the 121 windows.

@@ -125,8 +125,8 @@ Open or known weak:
   1.1, 126 on 1.2, 116 on 1.3, 133 on 1.4 (windows 10,6 and 11,7 included),
   105 on 1.5 and 103 on 1.6, where 46 of the 48 windows that the ECO changed
   were checked (2,3 and 2,7, over a west macro, were not; runs r23 and
-  r24). Releases 1.7 and 1.8 had the default draw alone. The rest lie over
-  macros, along the south edge or in corners, or
+  r24), 92 on 1.7 and 87 on 1.8 (default draw and seeds 2 to 5, runs r25 and
+  r26). The rest lie over macros, along the south edge or in corners, or
   beside a macro, and are listed with their reasons in runs r17 and r21; the
   counts of 1.0 and 1.1 may be off by a window or two (runs r11 and r15).
 - Release 1.0 has no spare cells, so the 1.1 ECO is an all-layer change (run
