@@ -374,6 +374,10 @@ bd9283c  1.0-1.5   175 min       ``make handoff`` passed for all six (18 min). T
 6c9e7bc  1.0-1.6   175 min       The second ``make signoff`` signed off releases 1.0 to      r24
                                  1.3 again and wrote no file outside the sign-off folders
                                  before it was stopped for time in release 1.4
+969907a  1.0-1.6   106 min       A second ``make signoff`` (87 min) signed off all seven     r24
+                                 again and wrote, added or removed no file outside the
+                                 sign-off folders
+4c439aa  1.7, 1.8  54 min        ``make repair-signoff repair32-signoff`` only               r25, r26
 =======  ========  ============  ==========================================================  ======
 
 A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-signoff`` (25 min 30 s),
@@ -394,10 +398,21 @@ evidence than a second full run, because the sign-off runs' own rules were not e
 
 The clean clone of 6c9e7bc, the final sources of all seven releases, ran ``make signoff SIGNOFF_J=12``
 (sign-off's own parallel jobs; the layout stages keep their pinned thread counts) beside a CI run and two
-mutant draws. All nine sign-off runs passed, with the project's own checks, and the fourteen final DEF
-and GDS files equal those of section 1. The second ``make signoff`` started at once in the same clone.
-In 70 min it signed off releases 1.0 to 1.3 again (five sign-off runs, both parts of 1.3, each SIGNOFF PASS) and was stopped for time in release 1.4's first run. Of the 17,808 files under ``build/`` after the first pass, none outside the sign-off runs' own folders was written again or added: the 9,353 files with a new date all lie in ``build/signoff/``, which each run empties and fills. A full second pass takes about as long as the sign-off runs of the first, some 2.5 hours
-at this parallelism, so the two passes together take close to six hours on this machine.
+mutant draws. All nine sign-off runs passed, with the project's own checks, and the fourteen final DEF and
+GDS files equal those of section 1. Its second ``make signoff`` signed off releases 1.0 to 1.3 again in 70
+min and was stopped for time in release 1.4's first run.
+
+The clean clone of 969907a, whose changes after 6c9e7bc touch documents only, ran both passes to their end
+at ``SIGNOFF_J=12``. The first ``make signoff`` took 106 min, with nine SIGNOFF PASS, every own check
+passed and the fourteen final DEF and GDS files equal those of section 1. The second took 87 min and gave
+the nine SIGNOFF PASS again. The 17,808 files under ``build/`` were the same before and after it: none was
+added or removed, and the 16,004 with a new date all lie in ``build/signoff/``, which each sign-off run
+empties and fills. No netlist, layout, view or check stamp was made again.
+
+Releases 1.7 and 1.8 came later. A fresh clone of 4c439aa ran ``make repair-signoff repair32-signoff
+SIGNOFF_J=6`` in 54 min beside other runs: the three sign-off runs gave SIGNOFF PASS with the record
+compared, the own checks passed, and the four final DEF and GDS files equal those of section 1 (runs r25
+and r26). No clean clone has run ``make signoff`` over all nine releases.
 
 Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
 changes take the grade's period from its constraints and touch documents only, built the same six final

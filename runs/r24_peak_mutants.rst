@@ -116,13 +116,25 @@ Otter-CRE releases, release 1.6's among them:
    0693f7463140 build/peak/final/otter_cre_s32.gds
    SIGNOFF PASS otter_cre_s32_peak: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The lock is not applicable there, since a clone has no locked limits beside it. In 70 min it signed off releases 1.0 to 1.3 again (five sign-off runs, both parts of 1.3, each SIGNOFF PASS) and was stopped for time in release 1.4's first run. Of the 17,808 files under ``build/`` after the first pass, none outside the sign-off runs' own folders was written again or added: the 9,353 files with a new date all lie in ``build/signoff/``, which each run empties and fills.
+The lock is not applicable there, since a clone has no locked limits beside it. The second ``make
+signoff`` started at once in the same clone. In 70 min it signed off releases 1.0 to 1.3 again (five
+sign-off runs, both parts of 1.3, each SIGNOFF PASS) and was stopped for time in release 1.4's first run.
+Of the 17,808 files under ``build/`` after the first pass, none outside the sign-off runs' own folders was
+written again or added: the 9,353 files with a new date all lie in ``build/signoff/``, which each run
+empties and fills.
+
+A later clean clone of 969907a, whose changes after 6c9e7bc touch documents only, ran both passes to their
+end with ``SIGNOFF_J=12``. The first ``make signoff`` took 106 min: nine SIGNOFF PASS, the own checks
+passed, and all fourteen final DEF and GDS files equal section 1 of Otter-CRE releases. The second ``make
+signoff`` took 87 min and gave the nine SIGNOFF PASS again. The 17,808 files under ``build/`` were the
+same before and after it: none was added or removed, and the 16,004 with a new date all lie in
+``build/signoff/``, so no netlist, layout, view or check stamp was made again.
 
 What failed or went unchecked
 =============================
 
-- The clean clone's second ``make signoff`` was stopped for time in release 1.4, after five runs that signed off releases 1.0 to 1.3 again (see Reproduction
-  and CI).
+- The clean clone of 6c9e7bc had its second ``make signoff`` stopped for time in release 1.4. The clone
+  of 969907a, with the same build inputs, ran both passes to their end (see Reproduction and CI).
 - Survivor 93 stays a survivor of sign-off's own draw, since the bank read check is a bound module that
   sign-off's bench refuses. It checks only the first-contribution half of the rule: forwarded rows, and
   the rule that an issued row claims its bank group without a read, are not checked. Outside the

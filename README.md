@@ -208,11 +208,13 @@ Open or known weak:
 - Release 1.8's first layout took its south pins from the pin placer, which
   moved 46 of them against release 1.5's abstract; the layout was built again
   with release 1.5's floorplan as the pin reference (run r26).
-- A clean clone of commit 6c9e7bc signed off all seven releases with
-  `make signoff`, every final DEF and GDS byte-equal to the released ones.
-  Its second `make signoff` signed off releases 1.0 to 1.3 again without writing a file
-  outside the sign-off folders, and was stopped for time before the rest
-  (Otter-CRE releases, section 4).
+- A clean clone of commit 969907a signed off releases 1.0 to 1.6 with
+  `make signoff`, every final DEF and GDS byte-equal to the released ones, and
+  a second `make signoff` signed them all off again without writing a file
+  outside the sign-off folders. Releases 1.7 and 1.8 came later: a clean clone
+  of 4c439aa ran their sign-off targets alone, with the same final files. No
+  clean clone has run `make signoff` over all nine releases (Otter-CRE
+  releases, section 4).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
   timing models (run r15).
