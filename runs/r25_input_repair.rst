@@ -151,6 +151,16 @@ Port clock arrival against release 1.4      Fails at SS: the ``s_axis_tready`` r
                                             (integration notes, section 14.1)
 ==========================================  ===========================================================
 
+Reproduction and CI
+===================
+
+A fresh clone of 4c439aa ran ``make repair-signoff repair32-signoff SIGNOFF_J=6`` in 54 min beside other
+runs: SIGNOFF PASS for both parts of release 1.7 and for release 1.8 with the records compared, every own
+check passed, and the final DEF and GDS files equal those above and in run r26. ``.ci/run`` in a fresh
+clone of fe29484 with an empty home passed 33 steps with 0 failed in 13 min 49 s, the six new steps
+(``repair-bench``, ``repair-clock-check``, ``repair-faults`` and the same three of release 1.8) among them,
+beside a clean clone's ``make signoff`` at ``-j 12``.
+
 What failed or went unchecked
 =============================
 
