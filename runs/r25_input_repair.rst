@@ -44,6 +44,10 @@ own message and passing on the repaired copy:
    input faults: ... passes on the repaired sources   (four times)
 
 The script itself fails when it is given repaired sources as the released ones (all four cases pass there).
+In a scratch run (not a make target), each of the three changes was taken back alone from release 1.7's
+copy and the script run on the result: the count-write case failed only without the drop term, the
+sideband case only with the gated sideband, and both abort cases only without the abort term in the ready
+register, so each case answers its own fault.
 The slot table's own assertion, "allocation with no free slot", also fires in the first case on release
 1.4.
 
