@@ -378,6 +378,7 @@ bd9283c  1.0-1.5   175 min       ``make handoff`` passed for all six (18 min). T
                                  again and wrote, added or removed no file outside the
                                  sign-off folders
 4c439aa  1.7, 1.8  54 min        ``make repair-signoff repair32-signoff`` only               r25, r26
+fe29484  1.0-1.8   111 min       The second ``make signoff`` was not run                     r25, r26
 =======  ========  ============  ==========================================================  ======
 
 A fresh clone of commit c6d1c6b, the derivative's final sources, ran ``make s32-signoff`` (25 min 30 s),
@@ -412,7 +413,10 @@ empties and fills. No netlist, layout, view or check stamp was made again.
 Releases 1.7 and 1.8 came later. A fresh clone of 4c439aa ran ``make repair-signoff repair32-signoff
 SIGNOFF_J=6`` in 54 min beside other runs: the three sign-off runs gave SIGNOFF PASS with the record
 compared, the own checks passed, and the four final DEF and GDS files equal those of section 1 (runs r25
-and r26). No clean clone has run ``make signoff`` over all nine releases.
+and r26). A fresh clone of fe29484, the final sources of all nine releases, then ran ``make signoff
+SIGNOFF_J=12`` in 111 min beside a CI run: all twelve sign-off runs gave SIGNOFF PASS, every own check
+passed, and the eighteen final DEF and GDS files equal those of section 1. Its second ``make signoff`` was
+not run.
 
 Commit 26c03b3 has the same build inputs as release 1.1. A fresh clone of commit f127ca9, whose later
 changes take the grade's period from its constraints and touch documents only, built the same six final

@@ -163,7 +163,9 @@ runs: SIGNOFF PASS for both parts of release 1.7 and for release 1.8 with the re
 check passed, and the final DEF and GDS files equal those above and in run r26. ``.ci/run`` in a fresh
 clone of fe29484 with an empty home passed 33 steps with 0 failed in 13 min 49 s, the six new steps
 (``repair-bench``, ``repair-clock-check``, ``repair-faults`` and the same three of release 1.8) among them,
-beside a clean clone's ``make signoff`` at ``-j 12``.
+beside a clean clone's ``make signoff`` at ``-j 12``. That clone of fe29484 signed off all nine releases in
+111 min, twelve runs each with SIGNOFF PASS and every own check passed, and its eighteen final DEF and GDS
+files equal the released ones, release 1.7's and 1.8's among them.
 
 What failed or went unchecked
 =============================

@@ -211,9 +211,9 @@ Open or known weak:
 - A clean clone of commit 969907a signed off releases 1.0 to 1.6 with
   `make signoff`, every final DEF and GDS byte-equal to the released ones, and
   a second `make signoff` signed them all off again without writing a file
-  outside the sign-off folders. Releases 1.7 and 1.8 came later: a clean clone
-  of 4c439aa ran their sign-off targets alone, with the same final files. No
-  clean clone has run `make signoff` over all nine releases (Otter-CRE
+  outside the sign-off folders. A clean clone of fe29484 signed off all nine
+  releases with `make signoff` (twelve runs, each SIGNOFF PASS), every final DEF
+  and GDS byte-equal; its second `make signoff` was not run (Otter-CRE
   releases, section 4).
 - The run records list further unchecked items, such as fill in the frozen
   check and one RC rule set for both corners (run r11), and the 800 MHz parts'
